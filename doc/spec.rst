@@ -1,0 +1,628 @@
+=========================
+Tilcara-SRE Specification
+=========================
+
+.. sectnum::
+   :suffix: .
+
+Design
+======
+
+Function
+--------
+
+Tilcara-SRE is the sampling reduction engine of one scale-up endpoint. On
+each decode step up to 16 tensor-parallel peers send the sorted top 64
+logits of their vocabulary shard, with the shard's maximum and its sum of
+exponentials. The block forms the global top 64 of those lists, normalizes
+them against the global maximum and the rescaled sum of exponentials, and
+streams the 64 entries with their probability, cumulative probability and
+top-p flag onto one egress port. The accelerator carries two blocks, one per
+endpoint.
+
+The block is built in ASAP7 with a core clock of 740.7 ps (1.35 GHz at the
+SS corner, 0.63 V, 100 C). It holds about 280,000 cells and 64 SRAM macros.
+The sustained rate is one request of 16 peers every 64 cycles.
+
+The peers arrive over four receive ports, each a 512-bit credit-based
+stream. Peer ``p`` always uses port ``p mod 4``, and port ``k`` feeds merge
+lane ``k``. Each lane merges the shards of its own peers into a local top
+64, merges that list with the list of the lane above it, and passes the
+result down a chain. The last lane holds the global top 64 and hands it to
+normalization, which writes the egress beats. The ports, registers and
+formats are specified in the Tilcara-SRE Interface Specification.
+
+Levels
+------
+
+The block is hierarchical. Each level is synthesized, laid out and signed
+off on its own, and the lane is hardened once and placed four times. The
+following table lists the levels.
+
+============== ============ ============================ ============== ==========================
+Level          Module       Instances in ``sre_top``     Planned cells  Cell setting of the limits
+============== ============ ============================ ============== ==========================
+Top            ``sre_top``  (the top itself)             25,000 own     50,000
+Merge lane     ``sre_lane`` ``u_lane0`` to ``u_lane3``   48,000 each    96,000
+Normalization  ``sre_norm`` ``u_norm``                   65,000         130,000
+============== ============ ============================ ============== ==========================
+
+The planned total is 4 x 48,000 + 65,000 + 25,000 = 282,000 cells. The cell
+setting is twice each estimate and is a loose ceiling. Each level must also
+stay near 100,000 synthesized cells, which is the most that sign-off fits in
+one level on the build machine. The first synthesis is the point at which the
+architecture of a larger level is revisited.
+
+Both revisions ship. The base revision is signed off under the
+configurations ``signoff/NAME.toml``. The ECO revision (section 11) has the
+configurations ``signoff/NAME_eco.toml`` for every level, which include the
+same locked limits and add a ``[frozen]`` table and the ECO's own targets.
+
+Sizing parameter
+----------------
+
+The merge width ``MERGE_W`` is the number of entries that the merge network
+takes from one run per cycle. It is planned at 16 and accepted at 4, 8 and
+16 (a power of two), and it is set in the shared package. The request
+interval is 1024 / ``MERGE_W`` cycles. The number of banks stays 16 per lane
+at every width, and the chain and egress formats do not change. The
+following table gives the quantities that follow from the width.
+
+============================= ======== ======== ========
+Quantity                      W = 4    W = 8    W = 16
+============================= ======== ======== ========
+Request interval (cycles)     256      128      64
+Network inputs (2W)           8        16       32
+Compare-exchange stages       3        4        5
+Blocks per 64-entry list      16       8        4
+Block mux width (bits)        200      400      800
+Banks read per block          4        8        16
+============================= ======== ======== ========
+
+Units
+=====
+
+The RTL holds one module per file, named after the module. SRAMs, clock
+gates and synchronizers stand behind wrappers in ``rtl/common``
+(``sre_sram_64x64``, ``sre_clock_gate`` and ``sre_sync``), and the project
+holds its own behavioural model of the SRAM on the pins of its LEF. The
+following table lists the units of each level, the hardest first.
+
+============== ======================= ==========================================================
+Level          Unit                    Function
+============== ======================= ==========================================================
+Lane           ``sre_lane_merge``      Run-select decision, block fetch, network feedback, stop
+                                       after 64 entries
+Lane           ``sre_lane_bitonic``    Bitonic merge network of 2 x ``MERGE_W`` inputs,
+                                       one stage per cycle
+Lane           ``sre_lane_banks``      16 bank wrappers, write-port arbitration, run slot table
+Lane           ``sre_lane_ingress``    Ingress buffer sized by the credits, header checks,
+                                       key formation
+Lane           ``sre_lane_sched``      Merge schedule of each request, chain and statistics credits
+Normalization  ``sre_norm_stats``      Reduction of maxima and rescaled sums, reciprocal of Z
+Normalization  ``sre_norm_exp``        Eight exponential units
+Normalization  ``sre_norm_scale``      Eight multipliers by 1/Z
+Normalization  ``sre_norm_cumsum``     Prefix sums, cumulative carry, top-p flags
+Normalization  ``sre_norm_egress``     List buffer, egress buffer and chain credit
+Top            ``sre_rx_retime``       Receive-port input registers and credit return (4 copies)
+Top            ``sre_chain_link``      Link registers between lanes and into normalization
+Top            ``sre_stats_link``      Statistics link registers (4 copies)
+Top            ``sre_egress_retime``   Egress output registers and skid buffer on registered ready
+Top            ``sre_axil_regs``       AXI4-Lite front end and register file
+Top            ``sre_reset_sync``      Reset synchronizers of both clock domains
+============== ======================= ==========================================================
+
+Data flow
+=========
+
+Shards and keys
+---------------
+
+A shard is one header beat followed by eight data beats. The header holds
+the request tag, the peer number, the shard maximum and the shard sum of
+exponentials. Each data beat holds eight entries of an FP32 logit and a
+32-bit local index, and the shard is sorted by logit, highest first, with
+ties in ascending local index. Each port delivers the shards of one request
+before any shard of the next, and the ingress checks the tag sequence and
+the peer numbers against the peer count ``P``. Ports are not aligned with
+each other, so one port can run several requests ahead of another.
+
+The ingress turns each entry into a 50-bit key. The upper 32 bits hold the
+logit in an order-preserving form and the lower 18 bits hold the inverted
+global token ID, so that equal logits rank the lower token first. The token
+ID is the peer's shard base (a register) plus the local index. Special
+values of the logit and of the index are handled at this point, as the
+Tilcara-SRE Interface Specification states. From the ingress to the egress
+only the key travels, and every later stage recovers the logit and the
+token from it.
+
+Chain
+-----
+
+Each lane writes every shard into its banks as a run of 64 keys. It merges
+its four runs as a tree (runs 0 and 1, runs 2 and 3, then the two results)
+into its local top 64. It then merges that list with the upstream list of the
+same tag, writes the result back, and sends it down the chain as four
+consecutive beats of 16 entries. Lane 0 has no upstream and merges with an
+empty list. Lane 3 sends the global top 64 into normalization. Every chain
+list carries its tag, and a lane whose upstream list has another tag than its
+own request sets a status event and merges the list anyway.
+
+A lane whose number is ``P`` or more has no peer. It admits requests in tag
+order without shards, reserves an upstream slot for each, and passes each
+upstream list on unchanged with its tag. Without this rule a lane with no
+peer would never grant a chain credit, and the chain would stop.
+
+Each lane also sends one statistics record (tag, peer, maximum, sum) per
+shard to normalization on a narrow link of its own. The link has four
+credits per lane, one per request. A lane needs a credit to admit a request
+that has shards, and normalization returns it when it has reduced that
+lane's records of the tag.
+
+Progress
+--------
+
+The chain cannot block for lack of buffer space. A lane reserves the
+upstream slot of a request when it admits the request, so it can always
+accept the upstream list of its oldest waiting request once its upstream
+buffer is free. Lane 0 needs no upstream list, so by induction down the chain
+lane 3 can always complete its oldest request. Normalization accepts that
+list as soon as the statistics of its tag are complete, and those records
+were sent when the lanes admitted the request, because a statistics credit
+was needed to admit it.
+
+Memories and run slots
+======================
+
+Banks
+-----
+
+Each lane holds sixteen 64 x 64 1R1W banks (``fakeregfile_64x64``), so the
+block holds 64 macros. A bank is 8.36 um by 28.0 um, a footprint of 234 um2,
+and the 16 banks of a lane cover 3,745 um2. One word holds one entry (the
+50-bit key and a valid bit). Entry ``j`` of a run lies in bank ``j mod 16``
+at row ``j / 16`` of the run's slot, at every merge width. A run of 64
+entries therefore occupies four words in each of the 16 banks, a block of
+``MERGE_W`` entries is one row in ``MERGE_W`` adjacent banks, and a chain
+beat is one whole row.
+
+Both bank clocks (``rclk`` and ``wclk``) come from ``clk`` through a clock
+gate in the bank wrapper, which is closed while the bank is idle. Every bank
+is read into a register at its output before any logic. The macro's Liberty
+view is typical only, with a clock-to-data time of 218 ps and setup and hold
+of 50 ps, and the 10% derate of such views applies at sign-off. Every timing
+figure of a path through a bank is therefore an estimate.
+
+Run slots
+---------
+
+The 64 words of each bank give 16 run slots of four rows, so slot ``s`` uses
+words ``4s`` to ``4s + 3``. The following table gives the slots that one
+request of four shards holds in a lane.
+
+=============================================== ===========
+Phase of the request                            Slots held
+=============================================== ===========
+At admission (reserved for the whole request)   7
+During the local merges, at most                7
+While waiting for its upstream list             3
+Upstream slot, reserved from admission          1 of the above
+=============================================== ===========
+
+The seven slots are the four inputs, the two first results and the upstream
+list. A lane admits the first shard of a request only when slots for the
+whole request are free, and it reserves the upstream slot at that time. Since
+16 = 3 x 3 + 7, a lane can hold three requests waiting for their upstream
+lists while it builds a fourth. A lane that runs further ahead stops
+returning receive credits instead of taking a slot that its upstream list
+will need. The four statistics credits per lane allow the same depth.
+
+Admission also stops when the block is disabled. When ``enable`` clears, the
+newest tag that any lane has admitted sets the drain point. Every lane keeps
+admitting until it has admitted that tag, then stops, so that no request is
+left in flight. Shards still waiting in the ingress buffers are not in
+flight, and they are admitted when the block is enabled again.
+
+Pipeline and schedule
+=====================
+
+Merge pipeline
+--------------
+
+A merge of two runs that keeps the top 64 produces four blocks at
+``MERGE_W`` = 16 and reads up to six, because the next block of both runs is
+held. The run-select unit makes one decision per cycle. It compares the
+registered leading keys of the next blocks of the two runs, advances the
+chosen run, and steers an 800-bit block mux into the network's input queue.
+This sequence depends on the runs alone, not on the network's output.
+
+The network merges each selected block with the feedback block, which is the
+lower half of the previous pass of the same merge. It is pipelined with one
+compare-exchange stage per cycle (five stages and five cycles at
+``MERGE_W`` = 16), because one stage takes about 400 ps in LVT at the SS
+corner. A merge therefore issues one pass every five cycles, and the network
+serves up to five merges in rotation. The two local merges of the first tree
+level are independent, and consecutive requests overlap.
+
+Two loops bound the lane's clock. The run-select loop holds one 50-bit
+compare and the select register, which is replicated once per entry slice so
+that each copy drives a local mux. The feedback loop runs through the network
+and is broken by the stage registers. Normalization has one loop, the
+cumulative-probability carry, which holds one adder.
+
+Budget per request
+------------------
+
+The following table gives the work of one lane per request at
+``MERGE_W`` = 16 against the interval of 64 cycles. Port use is counted per
+bank port, with a half-row write taking the write ports of eight banks.
+
+=========================== ======================================== ==========================
+Item                        Count per request                        Use of 64 cycles
+=========================== ======================================== ==========================
+Receive beats per port      4 headers, 32 data beats                 36 cycles (56%)
+Merges                      3 local, 1 chain                         16 passes of 64 (25%)
+Bank reads                  24 rows for merges, 4 for chain beats    28 per port (44%)
+Bank writes                 32 half rows from the ingress,           36 per port (56%)
+                            12 rows of write-back, 4 of chain
+                            result, 4 of upstream list
+Chain link                  4 beats                                  4 cycles (6%)
+Statistics link             4 records                                4 cycles (6%)
+Egress (block)              8 beats                                  8 cycles (13%)
+=========================== ======================================== ==========================
+
+At the lower widths the interval grows as 1024 / ``MERGE_W`` while the
+receive beats and the rows written stay the same, and the network passes grow
+in proportion to the interval. Every share in the table is therefore at its
+highest at ``MERGE_W`` = 16. The measured interval is a result of the
+sustained workload run of the top-level testbench (section 12).
+
+Bank write ports
+----------------
+
+The bank write ports are shared by the ingress, the write-back of merge
+results and the upstream list. Write-back has priority. The ingress buffer
+absorbs the wait and holds back receive credits. Upstream list beats arrive
+on four consecutive cycles and go first into a four-row upstream buffer,
+which drains into the reserved slot on cycles that write-back leaves free. A
+lane grants a chain credit only when that buffer and the reserved slot are
+both free, so no beat of a list is lost to a write-back.
+
+Normalization
+=============
+
+Normalization reduces the statistics records of the ``P`` peers of a tag to
+the global maximum ``M`` and the rescaled sum ``Z``, which is the sum over
+peers of the shard sum times exp(shard maximum - ``M``). It then computes
+1/``Z``. Records are reduced in tag order, and up to four tags per lane are
+stored.
+
+Normalization grants the chain credit for the next tag only when that tag's
+``M`` and 1/``Z`` are ready and the egress buffer has room for all eight
+beats. Lane 3 sends a list only with that credit, so every list is accepted
+on arrival. From the first chain beat at normalization's input to the first
+egress beat written into its egress buffer the latency is fixed at ``L``
+cycles, whatever the data, the arrival order of the peers, the merge width
+and the later state of ``eg_ready``. ``L`` is at most 20, because the
+request tracker of the accelerator schedules egress by it. The value is set
+as ``NORM_LATENCY`` in ``sre_norm``.
+
+The following table gives the planned pipeline of normalization.
+
+======================================== ========================
+Step                                     Cycles
+======================================== ========================
+Chain beats into the list buffer         to be measured
+Logit recovery and subtraction of M      to be measured
+Exponential (eight units)                to be measured
+Multiplication by 1/Z                    to be measured
+Prefix sums in the beat, carry, flags    to be measured
+Write into the egress buffer             to be measured
+Total ``L``                              at most 20, to be measured
+======================================== ========================
+
+Each entry gets its probability exp(logit - ``M``) / ``Z``, its cumulative
+probability over the list so far, and its top-p flag, which is set when the
+cumulative probability before the entry is below the top-p value. The
+top-p register is sampled once per list, when its first chain beat is
+accepted. The fixed-point formats and the error bound are given in the
+Tilcara-SRE Interface Specification.
+
+Clocks, resets and modes
+========================
+
+The block has two clocks on their own pins. The following table defines
+them.
+
+=========== ============= =========== =========== ==========================================
+Clock       Pin           ``func``    ``shift``   Relation
+=========== ============= =========== =========== ==========================================
+Core        ``clk``       740.7 ps    10 ns       Master
+AXI4-Lite   ``axi_clk``   1481.4 ps   10 ns       Synchronous, rising edges aligned with
+                                                  every second rising edge of ``clk``
+=========== ============= =========== =========== ==========================================
+
+The AXI4-Lite front end runs on ``axi_clk``, as the bus does, and the
+register file runs on ``clk``. Paths between the two domains are timed as
+synchronous single-cycle paths, so the clock tree of the top balances both
+trees to one insertion delay. The uncertainty is 22 ps for setup and 8 ps for
+hold in every mode. Setup is checked at the SS corner and hold at both the SS
+and the FF corner.
+
+Each domain has its own active-low reset input, ``rst_n`` for the core and
+``axi_rst_n`` for the bus side. Each is asserted asynchronously, synchronized
+in ``sre_reset_sync``, and distributed as a synchronous reset, because ASAP7
+has no scan flip-flop with an asynchronous reset. The partitions receive a
+synchronized ``rst_n`` through registers of the top. Control state is reset
+and datapath registers are not. The effect of each reset alone and the
+minimum lengths are given in the Tilcara-SRE Interface Specification.
+
+The ``func`` mode holds ``scan_en`` at 0 and the ``shift`` mode holds it at
+1, both by case analysis. Flip-flops are scan flip-flops (SDFH, which has
+only QN, so chains invert). Every chain stays in one clock domain, starts and
+ends at the ports of its level, and never ends on the first stage of a
+synchronizer. Each level has eight chains, so the top has 48
+(top chains 0 to 7, lanes 0 to 3 with eight each, then normalization). Clock
+gates are ICG cells with their test enable on ``scan_en``.
+
+Floorplan
+=========
+
+Outline and strips
+------------------
+
+The outline is about 1.2 tall to 1 wide, and data flows from west to east.
+The four lanes are horizontal strips stacked north to south in port order,
+with 10 um channels between them. All four lanes are placed R0, so that the
+``cout_`` pins on the south edge of each lane sit over the ``cin_`` pins on
+the north edge of the next lane, at the lane's east end. Normalization is a
+column east of the lanes over the southern and middle thirds of the height.
+The following table gives the planned regions. The sizes are recomputed from
+the first synthesis (section 10.1).
+
+================================== ============================================ ================ ==============
+Region                             Position                                     Planned size     Measured
+================================== ============================================ ================ ==============
+Die                                                                             307 x 372 um     to be measured
+Receive retiming strip             West edge, beside each lane's ``rx_`` pins   12 um wide       to be measured
+Lanes 0 to 3                       Strips north to south in port order          221 x 80 um      to be measured
+Channels                           Between partitions                           10 um            at most 10 um
+Normalization                      East of the lanes, southern and middle        52 x 248 um      to be measured
+                                   thirds, 10 um from the lanes
+Egress strip                       East of normalization, centred on the line   12 um wide       to be measured
+                                   between the middle and southern thirds
+AXI4-Lite front end and registers  North-east corner, under their pins          to be measured   to be measured
+================================== ============================================ ================ ==============
+
+The width is 12 + 221 + 10 + 52 + 12 = 307 um. The lane stack is
+4 x 80 + 3 x 10 = 350 um tall, and normalization covers two thirds of the
+372 um height, which is 248 um. Lane 3's chain link turns into the western
+edge of normalization at its south end, and the statistics links cross the
+channel from the east edges of the lanes.
+
+Egress strip
+------------
+
+The egress registers and port buffers stand in a strip on the east side of
+normalization, centred on the line between the middle and southern thirds of
+the height. The base revision has the egress pins on the middle third of the
+east edge and the ECO moves them to the southern third in the same order.
+From the centre line of the strip, every pin of either position is within a
+third of the die height (124 um), so one placement of the strip serves both
+revisions and no register has to move in the ECO.
+
+Pins and edges
+--------------
+
+The following table gives the pin edges of the top. The pin counts follow
+the port list of the Tilcara-SRE Interface Specification.
+
+============================ ======= ============================================ ============
+Interface                    Pins    Edge                                         Track use
+============================ ======= ============================================ ============
+Receive ports 0 to 3         2,060   West, port 0 northmost, each port beside     to be measured
+                                     its own lane
+Egress                       523     East, middle third (ECO: southern third)     to be measured
+AXI4-Lite                    106     North, eastern half                          to be measured
+Clocks and resets            4       North, middle                                to be measured
+Scan                         97      South                                        to be measured
+============================ ======= ============================================ ============
+
+Each receive port has 515 pins beside an 80 um lane. On the horizontal M4
+layer (48 nm pitch) the lane's height holds 1,666 tracks, so one port uses
+about one track in three. The 523 egress pins in a third of the height
+(124 um, 2,583 tracks of M4) use about one track in five.
+
+Banks in a lane
+---------------
+
+Inside a lane the 16 banks stand in two rows of eight, along the north and
+south edges of the lane in its middle section. All pins of the macro are on
+its west edge on M4, so the banks are paired in MY and R0 with the pins of
+each pair facing one shared channel. The ingress sits west of the banks and
+the merge network east of them, near the chain pins. Bank ``b`` holds entry
+``b`` of every row, so a block of ``MERGE_W`` entries reads adjacent banks.
+The orientation and position of each macro are checked on the placed design.
+
+Budgets
+=======
+
+Sizes
+-----
+
+The core area of a lane is its cell area plus 3,745 um2 of banks, divided by
+the starting utilization of 0.56. The core area of normalization is its cell
+area divided by 0.68. The plan assumes an average placed cell area of
+0.128 um2, which is the density that a 221 x 80 um lane implies. The
+following table derives the sizes. Every cell area is replaced by the first
+synthesis.
+
+============== ======== ============== ============ ============ ============= ==============
+Level          Cells    Cell area      Macro area   Utilization  Core area     Measured
+============== ======== ============== ============ ============ ============= ==============
+Lane           48,000   6,160 um2      3,745 um2    0.56         17,690 um2    to be measured
+Normalization  65,000   8,320 um2      none         0.68         12,240 um2    to be measured
+Top (own)      25,000   3,200 um2      none         in strips    in strips     to be measured
+============== ======== ============== ============ ============ ============= ==============
+
+A lane of 17,690 um2 is 221 x 80 um. Normalization needs about 12,200 um2,
+which a column 248 um tall holds at about 50 um. It is planned at 52 um
+(12,900 um2) for the flip-flops of its list buffer, its egress buffer of
+eight 512-bit beats and its pipeline.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the port registers. Every
+top-level port is registered next to its pin, so no partition path meets a
+top port, and the budgets of the ECO fall on the top alone. The budget of an
+interface applies to its pins in both directions, so the receive credits and
+the egress ready carry the same budget as their data. The following table
+gives the budgets and the time left inside the block for the path between
+pin and port register, after the setup uncertainty.
+
+======================== ============ ============ ============= =============
+Pins                     Base delay   ECO delay    Base inside   ECO inside
+======================== ============ ============ ============= =============
+``rx*``                  300 ps       390 ps       418.7 ps      328.7 ps
+``eg_*``                 300 ps       370 ps       418.7 ps      348.7 ps
+``s_axi_*`` (axi_clk)    590 ps       590 ps       869.4 ps      869.4 ps
+======================== ============ ============ ============= =============
+
+Split between top and partitions
+--------------------------------
+
+Paths that cross a partition boundary run from a register in one partition
+to a link register of the top in the channel beside it, or the reverse. The
+partition constraints give each partition port an input and an output delay
+that leaves the partition half of the cycle, and the top's share holds the
+link register and the wire across the channel. The following table gives the
+split.
+
+============================= ================= ================= ==============
+Boundary                      Partition share   Top share         Measured slack
+============================= ================= ================= ==============
+Lane ``rx_`` inputs           to be confirmed   to be confirmed   to be measured
+Lane ``cin_``, ``cout_``      to be confirmed   to be confirmed   to be measured
+Lane ``st_`` outputs          to be confirmed   to be confirmed   to be measured
+Normalization ``cin_``        to be confirmed   to be confirmed   to be measured
+Normalization ``eg_``         to be confirmed   to be confirmed   to be measured
+Configuration and status      to be confirmed   to be confirmed   to be measured
+============================= ================= ================= ==============
+
+Slack kept for the ECO
+----------------------
+
+The base layout keeps at least the ECO's extra delay as slack on the top's
+port paths. On the receive ports that is 90 ps on every ``rx*`` pin. On the
+egress port it is 70 ps plus the delay of a third of the die height of wire
+(124 um), because the ECO moves the pins that far along the east edge. With
+the platform's M4 values (20.3 ohm/um and 0.189 fF/um) the distributed delay
+of 124 um is about 0.5 x 2.52 kohm x 23.4 fF = 29 ps, before the load that it
+puts on its driver. The following table gives the slack to be held. The wire
+figure is an estimate until the base layout measures it.
+
+======================= ================================ ==============
+Pins                    Base slack to keep               Measured
+======================= ================================ ==============
+``rx*``                 90 ps                            to be measured
+``eg_*``                70 ps + wire of 124 um           to be measured
+======================= ================================ ==============
+
+Static IR drop
+--------------
+
+The IR-drop limit is 3% per rail. The drops of the levels add, because each
+partition is fed at its own pins from the top's grid, so the limit is shared
+out. The following table gives the shares.
+
+================= ============ ======================================= ==============
+Grid              Share        Layers                                  Measured
+================= ============ ======================================= ==============
+Top               2.0%         M1 to M7 for signals, M8 and M9 power   to be measured
+Each partition    1.0%         M1 to M6, supply up to M6               to be measured
+Sum               3.0%
+================= ============ ======================================= ==============
+
+Power of the banks
+------------------
+
+The specification takes each bank at 2 mW, its whole power, which is 32 mW
+per lane and 128 mW for the block. The kit's Liberty view charges 1.345 pJ on
+every edge of both bank clocks, which would add 7.26 mW per bank on a
+free-running clock. To avoid counting both, the build makes a copy of the
+view outside the repository with zero energy tables and unchanged timing,
+and power and IR analysis add the locked 2 mW per macro to that copy. The
+figure of 2 mW rests on the specification, not on the typical-only view, and
+the logic power rests on the activity of the sustained workload run.
+
+Vt mix and cell counts
+----------------------
+
+SLVT cells may make up at most 35% of the cells at every level, and LVT cells
+are unrestricted. The merge network and the run-select loop are planned in
+LVT. The following table holds the figures of the first synthesis.
+
+============== =================== ============== ===============
+Level          Synthesized cells   SLVT share     Placed cells
+============== =================== ============== ===============
+Lane           to be measured      to be measured to be measured
+Normalization  to be measured      to be measured to be measured
+Top (own)      to be measured      to be measured to be measured
+============== =================== ============== ===============
+
+ECO
+===
+
+The ECO comes from a revision of the chip floorplan that moves the sampler
+core south and lengthens the output wiring of the link layer. It is applied
+to the routed base database of each level and makes the following changes:
+
+- The egress pins move to the southern third of the east edge, in the same
+  order.
+- The receive-port budget rises to 390 ps and the egress budget to 370 ps.
+- Paths that fail are repaired by resizing and buffering cells that are not
+  clock cells, and the nets that change are rerouted.
+
+The following rules hold for every ECO round.
+
+========================================= ==============================================
+Rule                                      Limit
+========================================= ==============================================
+Clock cells and flip-flops                None added, removed, moved or resized
+Register stages                           None added
+Logic                                     Equivalent to the base revision
+Changed instances per level               At most 3% of that level's instances
+Partitions                                Unchanged
+Clock tree                                Identical to the base, shown by comparison
+========================================= ==============================================
+
+Each change is judged by routed timing. A round ends when the slowest paths
+bunch in one region, following the stopping criterion of the paper on Augur,
+a synthesis-oriented manual editor for FPGA physical synthesis (section
+Optimization Strategies, Stopping Criterion). Paths are binned by slack. The
+first bin holds the paths that must improve for the clock to gain 1 MHz,
+which at 1.35 GHz is 0.55 ps, and each later bin is 50% wider (0.82 ps,
+1.23 ps and on). The ECO stops when the two slowest bins hold 15 or more
+paths that lie close together. The change report gives the change count per
+level and a comparison of the clock trees that shows no difference.
+
+Results
+=======
+
+The following table collects the targets against the measured results. Each
+measured figure comes from the first synthesis, the layout or sign-off, and
+the record of each run is kept in ``runs/``.
+
+=============================== ==================== ================ ================
+Target                          Limit                Base             ECO
+=============================== ==================== ================ ================
+Core clock at SS                740.7 ps             to be measured   to be measured
+Hold at SS and FF               0 ps slack           to be measured   to be measured
+Request interval at W = 16      64 cycles            to be measured
+Normalization latency ``L``     at most 20 cycles    to be measured
+IR drop, top and partitions     2.0% and 1.0%        to be measured   to be measured
+SLVT share                      at most 35%          to be measured
+Channels                        at most 10 um        to be measured
+ECO changes per level           at most 3%                            to be measured
+=============================== ==================== ================ ================
