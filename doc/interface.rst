@@ -1,0 +1,575 @@
+=====================================
+Tilcara-SRE Interface Specification
+=====================================
+
+.. sectnum::
+   :suffix: .
+
+Interfaces
+==========
+
+Tilcara-SRE has four receive ports, one egress port and an AXI4-Lite
+register port. The receive and egress ports and the register file run on the
+core clock ``clk``. The AXI4-Lite port runs on ``axi_clk``, which is
+synchronous with ``clk`` at half its rate. Every top-level port is registered
+next to its pin. Unless a section says otherwise, a figure in cycles counts
+cycles of ``clk``.
+
+Top-level ports
+===============
+
+The following table lists the ports of ``sre_top`` by interface. The clock
+column names the clock against which the port is timed.
+
+================== ============== ====== =========== ===============================================
+Port               Direction      Width  Clock       Description
+================== ============== ====== =========== ===============================================
+``clk``            in             1                  Core clock, 740.7 ps
+``axi_clk``        in             1                  AXI4-Lite clock, 1481.4 ps, aligned with ``clk``
+``rst_n``          in             1      async       Core reset, active low
+``axi_rst_n``      in             1      async       Bus reset, active low
+``rxK_data``       in             512    ``clk``     Receive port K data (K = 0 to 3)
+``rxK_valid``      in             1      ``clk``     Beat valid
+``rxK_sop``        in             1      ``clk``     Header beat (start of shard)
+``rxK_credit``     out            1      ``clk``     One-cycle pulse, one beat of buffer freed
+``eg_data``        out            512    ``clk``     Eight egress entries
+``eg_valid``       out            1      ``clk``     Beat valid
+``eg_last``        out            1      ``clk``     Last beat of a list (beat 7)
+``eg_tag``         out            8      ``clk``     Request tag, on every beat
+``eg_ready``       in             1      ``clk``     Receiver ready
+``s_axi_awaddr``   in             12     ``axi_clk`` Write address (byte address)
+``s_axi_awvalid``  in             1      ``axi_clk``
+``s_axi_awready``  out            1      ``axi_clk``
+``s_axi_wdata``    in             32     ``axi_clk``
+``s_axi_wstrb``    in             4      ``axi_clk``
+``s_axi_wvalid``   in             1      ``axi_clk``
+``s_axi_wready``   out            1      ``axi_clk``
+``s_axi_bresp``    out            2      ``axi_clk``
+``s_axi_bvalid``   out            1      ``axi_clk``
+``s_axi_bready``   in             1      ``axi_clk``
+``s_axi_araddr``   in             12     ``axi_clk`` Read address (byte address)
+``s_axi_arvalid``  in             1      ``axi_clk``
+``s_axi_arready``  out            1      ``axi_clk``
+``s_axi_rdata``    out            32     ``axi_clk``
+``s_axi_rresp``    out            2      ``axi_clk``
+``s_axi_rvalid``   out            1      ``axi_clk``
+``s_axi_rready``   in             1      ``axi_clk``
+``scan_en``        in             1                  Scan shift enable, 0 in function
+``scan_in``        in             48                 Scan chain inputs
+``scan_out``       out            48                 Scan chain outputs
+================== ============== ====== =========== ===============================================
+
+The AXI4-Lite port has no ``AxPROT`` signals, because the register file has
+no privileged registers. Scan chains 0 to 7 belong to the top, chains 8 to 39
+to lanes 0 to 3 (eight each, in lane order) and chains 40 to 47 to
+normalization.
+
+Receive ports
+=============
+
+Beats and shards
+----------------
+
+A beat is transferred on each cycle in which ``rxK_valid`` is high. A shard
+is one header beat (``rxK_sop`` = 1) followed by eight data beats
+(``rxK_sop`` = 0). Beats of a shard may have gaps between them.
+
+The following table gives the header beat. Bits not listed are ignored.
+
+=========== ============================================
+Bits        Field
+=========== ============================================
+[7:0]       Request tag
+[11:8]      Peer number (0 to 15)
+[63:32]     Shard maximum, FP32
+[95:64]     Shard sum of exponentials, FP32
+=========== ============================================
+
+The following table gives entry ``e`` (0 to 7) of a data beat. Entry 0 of
+data beat 0 is the highest of the shard, and entry ``e`` of data beat ``b``
+is entry ``8b + e`` of the shard.
+
+===================== ============================================
+Bits                  Field
+===================== ============================================
+[64e+31 : 64e]        Logit, FP32
+[64e+63 : 64e+32]     Local index, unsigned
+===================== ============================================
+
+A shard must be sorted by logit, highest first, with ties in ascending local
+index. The order is judged on the keys of section 4, so -0.0 and +0.0 are
+equal and NaN is the lowest value.
+
+Credits
+-------
+
+The ingress buffer of each port holds 16 beats, and each port has 16
+credits. One pulse of ``rxK_credit`` (high for one cycle) gives the sender
+one credit, and each beat sent spends one. The following rules hold:
+
+- The sender holds no credits while it is in reset.
+- After the core reset ends, each port returns its 16 credits as 16 pulses
+  on consecutive cycles.
+- A credit is returned when the ingress has moved a beat out of its buffer.
+- No credit is returned while the core is in reset, and ``rxK_valid`` is
+  ignored while the core is in reset.
+- A beat sent without a credit is an error of the sender, and the behaviour
+  is undefined.
+
+Each sender must be reset while ``rst_n`` is low, and must be out of reset
+and counting credits before ``rst_n`` rises. A sender that leaves reset after
+the block would miss the 16 pulses and hold too few credits for ever.
+
+The block's part of the credit loop, from a beat at the ``rxK_data`` pins to
+its credit at ``rxK_credit``, is to be measured. A port sustains one beat per
+cycle when the whole loop, the sender's part included, is at most 16 cycles.
+
+Request tags and ordering
+-------------------------
+
+Requests are numbered by an 8-bit tag. The first request after the core reset
+has tag 0, and the tag counts 0, 1, ... 255, 0 in the same sequence on every
+port. Peer ``p`` is sent on port ``p mod 4``. Within one request port ``k``
+carries the shards of the peers ``k``, ``k + 4``, ``k + 8`` and ``k + 12``
+that are below the peer count ``P``, in ascending peer order. A port with
+``k`` at or above ``P`` carries no shards.
+
+Each port delivers the requests in tag order. Every shard of request ``n``
+on a port arrives before any shard of request ``n + 1`` on that port. Ports
+are not aligned with each other, and one port can run several requests ahead
+of another. Lists leave the egress in tag order, one list per request.
+
+The ingress checks the tag and the peer number of every header against the
+expected values. A mismatch sets the header error, and the shard is processed
+as if its header held the expected tag and peer.
+
+Keys
+====
+
+Key formation
+-------------
+
+The ingress turns each entry into a 50-bit key, and the key alone travels to
+the egress. The following table gives the key and the entry that holds it in
+the banks and on the chain.
+
+=========== ====================================================
+Bits        Field
+=========== ====================================================
+[49:18]     Ordered logit
+[17:0]      Inverted token ID (bitwise complement)
+[50]        Valid (entry only), 0 in an empty list
+=========== ====================================================
+
+The ordered logit of an FP32 value ``x`` is ``x`` XOR 0x80000000 when its
+sign is 0, and the complement of ``x`` when its sign is 1. Keys compare as
+unsigned numbers, so a higher logit ranks first and equal logits rank the
+lower token first. An invalid entry ranks below every valid one.
+
+The token ID is ``base[peer] + index``, where ``base`` is the 18-bit shard
+base of the peer (register ``BASE``) and ``index`` is the 32-bit local index.
+
+Special values
+--------------
+
+The following table gives the values that key formation changes. Each event
+sets its bit in ``ERRORS``.
+
+============================= ============================================ =================
+Input                         Key formation                                Event
+============================= ============================================ =================
+-0.0                          Taken as +0.0                                none
++inf                          Taken as 0x7F7FFFFF                          ``inf_logit``
+-inf                          Taken as 0xFF7FFFFF                          ``inf_logit``
+NaN, any payload              Ordered logit 0x00000000, below every number ``nan_logit``
+Token ID of 2^18 or more      Low 18 bits kept                             ``id_overflow``
+============================= ============================================ =================
+
+The block does not know the size of a shard's vocabulary, so a local index
+that is beyond its shard but gives a token ID below 2^18 is not detected.
+
+Egress port
+===========
+
+Beats
+-----
+
+A list leaves as eight beats of eight entries, with its tag on ``eg_tag`` in
+every beat and ``eg_last`` high in beat 7. The port follows the valid and
+ready rules of AXI4-Stream. A beat is transferred on a cycle in which
+``eg_valid`` and ``eg_ready`` are both high, and ``eg_data``, ``eg_last`` and
+``eg_tag`` hold while ``eg_valid`` is high and ``eg_ready`` is low. Once
+raised, ``eg_valid`` stays high until the beat is transferred. Entry 0 of beat
+0 is the highest entry of the list.
+
+The following table gives entry ``e`` of a beat at bits [64e+63 : 64e].
+
+=========== ============================================================
+Bits        Field
+=========== ============================================================
+[17:0]      Token ID
+[18]        Top-p flag
+[19]        Invalid (NaN logit or empty entry), probability 0
+[41:20]     Probability, U1.21
+[63:42]     Cumulative probability, U1.21, saturated at 1.0 (0x200000)
+=========== ============================================================
+
+Arithmetic
+----------
+
+Normalization recovers the logit of each entry as the inverse of the ordered
+form. An ordered logit below 0x00800000 can only come from a NaN, and such an
+entry is marked invalid with probability 0. From the statistics records of
+the ``P`` peers of a tag it forms the global maximum ``M`` and the rescaled
+sum ``Z`` (the sum over peers of the shard sum times exp(shard maximum -
+``M``)). The following values are then given:
+
+- probability(i) = exp(logit(i) - ``M``) / ``Z``, as U1.21.
+- cumulative(i) is the sum of probability(0) to probability(i), formed
+  exactly from the 22-bit probabilities in a wider carry and then saturated
+  at 0x200000.
+- flag(i) is 1 when the unsaturated cumulative probability before entry
+  ``i`` is below the top-p value, so entry 0 has its flag set whenever top-p
+  is above 0.
+
+The error bound of the probability against a double-precision computation of
+the same formula, and the rounding of each step, are stated by the
+normalization design and checked by its testbench (to be added). The
+cumulative probability and the flags are exact functions of the 22-bit
+probabilities.
+
+The top-p value (register ``TOP_P``) is sampled once per list, when its
+first chain beat is accepted by normalization, and every entry of a list uses
+that one value.
+
+Latency
+-------
+
+From the first chain beat of a list at normalization's input to the write of
+its first egress beat into the egress buffer, the latency is fixed at ``L``
+cycles, at most 20, whatever the data, the arrival order of the peers, the
+merge width and ``eg_ready``. At the port the first beat is presented a fixed
+number of cycles later (the top's egress registers, to be measured), unless
+earlier beats are still waiting, in which case it follows directly behind
+them. The measured value of ``L`` is the figure ``bench_norm_latency_cycles``
+of the normalization testbench.
+
+Registers
+=========
+
+Access rules
+------------
+
+The registers are 32 bits wide at 12-bit byte addresses and are held in the
+register file on ``clk``. The following rules apply to every access:
+
+- A write with ``s_axi_wstrb`` other than 4'b1111 gets SLVERR and changes
+  nothing.
+- An access to an unmapped address gets SLVERR, and a read returns 0.
+- A write to ``PEERS`` or ``BASE`` while the block is not idle
+  (``STATUS.idle`` = 0) gets SLVERR and changes nothing.
+- A write of a value outside its field's range gets SLVERR and changes
+  nothing.
+- Bits outside the fields read as 0 and are ignored on a write.
+
+Register map
+------------
+
+The following table gives the registers.
+
+=============== =========== ============ ============ ================================================
+Offset          Name        Access       Reset        Fields
+=============== =========== ============ ============ ================================================
+0x000           ``ID``      RO           0x53524501   [31:0] identifier
+0x004           ``CTRL``    RW           0x00000000   [0] enable
+0x008           ``STATUS``  RO           0x00000001   [0] idle
+0x00C           ``ERRORS``  RW1C         0x00000000   [7:0] sticky error bits (table below)
+0x010           ``PEERS``   RW, idle     0x00000010   [4:0] peer count ``P``, 1 to 16
+0x014           ``TOP_P``   RW           0x00200000   [21:0] top-p value, U1.21 (reset 1.0)
+0x018           ``LISTS``   RO           0x00000000   [31:0] lists sent on egress, wraps
+0x040 + 4p      ``BASE[p]`` RW, idle     0x00000000   [17:0] shard base of peer p (p = 0 to 15)
+=============== =========== ============ ============ ================================================
+
+``STATUS.idle`` is 1 when ``enable`` is clear, every lane has drained,
+no request is in flight and the egress is empty.
+
+The following table gives the fields of ``ERRORS``. Each bit is set by its
+event and cleared by writing 1 to it.
+
+===== ================= =============================================================
+Bit   Name              Set when
+===== ================= =============================================================
+0     ``nan_logit``     A logit is NaN
+1     ``inf_logit``     A logit is infinite
+2     ``id_overflow``   A token ID reaches 2^18 or more
+3     ``header``        A header's tag or peer differs from the expected one
+4     ``unsorted``      The keys of a shard rise
+5     ``chain_tag``     An upstream list's tag differs from the lane's request
+6     ``bad_stats``     A header's maximum or sum is unusable (section 8)
+7     ``zero_sum``      ``Z`` of a request is 0
+===== ================= =============================================================
+
+Enable and drain
+----------------
+
+While ``enable`` is set the lanes admit requests as their shards arrive.
+When ``enable`` clears, every lane finishes up to the newest request that any
+lane has admitted, then stops. Shards that wait in the ingress buffers are not
+in flight, and they stay there until ``enable`` is set again. ``STATUS.idle``
+rises when that last request has left the egress.
+
+Concurrent requests
+===================
+
+The following table gives the outcome wherever two requests can meet on one
+address or resource. Where the outcome is marked free, either order is
+correct and a testbench must accept both.
+
++--------------------------------------+--------------------------------------------------------------+
+| Meeting                              | Outcome                                                      |
++======================================+==============================================================+
+| Two bus writes to one register       | Writes are performed one at a time in the order in which     |
+|                                      | they are accepted, and the later value stands                |
++--------------------------------------+--------------------------------------------------------------+
+| Bus write of 1 to an ``ERRORS`` bit  | The bit stays set, because a hardware event wins over a      |
+| and its event in the same cycle      | clear in the same cycle                                      |
++--------------------------------------+--------------------------------------------------------------+
+| Bus read of ``ERRORS`` and an event  | Free: the read returns the bit before or after the event     |
+| in the same cycle                    |                                                              |
++--------------------------------------+--------------------------------------------------------------+
+| Bus read and write of one register   | Free: the read returns the old or the new value              |
++--------------------------------------+--------------------------------------------------------------+
+| Read of ``LISTS`` as a list leaves   | Free: the count before or after that list                    |
++--------------------------------------+--------------------------------------------------------------+
+| ``PEERS`` or ``BASE`` write while a  | The write gets SLVERR and changes nothing, because the block |
+| request is admitted                  | is not idle while any request is in flight                   |
++--------------------------------------+--------------------------------------------------------------+
+| ``CTRL`` write clearing ``enable``   | The drain point includes a request that a lane admits in the |
+| as a lane admits a request           | same cycle                                                   |
++--------------------------------------+--------------------------------------------------------------+
+| ``TOP_P`` write as a list is         | Free: the list uses the old or the new value, and every      |
+| accepted by normalization            | entry of one list uses the same value                        |
++--------------------------------------+--------------------------------------------------------------+
+| Upstream list and write-back on the  | Write-back goes first. The list's four beats wait in the     |
+| bank write ports                     | upstream buffer, which drains into the reserved slot on free |
+|                                      | write cycles, and no beat is lost                            |
++--------------------------------------+--------------------------------------------------------------+
+| Ingress and write-back on the bank   | Write-back goes first. The beat waits in the ingress buffer  |
+| write ports                          | and its credit is returned later                             |
++--------------------------------------+--------------------------------------------------------------+
+| Records of two tags at normalization | Each record is stored with its own tag, and tags are reduced |
+|                                      | in tag order, so the records of one tag never mix with       |
+|                                      | another                                                      |
++--------------------------------------+--------------------------------------------------------------+
+| One port several requests ahead of   | Each lane holds up to three requests waiting for their       |
+| another                              | upstream lists and stops returning credits beyond that       |
++--------------------------------------+--------------------------------------------------------------+
+
+Error behaviour
+===============
+
+The following table gives the behaviour in each case of bad input. Every
+case lets later requests run normally.
+
+================================== ============================================================ ===============
+Case                               Behaviour                                                    Bit
+================================== ============================================================ ===============
+NaN logit                          Lowest key, entry invalid on egress with probability 0       ``nan_logit``
+Infinite logit                     Clamped to the largest finite value of its sign              ``inf_logit``
+Token ID of 2^18 or more           Low 18 bits kept                                             ``id_overflow``
+Header tag not the expected one    Shard processed with the expected tag                        ``header``
+Header peer not the expected one   Shard processed as the expected peer                         ``header``
+Shard not sorted                   That request's entries are unspecified, but it still gives   ``unsorted``
+                                   eight egress beats with its tag
+Upstream list with another tag     Merged anyway                                                ``chain_tag``
+Header maximum +inf                Taken as 0x7F7FFFFF                                          to be confirmed
+Header maximum -inf                The peer adds zero to ``Z`` whatever its sum                 to be confirmed
+Header maximum NaN                 The peer adds zero to ``Z``                                  ``bad_stats``
+Sum NaN, infinite or negative      The peer adds zero to ``Z``                                  ``bad_stats``
+``Z`` = 0                          Every probability and cumulative probability of the list     ``zero_sum``
+                                   is 0, and the flags follow their rule
+Statistics late against the list   Lane 3 holds the list until its statistics are reduced, and
+                                   the latency ``L`` does not change
+Beat sent without a credit         Undefined (an error of the sender)
+Register value out of range        SLVERR, register unchanged
+================================== ============================================================ ===============
+
+Resets
+======
+
+Each reset is asserted asynchronously and released synchronously to its
+clock. No port accepts a transfer while the logic behind it is in reset. The
+following table gives what each reset alone does.
+
++----------------------+--------------------------------------------------------------------+
+| Reset                | Effect                                                             |
++======================+====================================================================+
+| ``rst_n`` alone      | Clears the lanes, normalization, the register file and the core    |
+|                      | side of the transfer between the clocks. No credit is returned,    |
+|                      | ``rxK_valid`` is ignored, ``eg_valid`` is low and the AXI4-Lite    |
+|                      | ready outputs are low. Registers return to their reset values and  |
+|                      | the next request has tag 0. After the reset ends each port returns |
+|                      | its 16 credits.                                                    |
++----------------------+--------------------------------------------------------------------+
+| ``axi_rst_n`` alone  | Clears the AXI4-Lite front end and the bus side of the transfer    |
+|                      | between the clocks. The register file and the datapath keep        |
+|                      | running, and the registers keep their values.                      |
++----------------------+--------------------------------------------------------------------+
+| Both                 | Both of the above.                                                 |
++----------------------+--------------------------------------------------------------------+
+
+The core reset reaches the front end's ready outputs at least one
+``axi_clk`` cycle before it reaches the register file. A transfer that the
+front end has accepted before then completes with SLVERR once the front end
+is out of reset. A bus reset alone leaves a write that it interrupts either
+completed or without effect, as the following table gives for each phase of
+the transfer.
+
++--------------------------------+----------------------------------------------------------+
+| Phase of the transfer when the | Outcome                                                  |
+| reset is asserted              |                                                          |
++================================+==========================================================+
+| Before the address and data    | Nothing is accepted or written.                          |
+| are accepted                   |                                                          |
++--------------------------------+----------------------------------------------------------+
+| Accepted by the front end, not | Core reset: SLVERR response. Bus reset: no write and no  |
+| yet at the register file       | response.                                                |
++--------------------------------+----------------------------------------------------------+
+| At the register file           | Core reset: the register returns to its reset value,     |
+|                                | SLVERR response. Bus reset: the write completes, no      |
+|                                | response.                                                |
++--------------------------------+----------------------------------------------------------+
+| Response presented, not yet    | Core reset: the response completes as presented. Bus     |
+| accepted                       | reset: the response is dropped.                          |
++--------------------------------+----------------------------------------------------------+
+
+The following table gives the minimum length of each reset, with both clocks
+running.
+
+============== ================== ===========================================
+Reset          Minimum length     Cleared within that time
+============== ================== ===========================================
+``rst_n``      to be confirmed    Synchronizers, the reset distribution to the
+                                  partitions, every pipeline and handshake
+``axi_rst_n``  to be confirmed    Synchronizers, the front end and its side
+                                  of the transfer
+============== ================== ===========================================
+
+Every sender on a receive port must be reset while ``rst_n`` is low, and must
+be out of reset and counting credits before ``rst_n`` rises.
+
+Partition ports
+===============
+
+These ports are seen only by chip integration and by the partition
+testbenches. Every partition port is on ``clk`` and is registered by the top
+in the channel beside it.
+
+Merge lane
+----------
+
+The following table gives the ports of ``sre_lane``.
+
+===================== ========= ====== ========================================================
+Port                  Direction Width  Description
+===================== ========= ====== ========================================================
+``clk``               in        1      Core clock
+``rst_n``             in        1      Synchronous reset, active low
+``scan_en``           in        1      Scan shift enable
+``scan_in``           in        8      Scan chain inputs
+``scan_out``          out       8      Scan chain outputs
+``cfg_lane``          in        2      Lane number, tied per instance
+``cfg_enable``        in        1      ``CTRL.enable``
+``cfg_drain_tag``     in        8      First tag not to admit while ``cfg_enable`` is 0
+``cfg_peers``         in        5      Peer count ``P``, 1 to 16
+``cfg_base``          in        72     Bases of peers lane, lane + 4, lane + 8, lane + 12,
+                                       18 bits each, lowest first
+``rx_data``           in        512    Receive beat
+``rx_valid``          in        1      Beat valid
+``rx_sop``            in        1      Header beat
+``rx_credit``         out       1      Credit pulse
+``cin_valid``         in        1      Upstream list beat valid
+``cin_tag``           in        8      Upstream list tag
+``cin_data``          in        816    16 entries, entry i at [51i+50 : 51i], entry 0 highest
+``cin_credit``        out       1      Permission for one whole upstream list
+``cout_valid``        out       1      List beat valid
+``cout_tag``          out       8      List tag
+``cout_data``         out       816    16 entries, as ``cin_data``
+``cout_credit``       in        1      Permission for one whole list
+``st_valid``          out       1      Statistics record valid
+``st_data``           out       76     Record (table below)
+``st_credit``         in        1      One request's records reduced
+``sts_event``         out       6      Event pulses, bits 0 to 5 of ``ERRORS``
+``sts_next_tag``      out       8      Tag of the next request the lane would admit
+``sts_busy``          out       1      A request admitted and not yet sent downstream
+===================== ========= ====== ========================================================
+
+A lane admits a new request only when ``cfg_enable`` is 1 or
+``sts_next_tag`` differs from ``cfg_drain_tag``, only when slots for the whole
+request and its upstream list are free, and, if the request has shards, only
+with a statistics credit.
+
+Normalization
+-------------
+
+The following table gives the ports of ``sre_norm``.
+
+===================== ========= ====== ========================================================
+Port                  Direction Width  Description
+===================== ========= ====== ========================================================
+``clk``               in        1      Core clock
+``rst_n``             in        1      Synchronous reset, active low
+``scan_en``           in        1      Scan shift enable
+``scan_in``           in        8      Scan chain inputs
+``scan_out``          out       8      Scan chain outputs
+``cfg_peers``         in        5      Peer count ``P``
+``cfg_top_p``         in        22     Top-p value, U1.21
+``cin_valid``         in        1      List beat valid, from lane 3
+``cin_tag``           in        8      List tag
+``cin_data``          in        816    16 entries
+``cin_credit``        out       1      Permission for one whole list
+``st_valid``          in        4      Record valid, one bit per lane
+``st_data``           in        304    Lane k's record at [76k+75 : 76k]
+``st_credit``         out       4      One bit per lane
+``eg_data``           out       512    Egress beat
+``eg_valid``          out       1      Beat valid
+``eg_last``           out       1      Beat 7 of a list
+``eg_tag``            out       8      Request tag
+``eg_ready``          in        1      Ready from the top's egress registers
+``sts_event``         out       2      Pulses of ``bad_stats`` (bit 0) and ``zero_sum`` (bit 1)
+``sts_busy``          out       1      A list or record held
+===================== ========= ====== ========================================================
+
+Chain link
+----------
+
+A list is four beats on consecutive cycles (``cout_valid`` high for four
+cycles in a row), and beat ``b`` holds entries ``16b`` to ``16b + 15``. The
+receiver counts beats modulo 4, and the reset clears both sides. One credit
+pulse allows one whole list, and no credit exists after reset. A lane pulses
+``cin_credit`` when it has reserved the upstream slot of its next waiting
+request and its four-row upstream buffer is free. Normalization pulses its
+``cin_credit`` for the next tag only when that tag's ``M`` and 1/``Z`` are
+ready and the egress buffer has room for all eight beats. Lane 0 has no
+upstream, and its ``cin_valid`` is tied to 0.
+
+Statistics link
+---------------
+
+The following table gives a statistics record.
+
+=========== ================================
+Bits        Field
+=========== ================================
+[75:68]     Tag
+[67:64]     Peer
+[63:32]     Shard maximum, FP32
+[31:0]      Shard sum, FP32
+=========== ================================
+
+Each lane starts with four credits and no pulses at reset. A lane spends one
+credit to admit a request that has shards, and sends one record per shard,
+with the tag and peer as processed. Normalization stores the records of up to
+four tags per lane and pulses ``st_credit[k]`` when it has reduced lane
+``k``'s records of a tag. A lane with no peer sends no record and needs no
+credit.
