@@ -1,0 +1,320 @@
+# ------------------------------------------------------------------
+# scan.tcl         Scan flops, chains and scan enable tree
+# ------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+
+load_stage 2_pdn
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+proc find_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "no cell $name"
+  }
+  return $master
+}
+
+proc port_net {name} {
+  global block
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# ------------------------------------------------------------------
+# Flop swap
+# ------------------------------------------------------------------
+
+# SDFH has the pins of DFFHQN and adds SE and SI; its QN is the
+# complement of D as before, and of SI in shift, so chains invert.
+# The masters differ in pin count, so each flop is rebuilt under its
+# own name rather than swapped in place.
+proc replace_flop {inst master} {
+  global block
+  set name   [$inst getName]
+  set module [$inst getModule]
+  set nets {}
+  foreach pin {D CLK QN} {
+    lappend nets $pin [[$inst findITerm $pin] getNet]
+  }
+  set location [$inst getLocation]
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block $master $name]
+  if {$module ne "NULL" && $module ne [$block getTopModule]} {
+    $module addInst $flop
+  }
+  foreach {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$flop findITerm $pin] connect $net
+    }
+  }
+  return $flop
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} $name -> base suffix]} {
+    continue
+  }
+  if {[dict exists $scan_flop_map $base]} {
+    lappend scan_flops [replace_flop $inst [find_master "[dict get $scan_flop_map $base]$suffix"]]
+  } elseif {[string match SDFH* $base]} {
+    lappend scan_flops $inst
+  }
+}
+global_connect
+puts "scan: [llength $scan_flops] flops on scan"
+
+set scan_en_net [port_net scan_en]
+foreach inst $scan_flops {
+  [$inst findITerm SE] connect $scan_en_net
+}
+
+# ------------------------------------------------------------------
+# First placement
+# ------------------------------------------------------------------
+
+global_placement -density $place_density -random_seed $place_seed
+
+# ------------------------------------------------------------------
+# Clock domains
+# ------------------------------------------------------------------
+
+# A flop's domain is the clock port that its CLK pin traces back to,
+# through buffers, inverters and clock gates.
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$inst findITerm A]
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set iterm $next
+  }
+  return ""
+}
+
+set domains [dict create]
+foreach inst $scan_flops {
+  set root [clock_root [$inst findITerm CLK]]
+  if {$root ni $scan_clocks} {
+    error "flop [$inst getName] is clocked from '$root', not from $scan_clocks"
+  }
+  dict lappend domains $root $inst
+}
+
+# ------------------------------------------------------------------
+# Location order
+# ------------------------------------------------------------------
+
+# Flops are ordered in a serpentine over bands of the core, starting
+# at the east, so that each chain and each tree branch covers one
+# compact region and a chain of two bands ends where it began.
+proc serpentine {insts bands} {
+  set with_y {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend with_y [list $inst $x $y]
+  }
+  set with_y [lsort -integer -index 2 $with_y]
+  set count [llength $with_y]
+  set ordered {}
+  for {set band 0} {$band < $bands} {incr band} {
+    set first [expr {$band * $count / $bands}]
+    set last  [expr {($band + 1) * $count / $bands - 1}]
+    set slice [lsort -integer -index 1 [lrange $with_y $first $last]]
+    if {$band % 2 == 0} {
+      set slice [lreverse $slice]
+    }
+    foreach entry $slice {
+      lappend ordered [lindex $entry 0]
+    }
+  }
+  return $ordered
+}
+
+# ------------------------------------------------------------------
+# Chains
+# ------------------------------------------------------------------
+
+# Chains are shared out between the domains by flop count, at least
+# one a domain; each chain is one contiguous stretch of its domain's
+# serpentine.
+set total_flops [llength $scan_flops]
+set chain_plan {}
+set chains_left $scan_chains
+set domain_names [lsort [dict keys $domains]]
+foreach root $domain_names {
+  set flops [dict get $domains $root]
+  set share [expr {max(1, round(double([llength $flops]) * $scan_chains / $total_flops))}]
+  if {$root eq [lindex $domain_names end]} {
+    set share $chains_left
+  }
+  set chains_left [expr {$chains_left - $share}]
+  lappend chain_plan $root $share
+}
+
+proc is_sync_first {inst} {
+  global sync_first_stage
+  foreach pattern $sync_first_stage {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc connect_output {port_name net} {
+  global block
+  set port_net [port_net $port_name]
+  set driver ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set inst [expr {$driver eq "" ? "" : [$driver getInst]}]
+  set input [expr {$inst eq "" ? "NULL" : [$inst findITerm A]}]
+  if {$input ne "NULL" && [llength [$inst getITerms]] <= 4} {
+    # keep the port buffer and drive it from the chain
+    $input disconnect
+    $input connect $net
+  } else {
+    if {$driver ne ""} {
+      $driver disconnect
+    }
+    [$block findBTerm $port_name] connect $net
+    if {[llength [$port_net getITerms]] == 0 && [llength [$port_net getBTerms]] == 0} {
+      odb::dbNet_destroy $port_net
+    }
+  }
+}
+
+set chain_file [open $layout_dir/scan_chains.txt w]
+set chain 0
+foreach {root share} $chain_plan {
+  set flops [serpentine [dict get $domains $root] [expr {2 * $share}]]
+  set count [llength $flops]
+  for {set part 0} {$part < $share} {incr part} {
+    set members [lrange $flops [expr {$part * $count / $share}] [expr {($part + 1) * $count / $share - 1}]]
+    # never end a chain on a synchronizer's first stage
+    while {[is_sync_first [lindex $members end]]} {
+      set members [linsert [lrange $members 0 end-1] 0 [lindex $members end]]
+    }
+    set previous [port_net "scan_in\[$chain\]"]
+    foreach inst $members {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_net_[$inst getName]"]
+        [$inst findITerm QN] connect $previous
+      }
+    }
+    connect_output "scan_out\[$chain\]" $previous
+    puts $chain_file "chain $chain domain $root length [llength $members] first [[lindex $members 0] getName] last [[lindex $members end] getName]"
+    foreach inst $members {
+      puts $chain_file "  [$inst getName]"
+    }
+    incr chain
+  }
+}
+close $chain_file
+puts "scan: $chain chains stitched"
+
+# ------------------------------------------------------------------
+# Scan enable tree
+# ------------------------------------------------------------------
+
+# scan_en is held by case analysis in the functional mode, where the
+# repair steps leave it alone, so its tree is built here by location.
+proc build_tree {source_net sinks level} {
+  global block scan_buffer max_fanout
+  if {[llength $sinks] <= $max_fanout} {
+    foreach iterm $sinks {
+      $iterm connect $source_net
+    }
+    return
+  }
+  set by_inst [dict create]
+  set insts {}
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    dict set by_inst $inst $iterm
+    lappend insts $inst
+  }
+  set groups [expr {int(ceil(double([llength $sinks]) / $max_fanout))}]
+  set ordered [serpentine $insts [expr {max(1, int(sqrt($groups)))}]]
+  set count [llength $ordered]
+  set buffer_inputs {}
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $ordered [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name "scan_en_l${level}_$group"
+    set buffer [odb::dbInst_create $block [find_master $scan_buffer] $name]
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm Y] connect $net
+    foreach inst $members {
+      set iterm [dict get $by_inst $inst]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend buffer_inputs [$buffer findITerm A]
+  }
+  build_tree $source_net $buffer_inputs [expr {$level + 1}]
+}
+
+set enable_sinks {}
+foreach iterm [$scan_en_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend enable_sinks $iterm
+  }
+}
+foreach iterm $enable_sinks {
+  $iterm disconnect
+}
+build_tree $scan_en_net $enable_sinks 0
+global_connect
+
+run_hook scan
+save_stage 3_scan

@@ -1,0 +1,122 @@
+# ------------------------------------------------------------------
+# setup.tcl        Libraries, design and settings of every stage
+# ------------------------------------------------------------------
+
+set design      $::env(LAYOUT_DESIGN)
+set layout_dir  $::env(LAYOUT_DIR)
+set flow_dir    [file dirname [file normalize [info script]]]
+set platform    [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) \
+                         : "$::env(FLOW_HOME)/platforms/asap7"}]
+file mkdir $layout_dir
+
+set_thread_count 4
+
+source $flow_dir/config/$design.tcl
+
+# ------------------------------------------------------------------
+# Hooks
+# ------------------------------------------------------------------
+
+# A hook file may define hook_STEP procedures for tool settings that
+# lie outside the OpenROAD command set.
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+proc run_hook {step} {
+  if {[llength [info procs hook_$step]]} {
+    hook_$step
+  }
+}
+
+# ------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------
+
+set lef_files [list \
+  $platform/lef/asap7_tech_1x_201209.lef \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform/lef/fakeregfile_64x64.lef]
+
+proc liberty_files {corner} {
+  global platform
+  set lib_dir $platform/lib/NLDM
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA} {
+      lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
+    }
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  lappend files $lib_dir/fakeregfile_64x64.lib
+  return $files
+}
+
+proc read_libraries {} {
+  global lef_files block_views
+  foreach lef $lef_files {
+    read_lef $lef
+  }
+  foreach lib [liberty_files SS] {
+    read_liberty $lib
+  }
+  foreach {block lef lib} $block_views {
+    read_lef $lef
+    read_liberty $lib
+  }
+}
+
+# ------------------------------------------------------------------
+# Timing setup
+# ------------------------------------------------------------------
+
+# Derates stand for the 5% on-chip variation of sign-off. The bank
+# view is typical only and takes a further 10%.
+proc setup_timing {} {
+  global platform
+  read_sdc $::env(LAYOUT_SDC)
+  source $platform/setRC.tcl
+  set_timing_derate -early 0.95
+  set_timing_derate -late  1.05
+  set banks [get_lib_cells -quiet */fakeregfile_64x64]
+  if {[llength $banks]} {
+    set_timing_derate -cell_delay -early 0.855 $banks
+    set_timing_derate -cell_delay -late  1.155 $banks
+  }
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *ASRH* DFFL* SDFL* DHL* DLL*}
+  run_hook timing
+}
+
+proc load_stage {stage} {
+  global layout_dir
+  read_libraries
+  read_db $layout_dir/$stage.odb
+  setup_timing
+}
+
+proc save_stage {stage} {
+  global layout_dir
+  write_db  $layout_dir/$stage.odb
+  write_def $layout_dir/$stage.def
+}
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+proc report_stage {stage} {
+  global layout_dir
+  set report $layout_dir/$stage.rpt
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $report
+  report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
+  report_tns -digits 1 >> $report
+  report_wns -digits 1 >> $report
+  report_design_area >> $report
+  puts "$stage:"
+  report_wns -digits 1
+  report_tns -digits 1
+  report_design_area
+}
