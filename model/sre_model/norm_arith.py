@@ -86,7 +86,11 @@ def fp32_value(bits):
 
 
 def fp32_to_fixed(bits):
-    """Signed fixed point with 22 fraction bits, truncated toward zero, saturated."""
+    """Signed fixed point with 22 fraction bits, saturated.
+
+    The magnitude is truncated, and a negative value is its one's complement,
+    which lies at most one step below the exact value.
+    """
     field = (bits >> 23) & 0xFF
     mantissa = (bits & 0x7FFFFF) | (1 << 23)
     if field == 0:
@@ -99,7 +103,7 @@ def fp32_to_fixed(bits):
             magnitude = mantissa << shift
         else:
             magnitude = mantissa >> -shift
-    return -magnitude if fp32_sign(bits) else magnitude
+    return ~magnitude if fp32_sign(bits) else magnitude
 
 
 # ----------------------------------------------------------------------------
@@ -287,7 +291,7 @@ def error_bound():
 
     It holds for logits and maxima below 2^15 in magnitude, Z of at least 1
     and every contributing sum below 2^30.  It is the sum, in units of 2^-22,
-    of the logit truncation (1), the exponent rounding and log2(e) constant
+    of the logit conversion (1), the exponent rounding and log2(e) constant
     (0.5), the exponential tables and products (1.6), the same three for Z
     with its maxima, terms, mantissa and reciprocal (4.3), the product of E
     and 1/Z (0.5) and the final rounding (1).

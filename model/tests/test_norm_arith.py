@@ -146,9 +146,9 @@ class SpecialCases(unittest.TestCase):
 
     def test_fixed_point(self):
         self.assertEqual(na.fp32_to_fixed(bits_of(1.0)), 1 << 22)
-        self.assertEqual(na.fp32_to_fixed(bits_of(-2.5)), -(5 << 21))
+        self.assertEqual(na.fp32_to_fixed(bits_of(-2.5)), -(5 << 21) - 1)
         self.assertEqual(na.fp32_to_fixed(0x7F7FFFFF), na.FIX_MAX)
-        self.assertEqual(na.fp32_to_fixed(0xFF7FFFFF), -na.FIX_MAX)
+        self.assertEqual(na.fp32_to_fixed(0xFF7FFFFF), -na.FIX_MAX - 1)
         self.assertEqual(na.fp32_to_fixed(0x00000001), 0)
 
     def test_recover(self):
