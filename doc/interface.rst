@@ -219,12 +219,13 @@ Arithmetic
 
 Normalization recovers the logit of each entry as the inverse of the ordered
 form. An ordered logit below 0x00800000 can only come from a NaN, and such an
-entry is marked invalid with probability 0. From the statistics records of
-the ``P`` peers of a tag it forms the global maximum ``M`` and the rescaled
-sum ``Z`` (the sum over peers of the shard sum times exp(shard maximum -
-``M``)). The following values are then given:
+entry, like an invalid one, gets probability 0. From the statistics records
+of the ``P`` peers of a tag it forms the global maximum ``M`` and the
+rescaled sum ``Z`` (the sum over peers of the shard sum times exp(shard
+maximum - ``M``)). The following values are then given:
 
-- probability(i) = exp(logit(i) - ``M``) / ``Z``, as U1.21.
+- probability(i) = exp(logit(i) - ``M``) / ``Z``, rounded to U1.21 and
+  saturated at 1.0.
 - cumulative(i) is the sum of probability(0) to probability(i), formed
   exactly from the 22-bit probabilities in a wider carry and then saturated
   at 0x200000.
@@ -232,11 +233,39 @@ sum ``Z`` (the sum over peers of the shard sum times exp(shard maximum -
   ``i`` is below the top-p value, so entry 0 has its flag set whenever top-p
   is above 0.
 
-The error bound of the probability against a double-precision computation of
-the same formula, and the rounding of each step, are stated by the
-normalization design and checked by its testbench (to be added). The
-cumulative probability and the flags are exact functions of the 22-bit
-probabilities.
+The arithmetic is fixed point and bit exact against the project's reference
+model (``sre_model.norm_arith``), which the testbenches use. The following
+table gives the formats of its steps.
+
+================================ ==============================================================
+Quantity                         Format
+================================ ==============================================================
+Logit and maximum                Signed, 38 bits with 22 fraction bits, saturated at a magnitude
+                                 of 2^15. The magnitude is truncated, and a negative value is
+                                 its one's complement, at most one step below the exact value
+Argument logit - ``M``           Signed, 31 bits with 22 fraction bits, clamped to [-256, 256)
+Exponential                      Mantissa in [2^22, 2^23) and an integer exponent. 2^f comes
+                                 from two 64-entry tables and a linear term in the low 10 bits
+Rescaled sum ``Z``               70-bit accumulator with 40 guard bits below the largest sum
+                                 exponent, normalized to a 24-bit mantissa
+Reciprocal 1/``Z``               floor((2^47 - 1) / mantissa), 24 bits, with an exponent
+Probability                      U1.21, rounded to nearest, saturated at 1.0 (0x200000)
+Cumulative probability           Exact sum of the probabilities, saturated at 0x200000
+================================ ==============================================================
+
+Against a double-precision computation of the same formula, every
+probability is within 9 x 2^-22 (4.5 units of the last place of U1.21, about
+2.1e-6). The bound holds when the logits and maxima are below 2^15 in
+magnitude, ``Z`` is at least 1 and every sum that adds to ``Z`` is below
+2^30. The cumulative probability and the flags are exact functions of the
+22-bit probabilities, so before saturation cumulative(i) is within
+(i + 1) x 9 x 2^-22 of the double-precision sum, and a flag can differ from
+a double-precision comparison only where top-p lies within that distance.
+
+A logit above ``M`` (a header maximum below its own shard's logits) follows
+the same formula, with its argument clamped below 256 and its probability
+saturated at 1.0. A logit or maximum of 2^15 or more in
+magnitude is saturated, and the bound above does not apply to it.
 
 The top-p value (register ``TOP_P``) is sampled once per list, when its
 first chain beat is accepted by normalization, and every entry of a list uses
@@ -382,12 +411,13 @@ Header peer not the expected one   Shard processed as the expected peer         
 Shard not sorted                   That request's entries are unspecified, but it still gives   ``unsorted``
                                    eight egress beats with its tag
 Upstream list with another tag     Merged anyway                                                ``chain_tag``
-Header maximum +inf                Taken as 0x7F7FFFFF                                          to be confirmed
-Header maximum -inf                The peer adds zero to ``Z`` whatever its sum                 to be confirmed
+Header maximum +inf                Taken as 0x7F7FFFFF                                          none
+Header maximum -inf                The peer adds zero to ``Z`` whatever its sum                 none
 Header maximum NaN                 The peer adds zero to ``Z``                                  ``bad_stats``
-Sum NaN, infinite or negative      The peer adds zero to ``Z``                                  ``bad_stats``
+Sum +0.0 or -0.0                   The peer adds zero to ``Z``                                  none
+Sum NaN, infinite or below zero    The peer adds zero to ``Z``                                  ``bad_stats``
 ``Z`` = 0                          Every probability and cumulative probability of the list     ``zero_sum``
-                                   is 0, and the flags follow their rule
+                                   is 0, and every flag is 1 when top-p is above 0
 Statistics late against the list   Lane 3 holds the list until its statistics are reduced, and
                                    the latency ``L`` does not change
 Beat sent without a credit         Undefined (an error of the sender)

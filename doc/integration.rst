@@ -1,0 +1,178 @@
+=================================
+Tilcara-SRE Integration Notes
+=================================
+
+.. sectnum::
+   :suffix: .
+
+Block
+=====
+
+Tilcara-SRE is a hard block in ASAP7 with a core clock of 740.7 ps. The
+accelerator carries two instances, one per scale-up endpoint. The block is
+delivered as one hard macro (``sre_top``) that contains four instances of the
+merge lane (``sre_lane``) and one of normalization (``sre_norm``). Its ports,
+formats and registers are given in the Tilcara-SRE Interface Specification
+and its design in the Tilcara-SRE Specification.
+
+Two revisions ship, because the chip floorplan revision that the ECO answers
+has not yet been decided. The base revision places the egress port on the
+middle third of the east edge. The ECO revision places it on the southern
+third and meets the longer link-layer wiring of that floorplan. Both are
+rebuilt from the repository, and the ECO revision is made from the routed
+database of the base revision.
+
+Hand-off views
+==============
+
+The Makefile builds the views of both revisions. The following table lists
+them. Only the top is needed to integrate the block,
+and the partition views are delivered for flat timing and debug.
+
+================= ======================= ============================ ===========================
+View              Levels                  Corners                      Notes
+================= ======================= ============================ ===========================
+GDS               top, with partitions    none                         Merged, partitions and banks
+                                                                       included
+LEF               top, each partition     none                         Abstract with pins and
+                                                                       blockages up to the top layer
+Liberty           top, each partition     SS 0.63 V 100 C, FF          Timing views from the routed
+                                                                       design
+Netlist           top, each partition     none                         Verilog after routing, with
+                                                                       scan stitched
+SPEF              top, each partition     SS, FF                       Extracted after routing
+SDC               top, each partition     ``func`` and ``shift``       Constraints of each mode
+================= ======================= ============================ ===========================
+
+The file names and their folders are to be confirmed by the build (section 8).
+The Liberty view of each bank is typical only, so every figure of the views
+that depends on a bank path is an estimate.
+
+Pins
+====
+
+Every top-level port is registered next to its pin. The following table
+gives the edges of the top's pins. The outline is about 307 um wide and
+372 um tall (to be measured).
+
+============================ ======= ============================================== ===============
+Interface                    Pins    Edge and position                              Layers
+============================ ======= ============================================== ===============
+Receive ports 0 to 3         2,060   West, port 0 northmost, each beside its lane   to be confirmed
+Egress (base)                523     East, middle third, in port order              to be confirmed
+Egress (ECO)                 523     East, southern third, in the same order        to be confirmed
+AXI4-Lite                    106     North, eastern half                            to be confirmed
+Clocks and resets            4       North, middle                                  to be confirmed
+Scan                         97      South                                          to be confirmed
+============================ ======= ============================================== ===============
+
+The chip must route each interface to its edge. The receive and egress
+budgets of section 7 assume that the link layer's registers sit within the
+wiring that those budgets allow.
+
+Clocks
+======
+
+The following table gives the two clocks.
+
+=========== ============= ============ =========== ===============================================
+Clock       Pin           ``func``     ``shift``   Relation
+=========== ============= ============ =========== ===============================================
+Core        ``clk``       740.7 ps     10 ns       Master
+AXI4-Lite   ``axi_clk``   1481.4 ps    10 ns       Synchronous with ``clk``, rising edges aligned
+                                                   with every second rising edge of ``clk``
+=========== ============= ============ =========== ===============================================
+
+The chip must derive both clocks from one source and deliver them with their
+rising edges aligned at the pins, because paths between the two domains are
+timed as single-cycle synchronous paths. The block's clock tree balances
+both clocks to one insertion delay, which is to be measured and is given in
+the Liberty view. The uncertainty assumed is 22 ps for setup and 8 ps for
+hold. The AXI4-Lite budgets are timed against ``axi_clk``.
+
+Resets
+======
+
+Each clock domain has its own active-low reset, ``rst_n`` for the core and
+``axi_rst_n`` for the bus. Both are asserted asynchronously and synchronized
+inside the block, so they can come from any source. Their minimum lengths
+and the effect of each reset alone are given in the Tilcara-SRE Interface
+Specification.
+
+Every sender on a receive port must be reset while ``rst_n`` is low, and must
+be out of reset and counting credits before ``rst_n`` rises. After the core
+reset ends, each port returns its 16 credits on consecutive cycles, and a
+sender that leaves reset later loses them. The chip's reset controller must
+therefore release the link layer's senders no later than ``rst_n``.
+
+Power
+=====
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. The top's grid
+uses M8 and M9, and each partition's grid reaches up to M6, where the top's
+grid feeds it. The following table gives the power figures.
+
+================================== ===================== ===============
+Item                               Figure                Measured
+================================== ===================== ===============
+Banks (64 at 2 mW)                 128 mW                by rule
+Logic, sustained workload          to be measured        to be measured
+Static IR drop, top grid           at most 2.0%          to be measured
+Static IR drop, each partition     at most 1.0%          to be measured
+================================== ===================== ===============
+
+The IR shares add to the 3% limit per rail at the partitions' cells, measured
+from the block's supply pins. The chip's grid must feed the block's M9
+straps with its own drop outside that budget. The bank power of 2 mW is the
+figure of the specification, because the kit's view of the bank has no
+usable energy figures, and the build analyses power with a copy of that view
+whose energy tables are zero.
+
+Revisions
+=========
+
+The ECO revision changes the top alone. The following table gives the
+differences that integration sees.
+
+=========================== ========================= =========================
+Item                        Base                      ECO
+=========================== ========================= =========================
+Egress pins                 East, middle third        East, southern third
+Receive-port budget         300 ps                    390 ps
+Egress budget               300 ps                    370 ps
+AXI4-Lite budget            590 ps                    590 ps
+Partitions                  as built                  unchanged
+Clock tree                  as built                  unchanged
+Logic                       as built                  equivalent to the base
+=========================== ========================= =========================
+
+A budget is the delay outside the block, counted from the clock edge, and it
+applies to every pin of its interface in both directions. The receive credits
+and the egress ready therefore carry the same budget as their data. The ECO
+repairs by resizing and buffering cells that are not clock cells, within 3%
+of the instances of each level, and its change report gives the count per
+level and a comparison of the clock trees.
+
+Checks
+======
+
+The following table gives the checks that are run on each revision before
+hand-off. Each level passes sign-off on its own, the ECO at its own budgets.
+
+=================================== ==============================================================
+Check                               Passes when
+=================================== ==============================================================
+Sign-off of each level              ``SIGNOFF PASS`` for the top, the lane and normalization
+Sign-off of the ECO revision        ``SIGNOFF PASS`` for each level under its ECO configuration
+Flat timing across the hierarchy    No setup or hold violation at SS and FF through the partition
+                                    boundaries
+Scan shift simulation               Every one of the 48 chains shifts a pattern through
+Four-state simulation after reset   No control output is unknown after reset
+Vt mix                              SLVT at most 35% of the cells of each level
+Floorplan and scan check            Utilization, keep-outs, pin sides, macro orientation, chains
+                                    and routing layers as specified
+ECO change report                   At most 3% changed per level and no difference in the clock
+                                    tree
+=================================== ==============================================================
+
+The make targets that run these checks are to be confirmed by the build.
