@@ -290,16 +290,23 @@ Access rules
 ------------
 
 The registers are 32 bits wide at 12-bit byte addresses and are held in the
-register file on ``clk``. The following rules apply to every access:
+register file on ``clk``. The front end performs one transfer at a time. It
+raises ``s_axi_awready`` and ``s_axi_wready`` together, for one cycle, once it
+has seen both ``s_axi_awvalid`` and ``s_axi_wvalid``, and it raises
+``s_axi_arready`` for one cycle once it has seen ``s_axi_arvalid``. When a
+write and a read wait together they are taken in turn, the write first after
+a bus reset. The following rules apply to every access:
 
 - A write with ``s_axi_wstrb`` other than 4'b1111 gets SLVERR and changes
   nothing.
 - An access to an unmapped address gets SLVERR, and a read returns 0.
+- A write to a read-only register (``ID``, ``STATUS``, ``LISTS``) gets SLVERR.
 - A write to ``PEERS`` or ``BASE`` while the block is not idle
   (``STATUS.idle`` = 0) gets SLVERR and changes nothing.
-- A write of a value outside its field's range gets SLVERR and changes
-  nothing.
-- Bits outside the fields read as 0 and are ignored on a write.
+- A write to ``PEERS`` whose bits [4:0] are outside 1 to 16 gets SLVERR and
+  changes nothing.
+- Address bits [1:0] are ignored. Bits outside the fields read as 0 and are
+  ignored on a write.
 
 Register map
 ------------
@@ -360,21 +367,27 @@ correct and a testbench must accept both.
 | Two bus writes to one register       | Writes are performed one at a time in the order in which     |
 |                                      | they are accepted, and the later value stands                |
 +--------------------------------------+--------------------------------------------------------------+
+| A bus read and a bus write waiting   | They are taken in turn (section 6.1), and the read returns   |
+| together                             | the value that the transfers before it left                  |
++--------------------------------------+--------------------------------------------------------------+
 | Bus write of 1 to an ``ERRORS`` bit  | The bit stays set, because a hardware event wins over a      |
 | and its event in the same cycle      | clear in the same cycle                                      |
 +--------------------------------------+--------------------------------------------------------------+
 | Bus read of ``ERRORS`` and an event  | Free: the read returns the bit before or after the event     |
 | in the same cycle                    |                                                              |
 +--------------------------------------+--------------------------------------------------------------+
-| Bus read and write of one register   | Free: the read returns the old or the new value              |
-+--------------------------------------+--------------------------------------------------------------+
-| Read of ``LISTS`` as a list leaves   | Free: the count before or after that list                    |
+| Read of ``LISTS`` as a list leaves   | Free: the count before or after that list. The count rises   |
+|                                      | when the last beat of a list is transferred at the egress    |
+|                                      | pins                                                         |
 +--------------------------------------+--------------------------------------------------------------+
 | ``PEERS`` or ``BASE`` write while a  | The write gets SLVERR and changes nothing, because the block |
 | request is admitted                  | is not idle while any request is in flight                   |
 +--------------------------------------+--------------------------------------------------------------+
 | ``CTRL`` write clearing ``enable``   | The drain point includes a request that a lane admits in the |
 | as a lane admits a request           | same cycle                                                   |
++--------------------------------------+--------------------------------------------------------------+
+| ``CTRL`` write setting ``enable``    | Admission resumes, and the drain point no longer applies     |
+| during a drain                       |                                                              |
 +--------------------------------------+--------------------------------------------------------------+
 | ``TOP_P`` write as a list is         | Free: the list uses the old or the new value, and every      |
 | accepted by normalization            | entry of one list uses the same value                        |
