@@ -1,0 +1,80 @@
+# ------------------------------------------------------------------
+# sre_lane_func.sdc   Merge lane constraints, functional mode
+# ------------------------------------------------------------------
+
+# ==================================================================
+# Clock
+# ==================================================================
+
+create_clock -name clk -period 740.7 [get_ports clk]
+set_clock_uncertainty -setup 22 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ==================================================================
+# Mode
+# ==================================================================
+
+# Functional mode holds the scan enable low, so scan muxes and clock gate test pins stay static
+set_case_analysis 0 [get_ports scan_en]
+
+# ==================================================================
+# Derates
+# ==================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The bank view is typical only, so its delays and its setup and hold checks carry 10%
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
+
+# ==================================================================
+# Drivers and loads
+# ==================================================================
+
+# Timing views are written without drivers, because the view would count the driver into every arc
+if {![info exists ::sdc_timing_views] || !$::sdc_timing_views} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# ==================================================================
+# Port budgets
+# ==================================================================
+
+source /opt/signoff/sdc.tcl
+
+proc set_port_budget {reference delay patterns} {
+    foreach direction {input output} {
+        set ports [get_ports -filter "direction == $direction" $patterns]
+        if {![llength $ports]} continue
+        set_${direction}_delay {*}$reference -max $delay $ports
+        set_${direction}_delay {*}$reference -min 0      $ports
+    }
+}
+
+# Every port meets a top-level register, which takes 300 ps of the cycle
+set core     [at_mean_arrival clk]
+set boundary 300
+
+# Receive port and chain links
+set_port_budget $core $boundary {rx_*}
+set_port_budget $core $boundary {cin_*}
+set_port_budget $core $boundary {cout_*}
+
+# Statistics link to normalization
+set_port_budget $core $boundary {st_*}
+
+# Synchronized reset, configuration and status
+set_port_budget $core $boundary {rst_n cfg_* sts_*}
+
+# Scan ports, idle in this mode
+set_port_budget $core $boundary {scan_in* scan_out*}
