@@ -5,7 +5,7 @@
 source [file dirname [info script]]/setup.tcl
 
 read_libraries
-read_verilog $::env(LAYOUT_NETLIST)
+read_verilog $netlist
 link_design $design
 setup_timing
 
@@ -41,15 +41,40 @@ proc snap {value step} {
   return [expr {round(ceil($value / $step - 1e-6)) * $step}]
 }
 
+proc find_instance {name} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  return $inst
+}
+
+proc master_size {inst} {
+  global dbu
+  set master [$inst getMaster]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
 # The lane and normalization are sized from their area at the
-# starting utilization; the top is sized from its partitions.
+# starting utilization. The top is sized from its partitions: the
+# receive strip, the lane stack, a channel, the normalization column
+# and the egress strip across, and the lane stack with its margins
+# from north to south.
 if {[info exists core_utilization]} {
   set core_area  [expr {($cell_area + $macro_area) / $core_utilization}]
   set core_h     [snap $core_height $row_height]
   set core_w     [snap [expr {$core_area / $core_h}] $site_width]
 } else {
-  set core_w     [snap [outline_width] $site_width]
-  set core_h     [snap [outline_height] $row_height]
+  lassign [master_size [find_instance [lindex $lane_instances 0]]] lane_w lane_h
+  lassign [master_size [find_instance $norm_instance]] norm_w norm_h
+  set lanes [llength $lane_instances]
+  set core_w [snap [expr {$rx_strip_width + $lane_w + $partition_channel + $norm_w \
+                          + $egress_gap + $egress_strip_width + $east_margin}] $site_width]
+  set core_h [snap [expr {$north_margin + $lanes * $lane_h + ($lanes - 1) * $partition_channel \
+                          + $south_margin}] $row_height]
+  puts [format "outline: height over width %.3f, normalization top at %.1f%% of the height" \
+    [expr {$core_h / $core_w}] [expr {100.0 * ($south_margin + $norm_h) / $core_h}]]
 }
 set die_w [expr {$core_w + 2 * $core_margin}]
 set die_h [expr {$core_h + 2 * $core_margin}]
@@ -124,8 +149,44 @@ if {[info exists bank_master]} {
   puts [format "banks: rows at x %.3f to %.3f, channel %.1f um" $bank_x0 [expr {$bank_x0 + $rows_w}] $bank_channel]
 }
 
-if {[llength [info procs place_partitions]]} {
-  place_partitions
+# Lanes are stacked from the north in port order, all R0, so each
+# lane's chain outputs face the next lane's chain inputs across one
+# channel. Normalization stands east of the stack from the south.
+if {[info exists lane_instances]} {
+  set lane_x [snap [expr {$core_llx + $rx_strip_width}] $site_width]
+  set lane_top [expr {$core_ury - $north_margin}]
+  foreach name $lane_instances {
+    set lane_y [snap [expr {$lane_top - $lane_h}] $row_height]
+    place_fixed [find_instance $name] $lane_x $lane_y R0
+    set lane_top [expr {$lane_y - $partition_channel}]
+  }
+  set norm_x [snap [expr {$lane_x + $lane_w + $partition_channel}] $site_width]
+  set norm_y [snap [expr {$core_lly + $south_margin}] $row_height]
+  place_fixed [find_instance $norm_instance] $norm_x $norm_y R0
+
+  set third [expr {$core_h / 3.0}]
+  set egress_x [expr {$norm_x + $norm_w + $egress_gap}]
+  set axil_y   [expr {$norm_y + $norm_h + $partition_channel}]
+  set fences [list \
+    rx     $rx_fence_pattern     [list $core_llx $core_lly $lane_x $core_ury] \
+    egress $egress_fence_pattern [list $egress_x [expr {$core_lly + $third / 2}] $core_urx [expr {$core_lly + 1.5 * $third}]] \
+    axil   $axil_fence_pattern   [list [expr {$lane_x + $lane_w + $partition_channel}] $axil_y $core_urx $core_ury]]
+  foreach {name pattern box} $fences {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+      }
+    }
+    puts [format "fence %s: %d cells in %.1f %.1f %.1f %.1f" $name $members $x1 $y1 $x2 $y2]
+  }
 }
 
 # ------------------------------------------------------------------
@@ -148,6 +209,12 @@ proc bit_order {a b} {
 proc ports_in_order {patterns} {
   set names {}
   foreach pattern $patterns {
+    if {[regexp {^(.*)\[([0-9]+):([0-9]+)\]$} $pattern -> base low high]} {
+      for {set bit $low} {$bit <= $high} {incr bit} {
+        lappend names "$base\[$bit\]"
+      }
+      continue
+    }
     set found {}
     foreach port [get_ports -quiet $pattern] {
       set name [get_full_name $port]
@@ -167,13 +234,28 @@ proc ports_in_order {patterns} {
 # order, alternating between the edge's two layers.
 proc place_pin_group {edge start end patterns} {
   global die_w die_h pin_hor_layers pin_ver_layers
+  global dbu
   set names [ports_in_order $patterns]
   set count [llength $names]
   set vertical [expr {$edge in {west east}}]
   set length [expr {$vertical ? $die_h : $die_w}]
   set layers [expr {$vertical ? $pin_hor_layers : $pin_ver_layers}]
+  set low 0.0
+  set high $length
+  if {[string index $start 0] eq "@"} {
+    set box [[find_instance [string range $start 1 end]] getBBox]
+    if {$vertical} {
+      set low  [expr {[$box yMin] / double($dbu)}]
+      set high [expr {[$box yMax] / double($dbu)}]
+    } else {
+      set low  [expr {[$box xMin] / double($dbu)}]
+      set high [expr {[$box xMax] / double($dbu)}]
+    }
+    set start $end
+    set end [expr {1.0 - $end}]
+  }
   for {set i 0} {$i < $count} {incr i} {
-    set along [expr {$length * ($start + ($end - $start) * ($i + 0.5) / $count)}]
+    set along [expr {$low + ($high - $low) * ($start + ($end - $start) * ($i + 0.5) / $count)}]
     switch $edge {
       west  { set xy [list 0.0 $along] }
       east  { set xy [list $die_w $along] }
@@ -203,4 +285,4 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 run_hook floorplan
-save_stage 1_floorplan
+save_stage floorplan

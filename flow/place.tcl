@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 
-load_stage 3_scan
+load_stage scan
 set_routing_layers -signal $signal_layers
 
 # ------------------------------------------------------------------
@@ -32,7 +32,7 @@ optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
-report_stage 4_place
+report_stage place
 
 run_hook place
-save_stage 4_place
+save_stage place

@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 
-load_stage 2_pdn
+load_stage pdn
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -293,6 +293,8 @@ proc build_tree {source_net sinks level} {
     $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block "${name}_net"]
+    lappend ::tree_nets $net
+    lappend ::tree_buffers $buffer
     [$buffer findITerm Y] connect $net
     foreach inst $members {
       set iterm [dict get $by_inst $inst]
@@ -313,8 +315,20 @@ foreach iterm [$scan_en_net getITerms] {
 foreach iterm $enable_sinks {
   $iterm disconnect
 }
+set tree_nets [list $scan_en_net]
+set tree_buffers {}
 build_tree $scan_en_net $enable_sinks 0
 global_connect
 
+# The tree is kept as built, so that timing-driven placement does
+# not restring it into long buffer chains across the die.
+foreach net $tree_nets {
+  $net setDoNotTouch 1
+}
+foreach buffer $tree_buffers {
+  $buffer setDoNotTouch 1
+}
+puts "scan: enable tree of [llength $tree_buffers] buffers"
+
 run_hook scan
-save_stage 3_scan
+save_stage scan

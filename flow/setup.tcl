@@ -2,11 +2,21 @@
 # setup.tcl        Libraries, design and settings of every stage
 # ------------------------------------------------------------------
 
-set design      $::env(LAYOUT_DESIGN)
-set layout_dir  $::env(LAYOUT_DIR)
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
 set flow_dir    [file dirname [file normalize [info script]]]
-set platform    [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) \
-                         : "$::env(FLOW_HOME)/platforms/asap7"}]
+set repo_dir    [file dirname $flow_dir]
+set design      [setting LEVEL sre_lane]
+set build_dir   [setting BUILD $repo_dir/build]
+set layout_dir  [setting LAYOUT_DIR $build_dir/$design/layout]
+set netlist     [setting LAYOUT_NETLIST $build_dir/$design/synth/synth.v]
+set sdc_file    [setting LAYOUT_SDC $repo_dir/constraints/${design}_func.sdc]
+set platform    [setting PLATFORM_DIR [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7]
 file mkdir $layout_dir
 
 set_thread_count 4
@@ -19,8 +29,9 @@ source $flow_dir/config/$design.tcl
 
 # A hook file may define hook_STEP procedures for tool settings that
 # lie outside the OpenROAD command set.
-if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
-  source $::env(LAYOUT_HOOKS)
+set hooks [setting LAYOUT_HOOKS ""]
+if {$hooks ne ""} {
+  source $hooks
 }
 
 proc run_hook {step} {
@@ -72,19 +83,10 @@ proc read_libraries {} {
 # Timing setup
 # ------------------------------------------------------------------
 
-# Derates stand for the 5% on-chip variation of sign-off. The bank
-# view is typical only and takes a further 10%.
 proc setup_timing {} {
-  global platform
-  read_sdc $::env(LAYOUT_SDC)
+  global platform sdc_file
+  read_sdc $sdc_file
   source $platform/setRC.tcl
-  set_timing_derate -early 0.95
-  set_timing_derate -late  1.05
-  set banks [get_lib_cells -quiet */fakeregfile_64x64]
-  if {[llength $banks]} {
-    set_timing_derate -cell_delay -early 0.855 $banks
-    set_timing_derate -cell_delay -late  1.155 $banks
-  }
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *ASRH* DFFL* SDFL* DHL* DLL*}
   run_hook timing
 }

@@ -71,3 +71,4 @@ set scan_buffer        BUFx4_ASAP7_75t_R
 set place_density      0.62
 set max_fanout         24
 set place_seed         1
+set placed_density_limit 0.80
