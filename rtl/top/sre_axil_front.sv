@@ -42,12 +42,13 @@ module sre_axil_front (
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     OFFER_WRITE,
     OFFER_READ,
     CHECK_WRITE,
     CHECK_READ,
+    ISSUE,
     WAIT,
     FAIL,
     RESPOND
@@ -135,8 +136,7 @@ module sre_axil_front (
 
         CHECK_WRITE: begin
           if (aw_valid_in && w_valid_in) begin
-            req   <= core_rst_n;
-            state <= core_rst_n ? WAIT : FAIL;
+            state <= core_rst_n ? ISSUE : FAIL;
           end else begin
             state <= IDLE;
           end
@@ -144,11 +144,17 @@ module sre_axil_front (
 
         CHECK_READ: begin
           if (ar_valid_in) begin
-            req   <= core_rst_n;
-            state <= core_rst_n ? WAIT : FAIL;
+            state <= core_rst_n ? ISSUE : FAIL;
           end else begin
             state <= IDLE;
           end
+        end
+
+        // The request rises one bus cycle after its address and data, so
+        // that the register file can decode them into registers first.
+        ISSUE: begin
+          req   <= core_rst_n;
+          state <= core_rst_n ? WAIT : FAIL;
         end
 
         // An answer that arrives on the edge where the core reset is seen

@@ -41,13 +41,15 @@ module sre_axil_regfile
 
   localparam logic [31:0] ID_VALUE = 32'h5352_4501;
 
-  localparam logic [9:0] WORD_ID     = 10'h000;
-  localparam logic [9:0] WORD_CTRL   = 10'h001;
-  localparam logic [9:0] WORD_STATUS = 10'h002;
-  localparam logic [9:0] WORD_ERRORS = 10'h003;
-  localparam logic [9:0] WORD_PEERS  = 10'h004;
-  localparam logic [9:0] WORD_TOP_P  = 10'h005;
-  localparam logic [9:0] WORD_LISTS  = 10'h006;
+  // Word offsets below the shard bases
+  localparam int WORD_ID     = 0;
+  localparam int WORD_CTRL   = 1;
+  localparam int WORD_STATUS = 2;
+  localparam int WORD_ERRORS = 3;
+  localparam int WORD_PEERS  = 4;
+  localparam int WORD_TOP_P  = 5;
+  localparam int WORD_LISTS  = 6;
+  localparam int WORD_COUNT  = 7;
 
   logic                                  ctrl_enable;
   logic [7:0]                            errors;
@@ -69,12 +71,14 @@ module sre_axil_regfile
   logic [NUM_PORTS-1:0]                  at_drain;
   logic                                  idle;
 
-  logic [9:0]                            word;
+  logic [WORD_COUNT-1:0]                 select;
+  logic                                  base_select;
+  logic [3:0]                            base_index;
+  logic                                  strobe_full;
+  logic                                  peers_legal;
   logic                                  act;
-  logic                                  is_base;
   logic                                  mapped;
   logic                                  writable;
-  logic                                  peers_legal;
   logic                                  write_error;
   logic                                  do_write;
   logic [31:0]                           read_value;
@@ -115,24 +119,32 @@ module sre_axil_regfile
     end
   end
 
-  // Furthest lane with a peer, by signed distance from lane 0
+  // Furthest lane with a peer. Lanes run within a few tags of each other,
+  // so the sign of an 8-bit difference orders them across the wrap. All
+  // pairs are compared at once to keep this off a serial chain.
   always_comb begin
-    logic signed [TAG_W-1:0] distance;
-    logic signed [TAG_W-1:0] lead;
-    lead = '0;
-    for (int k = 1; k < NUM_PORTS; k++) begin
-      distance = lane_tag_q[k] - lane_tag_q[0];
-      if (has_peer[k] && distance > lead) begin
-        lead = distance;
+    logic [TAG_W-1:0] difference;
+    logic             leads;
+    furthest_tag = '0;
+    for (int k = 0; k < NUM_PORTS; k++) begin
+      leads = has_peer[k];
+      for (int j = 0; j < NUM_PORTS; j++) begin
+        difference = lane_tag_q[k] - lane_tag_q[j];
+        if (has_peer[j] && difference[TAG_W-1]) begin
+          leads = 1'b0;
+        end
+      end
+      if (leads) begin
+        furthest_tag = furthest_tag | lane_tag_q[k];
       end
     end
-    furthest_tag = lane_tag_q[0] + lead;
   end
 
   // The drain tag follows the furthest lane until two cycles after the
   // lanes see the enable fall. An admission on the last enabled edge
   // reaches the drain tag exactly then, through the status register and
-  // this register.
+  // this register. A lane must not admit twice in three cycles, or it can
+  // pass the drain tag in that window; a shard of nine beats prevents it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable_q     <= 1'b0;
@@ -165,63 +177,82 @@ module sre_axil_regfile
     end
   end
 
-  assign idle = ~ctrl_enable
-              & ~enable_q
-              & ~track_delay1
-              & ~track_delay2
-              & (&at_drain)
-              & ~(|lane_busy_q)
-              & ~norm_busy_q
-              & ~links_busy;
+  // Registered to keep the compare off the write decode. A write that
+  // sets the enable is at least four cycles ahead of the next access.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= ~ctrl_enable
+            & ~enable_q
+            & ~track_delay1
+            & ~track_delay2
+            & (&at_drain)
+            & ~(|lane_busy_q)
+            & ~norm_busy_q
+            & ~links_busy;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Access decode
   // ---------------------------------------------------------------------------
 
+  // Decoded into registers on every cycle. The address and data are held
+  // for a bus cycle before the request rises, so the registers are settled
+  // when it arrives.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WORD_COUNT; i++) begin
+      select[i] <= (op_addr[11:2] == 10'(i));
+    end
+    base_select <= (op_addr[11:6] == 6'h01);
+    base_index  <= op_addr[5:2];
+    strobe_full <= (op_wstrb == 4'b1111);
+    peers_legal <= (op_wdata[4:0] != 5'd0) & (op_wdata[4:0] <= 5'd16);
+  end
+
   // One action per request: the request is held for two or more core
   // cycles, and ack closes it after the first.
-  assign act  = req & ~ack & bus_rst_n;
-  assign word = op_addr[11:2];
+  assign act = req & ~ack & bus_rst_n;
 
-  assign is_base = (word[9:4] == 6'h01);
+  assign mapped = (|select) | base_select;
 
-  assign mapped = (word == WORD_ID)
-                | (word == WORD_CTRL)
-                | (word == WORD_STATUS)
-                | (word == WORD_ERRORS)
-                | (word == WORD_PEERS)
-                | (word == WORD_TOP_P)
-                | (word == WORD_LISTS)
-                | is_base;
-
-  assign writable = (word == WORD_CTRL)
-                  | (word == WORD_ERRORS)
-                  | (word == WORD_TOP_P)
-                  | (((word == WORD_PEERS) | is_base) & idle);
-
-  assign peers_legal = (op_wdata[4:0] != 5'd0) & (op_wdata[4:0] <= 5'd16);
+  assign writable = select[WORD_CTRL]
+                  | select[WORD_ERRORS]
+                  | select[WORD_TOP_P]
+                  | ((select[WORD_PEERS] | base_select) & idle);
 
   assign write_error = ~writable
-                     | (op_wstrb != 4'b1111)
-                     | ((word == WORD_PEERS) & ~peers_legal);
+                     | ~strobe_full
+                     | (select[WORD_PEERS] & ~peers_legal);
 
   assign do_write = act & op_write & ~write_error;
 
   always_comb begin
     read_value = '0;
-    if (is_base) begin
-      read_value[TOKEN_W-1:0] = base[word[3:0]];
-    end else begin
-      case (word)
-        WORD_ID:     read_value = ID_VALUE;
-        WORD_CTRL:   read_value[0] = ctrl_enable;
-        WORD_STATUS: read_value[0] = idle;
-        WORD_ERRORS: read_value[7:0] = errors;
-        WORD_PEERS:  read_value[PEERS_W-1:0] = peers;
-        WORD_TOP_P:  read_value[PROB_W-1:0] = top_p;
-        WORD_LISTS:  read_value = lists;
-        default:     read_value = '0;
-      endcase
+    if (base_select) begin
+      read_value[TOKEN_W-1:0] = base[base_index];
+    end
+    if (select[WORD_ID]) begin
+      read_value = ID_VALUE;
+    end
+    if (select[WORD_CTRL]) begin
+      read_value[0] = ctrl_enable;
+    end
+    if (select[WORD_STATUS]) begin
+      read_value[0] = idle;
+    end
+    if (select[WORD_ERRORS]) begin
+      read_value[7:0] = errors;
+    end
+    if (select[WORD_PEERS]) begin
+      read_value[PEERS_W-1:0] = peers;
+    end
+    if (select[WORD_TOP_P]) begin
+      read_value[PROB_W-1:0] = top_p;
+    end
+    if (select[WORD_LISTS]) begin
+      read_value = lists;
     end
   end
 
@@ -257,13 +288,13 @@ module sre_axil_regfile
       peers       <= PEERS_W'(MAX_PEERS);
       top_p       <= PROB_W'(1 << PROB_FRAC);
     end else if (do_write) begin
-      if (word == WORD_CTRL) begin
+      if (select[WORD_CTRL]) begin
         ctrl_enable <= op_wdata[0];
       end
-      if (word == WORD_PEERS) begin
+      if (select[WORD_PEERS]) begin
         peers <= op_wdata[PEERS_W-1:0];
       end
-      if (word == WORD_TOP_P) begin
+      if (select[WORD_TOP_P]) begin
         top_p <= op_wdata[PROB_W-1:0];
       end
     end
@@ -272,8 +303,8 @@ module sre_axil_regfile
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       base <= '0;
-    end else if (do_write && is_base) begin
-      base[word[3:0]] <= op_wdata[TOKEN_W-1:0];
+    end else if (do_write && base_select) begin
+      base[base_index] <= op_wdata[TOKEN_W-1:0];
     end
   end
 
@@ -288,7 +319,7 @@ module sre_axil_regfile
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       errors <= '0;
-    end else if (do_write && word == WORD_ERRORS) begin
+    end else if (do_write && select[WORD_ERRORS]) begin
       errors <= (errors & ~op_wdata[7:0]) | {norm_event_q[EV_ZERO_SUM], norm_event_q[EV_BAD_STATS], lane_event_any};
     end else begin
       errors <= errors | {norm_event_q[EV_ZERO_SUM], norm_event_q[EV_BAD_STATS], lane_event_any};
