@@ -1,0 +1,346 @@
+// ----------------------------------------------------------------------------
+// sre_lane_ingress.sv     Receive buffer, header checks and key formation
+// ----------------------------------------------------------------------------
+
+module sre_lane_ingress
+  import sre_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+
+  // Configuration
+  input  logic [1:0]                           cfg_lane,
+  input  logic [2:0]                           local_peers,
+  input  logic [4*TOKEN_W-1:0]                 cfg_base,
+
+  // Receive port
+  input  logic [BEAT_W-1:0]                    rx_data,
+  input  logic                                 rx_valid,
+  input  logic                                 rx_sop,
+  output logic                                 rx_credit,
+
+  // Headers to admission
+  output logic                                 header_valid,
+  output logic [1:0]                           header_shard,
+  input  logic                                 header_grant,
+  input  logic [SLOT_W-1:0]                    header_slot,
+  input  logic [TAG_W-1:0]                     header_tag,
+
+  // Statistics records
+  output logic                                 st_valid,
+  output logic [STAT_W-1:0]                    st_data,
+
+  // Bank writes
+  output logic                                 write_valid,
+  output logic                                 write_half,
+  output logic [BANK_ADDR_W-1:0]               write_address,
+  output logic [BEAT_ENTRIES-1:0][ENTRY_W-1:0] write_data,
+  input  logic                                 write_grant,
+  output logic                                 shard_done,
+  output logic [1:0]                           shard_done_index,
+
+  // Events
+  output logic                                 ev_nan,
+  output logic                                 ev_inf,
+  output logic                                 ev_overflow,
+  output logic                                 ev_header,
+  output logic                                 ev_unsorted
+);
+
+  localparam int PAYLOAD_W = BEAT_ENTRIES * KEY_W;
+  localparam int DEPTH     = RX_CREDITS;
+  localparam int PTR_W     = $clog2(DEPTH);
+
+  // ==========================================================================
+  // Input registers
+  // ==========================================================================
+
+  logic              beat_valid_q;
+  logic              beat_sop_q;
+  logic [BEAT_W-1:0] beat_data_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid_q <= 1'b0;
+    end else begin
+      beat_valid_q <= rx_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_sop_q  <= rx_sop;
+    beat_data_q <= rx_data;
+  end
+
+  // ==========================================================================
+  // Arrival position and header checks
+  // ==========================================================================
+
+  logic [3:0]       arrive_beat;
+  logic [1:0]       arrive_shard;
+  logic [TAG_W-1:0] arrive_tag;
+  logic             arrive_header;
+  logic [PEER_W-1:0] expected_peer;
+  logic             header_bad;
+
+  assign arrive_header = (arrive_beat == 4'd0);
+  assign expected_peer = {arrive_shard, cfg_lane};
+  assign header_bad    = (beat_data_q[7:0] != arrive_tag) | (beat_data_q[11:8] != expected_peer) | ~beat_sop_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrive_beat  <= '0;
+      arrive_shard <= '0;
+      arrive_tag   <= '0;
+    end else if (beat_valid_q) begin
+      if (arrive_beat == 4'(SHARD_BEATS - 1)) begin
+        arrive_beat <= '0;
+        if ({1'b0, arrive_shard} == local_peers - 1'b1) begin
+          arrive_shard <= '0;
+          arrive_tag   <= arrive_tag + 1'b1;
+        end else begin
+          arrive_shard <= arrive_shard + 1'b1;
+        end
+      end else begin
+        arrive_beat <= arrive_beat + 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Key formation
+  // ==========================================================================
+
+  logic [TOKEN_W-1:0]                 arrive_base;
+  logic [BEAT_ENTRIES-1:0][KEY_W-1:0] beat_keys;
+  logic [BEAT_ENTRIES-1:0]            entry_nan;
+  logic [BEAT_ENTRIES-1:0]            entry_inf;
+  logic [BEAT_ENTRIES-1:0]            entry_overflow;
+
+  assign arrive_base = cfg_base[int'(arrive_shard) * TOKEN_W +: TOKEN_W];
+
+  always_comb begin
+    for (int e = 0; e < BEAT_ENTRIES; e++) begin
+      logic [31:0] logit;
+      logic [31:0] index;
+      logic [31:0] value;
+      logic [31:0] ordered;
+      logic [32:0] token_sum;
+      logic        exponent_max;
+      logic        mantissa_zero;
+      logit             = beat_data_q[64*e +: 32];
+      index             = beat_data_q[64*e+32 +: 32];
+      exponent_max      = (logit[30:23] == 8'hFF);
+      mantissa_zero     = (logit[22:0] == 23'd0);
+      entry_nan[e]      = exponent_max & ~mantissa_zero;
+      entry_inf[e]      = exponent_max & mantissa_zero;
+      value             = logit;
+      if (logit == 32'h8000_0000) begin
+        value = 32'h0000_0000;
+      end
+      if (entry_inf[e]) begin
+        value = {logit[31], 31'h7F7F_FFFF};
+      end
+      if (value[31]) begin
+        ordered = ~value;
+      end else begin
+        ordered = value ^ 32'h8000_0000;
+      end
+      if (entry_nan[e]) begin
+        ordered = 32'h0000_0000;
+      end
+      token_sum         = {1'b0, index} + {15'd0, arrive_base};
+      entry_overflow[e] = |token_sum[32:TOKEN_W];
+      beat_keys[e]      = {ordered, ~token_sum[TOKEN_W-1:0]};
+    end
+  end
+
+  // ==========================================================================
+  // Receive buffer
+  // ==========================================================================
+
+  logic [PAYLOAD_W-1:0] buffer [DEPTH];
+  logic [PAYLOAD_W-1:0] payload;
+  logic [PAYLOAD_W-1:0] head;
+  logic [PTR_W-1:0]     write_ptr;
+  logic [PTR_W-1:0]     read_ptr;
+  logic [PTR_W:0]       fill;
+  logic                 pop;
+
+  assign payload = arrive_header ? PAYLOAD_W'(beat_data_q[95:32]) : beat_keys;
+  assign head    = buffer[read_ptr];
+
+  always_ff @(posedge clk) begin
+    if (beat_valid_q) begin
+      buffer[write_ptr] <= payload;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr  <= '0;
+      fill      <= '0;
+    end else begin
+      if (beat_valid_q) begin
+        write_ptr <= write_ptr + 1'b1;
+      end
+      if (pop) begin
+        read_ptr <= read_ptr + 1'b1;
+      end
+      fill <= fill + (PTR_W+1)'(beat_valid_q) - (PTR_W+1)'(pop);
+    end
+  end
+
+  // ==========================================================================
+  // Credit return
+  // ==========================================================================
+
+  // Reset loads the full credit count, so the 16 initial pulses and the
+  // pulses for freed beats come from one counter.
+  logic [PTR_W:0] credits_owed;
+  logic           credit_now;
+
+  assign credit_now = (credits_owed != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits_owed <= (PTR_W+1)'(RX_CREDITS);
+      rx_credit    <= 1'b0;
+    end else begin
+      credits_owed <= credits_owed + (PTR_W+1)'(pop) - (PTR_W+1)'(credit_now);
+      rx_credit    <= credit_now;
+    end
+  end
+
+  // ==========================================================================
+  // Processing of the buffer head
+  // ==========================================================================
+
+  logic [3:0] process_beat;
+  logic [1:0] process_shard;
+  logic [SLOT_W-1:0] process_slot;
+  logic       head_ready;
+  logic       head_is_header;
+  logic [2:0] data_beat;
+
+  assign head_ready     = (fill != '0);
+  assign head_is_header = (process_beat == 4'd0);
+  assign data_beat      = 3'(process_beat - 1'b1);
+
+  assign header_valid   = head_ready & head_is_header;
+  assign header_shard   = process_shard;
+
+  assign write_valid    = head_ready & ~head_is_header;
+  assign write_half     = data_beat[0];
+  assign write_address  = {process_slot, data_beat[2:1]};
+
+  always_comb begin
+    for (int e = 0; e < BEAT_ENTRIES; e++) begin
+      write_data[e] = {1'b1, head[e*KEY_W +: KEY_W]};
+    end
+  end
+
+  assign pop = (header_valid & header_grant) | (write_valid & write_grant);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      process_beat  <= '0;
+      process_shard <= '0;
+    end else if (pop) begin
+      if (process_beat == 4'(SHARD_BEATS - 1)) begin
+        process_beat <= '0;
+        if ({1'b0, process_shard} == local_peers - 1'b1) begin
+          process_shard <= '0;
+        end else begin
+          process_shard <= process_shard + 1'b1;
+        end
+      end else begin
+        process_beat <= process_beat + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_valid & header_grant) begin
+      process_slot <= header_slot;
+    end
+  end
+
+  // Shard done, after its last bank write is granted
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shard_done <= 1'b0;
+    end else begin
+      shard_done <= write_valid & write_grant & (process_beat == 4'(SHARD_BEATS - 1));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    shard_done_index <= process_shard;
+  end
+
+  // ==========================================================================
+  // Statistics record
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      st_valid <= 1'b0;
+    end else begin
+      st_valid <= header_valid & header_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_valid & header_grant) begin
+      st_data <= {header_tag, process_shard, cfg_lane, head[31:0], head[63:32]};
+    end
+  end
+
+  // ==========================================================================
+  // Sort check across the shard
+  // ==========================================================================
+
+  logic [KEY_W-1:0] previous_key;
+  logic             rising;
+
+  always_comb begin
+    rising = 1'b0;
+    if ((data_beat != 3'd0) && (previous_key < head[0 +: KEY_W])) begin
+      rising = 1'b1;
+    end
+    for (int e = 1; e < BEAT_ENTRIES; e++) begin
+      if (head[(e-1)*KEY_W +: KEY_W] < head[e*KEY_W +: KEY_W]) begin
+        rising = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid & write_grant) begin
+      previous_key <= head[(BEAT_ENTRIES-1)*KEY_W +: KEY_W];
+    end
+  end
+
+  // ==========================================================================
+  // Events
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_nan      <= 1'b0;
+      ev_inf      <= 1'b0;
+      ev_overflow <= 1'b0;
+      ev_header   <= 1'b0;
+      ev_unsorted <= 1'b0;
+    end else begin
+      ev_nan      <= beat_valid_q & ~arrive_header & |entry_nan;
+      ev_inf      <= beat_valid_q & ~arrive_header & |entry_inf;
+      ev_overflow <= beat_valid_q & ~arrive_header & |entry_overflow;
+      ev_header   <= beat_valid_q & arrive_header & header_bad;
+      ev_unsorted <= write_valid & write_grant & rising;
+    end
+  end
+
+endmodule

@@ -1,0 +1,375 @@
+// ----------------------------------------------------------------------------
+// sre_lane_merge.sv       Run select, block fetch and merge contexts
+// ----------------------------------------------------------------------------
+
+module sre_lane_merge
+  import sre_pkg::*;
+#(
+  parameter int ID_W = 5
+) (
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+
+  // Merge commands
+  input  logic                                 cmd_valid,
+  output logic                                 cmd_ready,
+  input  logic [SLOT_W-1:0]                    cmd_slot_a,
+  input  logic [SLOT_W-1:0]                    cmd_slot_b,
+  input  logic [SLOT_W-1:0]                    cmd_slot_out,
+  input  logic [ID_W-1:0]                      cmd_id,
+  input  logic [ENTRY_W-1:0]                   cmd_lead_a,
+  input  logic [ENTRY_W-1:0]                   cmd_lead_b,
+  output logic                                 done_valid,
+  output logic [ID_W-1:0]                      done_id,
+
+  // Chain beat reads, ahead of every fetch
+  input  logic                                 chain_read,
+  input  logic [SLOT_W-1:0]                    chain_slot,
+  input  logic [1:0]                           chain_row,
+
+  // Bank read ports
+  output logic [NUM_BANKS-1:0]                 read_enable,
+  output logic [NUM_BANKS-1:0][BANK_ADDR_W-1:0] read_address,
+  input  logic [NUM_BANKS-1:0][ENTRY_W-1:0]    read_data,
+
+  // Write-back
+  output logic                                 wb_valid,
+  output logic [NUM_BANKS-1:0]                 wb_banks,
+  output logic [BANK_ADDR_W-1:0]               wb_address,
+  output logic [NUM_BANKS-1:0][ENTRY_W-1:0]    wb_data
+);
+
+  localparam int WIDTH    = MERGE_W;
+  localparam int STAGES   = $clog2(2 * WIDTH);
+  localparam int WHEEL    = (STAGES > 4) ? STAGES : 4;
+  localparam int BLOCKS   = LIST_LEN / WIDTH;
+  localparam int GROUPS   = NUM_BANKS / WIDTH;
+  localparam int GROUP_W  = (GROUPS > 1) ? $clog2(GROUPS) : 1;
+  localparam int PTR_W    = $clog2(BLOCKS + 1);
+  localparam int CTX_W    = $clog2(WHEEL);
+  localparam int FETCH_LATENCY = 3;
+
+  localparam logic [1:0] CTX_IDLE   = 2'd0;
+  localparam logic [1:0] CTX_LOADED = 2'd1;
+  localparam logic [1:0] CTX_ACTIVE = 2'd2;
+
+  // ==========================================================================
+  // Context table
+  // ==========================================================================
+
+  logic [1:0]         ctx_state     [WHEEL];
+  logic [SLOT_W-1:0]  ctx_slot_a    [WHEEL];
+  logic [SLOT_W-1:0]  ctx_slot_b    [WHEEL];
+  logic [SLOT_W-1:0]  ctx_slot_out  [WHEEL];
+  logic [ID_W-1:0]    ctx_id        [WHEEL];
+  logic [PTR_W-1:0]   ctx_ptr_a     [WHEEL];
+  logic [PTR_W-1:0]   ctx_ptr_b     [WHEEL];
+  logic [PTR_W-1:0]   ctx_out_count [WHEEL];
+  logic [ENTRY_W-1:0] ctx_lead_a    [WHEEL];
+  logic [ENTRY_W-1:0] ctx_lead_b    [WHEEL];
+
+  logic [CTX_W-1:0]   fetch_ctx;
+
+  // Free context for a new command
+  logic               accept;
+  logic [CTX_W-1:0]   accept_ctx;
+
+  always_comb begin
+    cmd_ready  = 1'b0;
+    accept_ctx = '0;
+    for (int c = WHEEL - 1; c >= 0; c--) begin
+      if (ctx_state[c] == CTX_IDLE) begin
+        cmd_ready  = 1'b1;
+        accept_ctx = CTX_W'(c);
+      end
+    end
+  end
+
+  assign accept = cmd_valid & cmd_ready;
+
+  // ==========================================================================
+  // Run select for the context at the fetch position
+  // ==========================================================================
+
+  logic [1:0]         fetch_state;
+  logic               a_exhausted;
+  logic               b_exhausted;
+  logic               take_a;
+  logic               issue_load;
+  logic               issue_output;
+  logic               issue_bubble;
+  logic               issue_read;
+  logic               issue_last;
+  logic [SLOT_W-1:0]  select_slot;
+  logic [PTR_W-1:0]   select_ptr;
+  logic [ENTRY_W-1:0] select_lead;
+  logic               select_more;
+
+  assign fetch_state  = ctx_state[fetch_ctx];
+  assign a_exhausted  = (ctx_ptr_a[fetch_ctx] == PTR_W'(BLOCKS));
+  assign b_exhausted  = (ctx_ptr_b[fetch_ctx] == PTR_W'(BLOCKS));
+
+  always_comb begin
+    if (fetch_state == CTX_LOADED) begin
+      take_a = 1'b1;
+    end else if (b_exhausted) begin
+      take_a = 1'b1;
+    end else if (a_exhausted) begin
+      take_a = 1'b0;
+    end else begin
+      take_a = (ctx_lead_a[fetch_ctx] >= ctx_lead_b[fetch_ctx]);
+    end
+  end
+
+  assign issue_load   = (fetch_state == CTX_LOADED) & ~chain_read;
+  assign issue_output = (fetch_state == CTX_ACTIVE) & ~chain_read;
+  assign issue_bubble = (fetch_state == CTX_ACTIVE) & chain_read;
+  assign issue_read   = issue_load | issue_output;
+  assign issue_last   = issue_output & (ctx_out_count[fetch_ctx] == PTR_W'(BLOCKS - 1));
+
+  assign select_slot  = take_a ? ctx_slot_a[fetch_ctx] : ctx_slot_b[fetch_ctx];
+  assign select_ptr   = take_a ? ctx_ptr_a[fetch_ctx]  : ctx_ptr_b[fetch_ctx];
+  assign select_lead  = take_a ? ctx_lead_a[fetch_ctx] : ctx_lead_b[fetch_ctx];
+  assign select_more  = ((select_ptr + 1'b1) != PTR_W'(BLOCKS)) & ~issue_last;
+
+  // ==========================================================================
+  // Bank read addresses
+  // ==========================================================================
+
+  // A fetch reads entries 16i+1 to 16i+W of the chosen run (scaled by W). The
+  // block's first entry is already held as the run's lead, and the last word
+  // read is the lead of the next block, so both leads stay in registers and
+  // no bank is read twice in one cycle.
+  logic [6:0] fetch_start;
+
+  assign fetch_start = 7'((select_ptr * WIDTH) + 1);
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      logic [3:0] offset;
+      logic [6:0] entry;
+      offset          = 4'(b) - fetch_start[3:0];
+      entry           = fetch_start + 7'(offset);
+      read_enable[b]  = 1'b0;
+      read_address[b] = {select_slot, entry[5:4]};
+      if (chain_read) begin
+        read_enable[b]  = 1'b1;
+        read_address[b] = {chain_slot, chain_row};
+      end else if (issue_read) begin
+        if ((int'(offset) < WIDTH) && (entry < 7'(LIST_LEN))) begin
+          read_enable[b] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Fetch pipeline, aligned with the bank read latency
+  // ==========================================================================
+
+  typedef struct packed {
+    logic               pass;
+    logic               block_valid;
+    logic               first;
+    logic               hold;
+    logic               last;
+    logic               update;
+    logic               update_a;
+    logic [CTX_W-1:0]   ctx;
+    logic [GROUP_W-1:0] group;
+    logic [ENTRY_W-1:0] lead;
+    logic [SLOT_W-1:0]  slot_out;
+    logic [PTR_W-1:0]   out_index;
+    logic [ID_W-1:0]    id;
+  } fetch_t;
+
+  fetch_t fetch_now;
+  fetch_t fetch_q [FETCH_LATENCY];
+
+  always_comb begin
+    fetch_now             = '0;
+    fetch_now.pass        = issue_read | issue_bubble;
+    fetch_now.block_valid = issue_read;
+    fetch_now.first       = issue_load;
+    fetch_now.hold        = issue_load | issue_bubble;
+    fetch_now.last        = issue_last;
+    fetch_now.update      = issue_read & select_more;
+    fetch_now.update_a    = take_a;
+    fetch_now.ctx         = fetch_ctx;
+    fetch_now.group       = GROUP_W'(select_ptr % GROUPS);
+    fetch_now.lead        = select_lead;
+    fetch_now.slot_out    = ctx_slot_out[fetch_ctx];
+    fetch_now.out_index   = ctx_out_count[fetch_ctx];
+    fetch_now.id          = ctx_id[fetch_ctx];
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_q[0] <= fetch_now;
+    for (int s = 1; s < FETCH_LATENCY; s++) begin
+      fetch_q[s] <= fetch_q[s-1];
+    end
+    if (!rst_n) begin
+      for (int s = 0; s < FETCH_LATENCY; s++) begin
+        fetch_q[s].pass   <= 1'b0;
+        fetch_q[s].update <= 1'b0;
+      end
+    end
+  end
+
+  fetch_t arrive;
+
+  assign arrive = fetch_q[FETCH_LATENCY-1];
+
+  // ==========================================================================
+  // Network input
+  // ==========================================================================
+
+  logic [WIDTH-1:0][ENTRY_W-1:0] net_block;
+  logic [WIDTH-1:0][ENTRY_W-1:0] net_feedback;
+  logic [WIDTH-1:0][ENTRY_W-1:0] net_upper;
+  logic [WIDTH-1:0][ENTRY_W-1:0] net_lower;
+  logic [ENTRY_W-1:0]            next_lead;
+
+  typedef struct packed {
+    logic               hold;
+    logic               last;
+    logic [SLOT_W-1:0]  slot_out;
+    logic [PTR_W-1:0]   out_index;
+    logic [ID_W-1:0]    id;
+  } pass_t;
+
+  pass_t net_in_ctrl;
+  pass_t net_out_ctrl;
+  logic  net_out_valid;
+
+  always_comb begin
+    net_block[0] = arrive.block_valid ? arrive.lead : '0;
+    for (int j = 1; j < WIDTH; j++) begin
+      net_block[j] = arrive.block_valid ? read_data[int'(arrive.group) * WIDTH + j] : '0;
+    end
+    next_lead = read_data[((int'(arrive.group) + 1) % GROUPS) * WIDTH];
+  end
+
+  // Feedback is the lower half of the context's previous pass, or its upper
+  // half after a pass that only holds (the load pass and bubbles).
+  always_comb begin
+    for (int j = 0; j < WIDTH; j++) begin
+      if (arrive.first) begin
+        net_feedback[j] = '0;
+      end else if (net_out_ctrl.hold) begin
+        net_feedback[j] = net_upper[j];
+      end else begin
+        net_feedback[j] = net_lower[j];
+      end
+    end
+  end
+
+  always_comb begin
+    net_in_ctrl           = '0;
+    net_in_ctrl.hold      = arrive.hold;
+    net_in_ctrl.last      = arrive.last;
+    net_in_ctrl.slot_out  = arrive.slot_out;
+    net_in_ctrl.out_index = arrive.out_index;
+    net_in_ctrl.id        = arrive.id;
+  end
+
+  sre_lane_bitonic #(
+    .WIDTH  (WIDTH),
+    .ENTRY  (ENTRY_W),
+    .EXTRA  (WHEEL - STAGES),
+    .CTRL_W ($bits(pass_t))
+  ) u_bitonic (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .in_valid    (arrive.pass),
+    .in_block    (net_block),
+    .in_feedback (net_feedback),
+    .in_ctrl     (net_in_ctrl),
+    .out_upper   (net_upper),
+    .out_lower   (net_lower),
+    .out_valid   (net_out_valid),
+    .out_ctrl    (net_out_ctrl)
+  );
+
+  // ==========================================================================
+  // Write-back of each output block
+  // ==========================================================================
+
+  logic [6:0] wb_entry;
+
+  assign wb_valid   = net_out_valid & ~net_out_ctrl.hold;
+  assign wb_entry   = 7'(net_out_ctrl.out_index * WIDTH);
+  assign wb_address = {net_out_ctrl.slot_out, wb_entry[5:4]};
+  assign done_valid = wb_valid & net_out_ctrl.last;
+  assign done_id    = net_out_ctrl.id;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      wb_banks[b] = 1'b0;
+      wb_data[b]  = net_upper[b % WIDTH];
+      if ((b / WIDTH) == (int'(net_out_ctrl.out_index) % GROUPS)) begin
+        wb_banks[b] = wb_valid;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Context updates
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_ctx <= '0;
+      for (int c = 0; c < WHEEL; c++) begin
+        ctx_state[c] <= CTX_IDLE;
+      end
+    end else begin
+      if (fetch_ctx == CTX_W'(WHEEL - 1)) begin
+        fetch_ctx <= '0;
+      end else begin
+        fetch_ctx <= fetch_ctx + 1'b1;
+      end
+      if (issue_load) begin
+        ctx_state[fetch_ctx] <= CTX_ACTIVE;
+      end
+      if (issue_last) begin
+        ctx_state[fetch_ctx] <= CTX_IDLE;
+      end
+      if (accept) begin
+        ctx_state[accept_ctx] <= CTX_LOADED;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_read) begin
+      if (take_a) begin
+        ctx_ptr_a[fetch_ctx] <= ctx_ptr_a[fetch_ctx] + 1'b1;
+      end else begin
+        ctx_ptr_b[fetch_ctx] <= ctx_ptr_b[fetch_ctx] + 1'b1;
+      end
+    end
+    if (issue_output) begin
+      ctx_out_count[fetch_ctx] <= ctx_out_count[fetch_ctx] + 1'b1;
+    end
+    if (arrive.update) begin
+      if (arrive.update_a) begin
+        ctx_lead_a[arrive.ctx] <= next_lead;
+      end else begin
+        ctx_lead_b[arrive.ctx] <= next_lead;
+      end
+    end
+    if (accept) begin
+      ctx_slot_a[accept_ctx]    <= cmd_slot_a;
+      ctx_slot_b[accept_ctx]    <= cmd_slot_b;
+      ctx_slot_out[accept_ctx]  <= cmd_slot_out;
+      ctx_id[accept_ctx]        <= cmd_id;
+      ctx_ptr_a[accept_ctx]     <= '0;
+      ctx_ptr_b[accept_ctx]     <= '0;
+      ctx_out_count[accept_ctx] <= '0;
+      ctx_lead_a[accept_ctx]    <= cmd_lead_a;
+      ctx_lead_b[accept_ctx]    <= cmd_lead_b;
+    end
+  end
+
+endmodule

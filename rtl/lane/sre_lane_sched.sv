@@ -1,0 +1,498 @@
+// ----------------------------------------------------------------------------
+// sre_lane_sched.sv       Request table, merge schedule and link credits
+// ----------------------------------------------------------------------------
+
+module sre_lane_sched
+  import sre_pkg::*;
+#(
+  parameter int ENTRIES = 8,
+  parameter int ENTRY_ID_W = $clog2(ENTRIES),
+  parameter int MERGE_ID_W = ENTRY_ID_W + 2
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  // Configuration
+  input  logic                    cfg_enable,
+  input  logic [TAG_W-1:0]        cfg_drain_tag,
+  input  logic                    has_upstream,
+  input  logic [2:0]              local_peers,
+
+  // Ingress headers and shards
+  input  logic                    header_valid,
+  input  logic [1:0]              header_shard,
+  output logic                    header_grant,
+  output logic [SLOT_W-1:0]       header_slot,
+  output logic [TAG_W-1:0]        header_tag,
+  input  logic                    shard_done,
+  input  logic [1:0]              shard_done_index,
+
+  // Merge commands
+  output logic                    cmd_valid,
+  input  logic                    cmd_ready,
+  output logic [SLOT_W-1:0]       cmd_slot_a,
+  output logic [SLOT_W-1:0]       cmd_slot_b,
+  output logic [SLOT_W-1:0]       cmd_slot_out,
+  output logic [MERGE_ID_W-1:0]   cmd_id,
+  input  logic                    done_valid,
+  input  logic [MERGE_ID_W-1:0]   done_id,
+
+  // Upstream lists
+  output logic                    want_valid,
+  output logic [SLOT_W-1:0]       want_slot,
+  output logic [TAG_W-1:0]        want_tag,
+  output logic [ENTRY_ID_W-1:0]   want_id,
+  input  logic                    want_taken,
+  input  logic                    list_done,
+  input  logic [ENTRY_ID_W-1:0]   list_done_id,
+
+  // Chain out
+  output logic                    chain_read,
+  output logic [SLOT_W-1:0]       chain_slot,
+  output logic [1:0]              chain_row,
+  output logic                    cout_valid,
+  output logic [TAG_W-1:0]        cout_tag,
+  input  logic                    cout_credit,
+
+  // Statistics credits
+  input  logic                    st_credit,
+
+  // Status
+  output logic [TAG_W-1:0]        sts_next_tag,
+  output logic                    sts_busy
+);
+
+  localparam int SLOTS_W = $clog2(RUN_SLOTS + 1);
+  localparam int READ_LATENCY = 3;
+
+  // ==========================================================================
+  // Request table
+  // ==========================================================================
+
+  logic [ENTRIES-1:0]     entry_valid;
+  logic [TAG_W-1:0]       entry_tag        [ENTRIES];
+  logic [SLOT_W-1:0]      entry_slot_up    [ENTRIES];
+  logic [3:0][SLOT_W-1:0] entry_slot_run   [ENTRIES];
+  logic [3:0][SLOT_W-1:0] entry_slot_merge [ENTRIES];
+  logic [3:0]             entry_shard      [ENTRIES];
+  logic [3:0]             entry_issued     [ENTRIES];
+  logic [3:0]             entry_merged     [ENTRIES];
+  logic [ENTRIES-1:0]     entry_list;
+  logic [ENTRIES-1:0]     entry_credited;
+
+  logic [ENTRY_ID_W-1:0]  head;
+  logic [ENTRY_ID_W-1:0]  tail;
+  logic [ENTRY_ID_W-1:0]  ingest;
+  logic [ENTRY_ID_W-1:0]  upstream_ptr;
+  logic [TAG_W-1:0]       next_tag;
+
+  // ==========================================================================
+  // Merge plan of one request
+  // ==========================================================================
+
+  logic has_m0;
+  logic has_m1;
+  logic has_m2;
+  logic has_m3;
+
+  assign has_m0 = (local_peers >= 3'd2);
+  assign has_m1 = (local_peers == 3'd4);
+  assign has_m2 = (local_peers >= 3'd3);
+  assign has_m3 = has_upstream & (local_peers != 3'd0);
+
+  function automatic logic local_done(input logic [3:0] shard, input logic [3:0] merged, input logic [2:0] peers);
+    if (peers >= 3'd3) begin
+      return merged[2];
+    end else if (peers == 3'd2) begin
+      return merged[0];
+    end else begin
+      return shard[0];
+    end
+  endfunction
+
+  function automatic logic [SLOT_W-1:0] local_slot(input logic [3:0][SLOT_W-1:0] runs, input logic [3:0][SLOT_W-1:0] merges, input logic [2:0] peers);
+    if (peers >= 3'd3) begin
+      return merges[2];
+    end else if (peers == 3'd2) begin
+      return merges[0];
+    end else begin
+      return runs[0];
+    end
+  endfunction
+
+  // Slots that a request may still hold at its worst point from here on
+  function automatic logic [2:0] quota(input logic [3:0] merged, input logic [2:0] peers, input logic upstream);
+    logic [2:0] count;
+    count = 3'd1;
+    if (upstream) begin
+      case (peers)
+        3'd1: count = merged[3] ? 3'd1 : 3'd3;
+        3'd2: count = merged[3] ? 3'd1 : (merged[0] ? 3'd3 : 3'd4);
+        3'd3: count = merged[3] ? 3'd1 : (merged[2] ? 3'd3 : (merged[0] ? 3'd4 : 3'd5));
+        3'd4: count = merged[3] ? 3'd1 : (merged[2] ? 3'd3 : ((merged[0] & merged[1]) ? 3'd4 : ((merged[0] | merged[1]) ? 3'd5 : 3'd7)));
+        default: count = 3'd1;
+      endcase
+    end else begin
+      case (peers)
+        3'd2: count = merged[0] ? 3'd1 : 3'd3;
+        3'd3: count = merged[2] ? 3'd1 : (merged[0] ? 3'd3 : 3'd4);
+        3'd4: count = merged[2] ? 3'd1 : ((merged[0] & merged[1]) ? 3'd3 : ((merged[0] | merged[1]) ? 3'd4 : 3'd6));
+        default: count = 3'd1;
+      endcase
+    end
+    return count;
+  endfunction
+
+  // ==========================================================================
+  // Slot pool
+  // ==========================================================================
+
+  logic [RUN_SLOTS-1:0] slot_free;
+  logic [RUN_SLOTS-1:0] slot_release;
+  logic [RUN_SLOTS-1:0] slot_take;
+  logic [SLOTS_W+1:0]   committed;
+  logic [2:0]           admit_quota;
+
+  always_comb begin
+    committed = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (entry_valid[e]) begin
+        committed = committed + (SLOTS_W+2)'(quota(entry_merged[e], local_peers, has_upstream));
+      end
+    end
+  end
+
+  assign admit_quota = quota(4'd0, local_peers, has_upstream);
+
+  // Three lowest free slots
+  logic [2:0][SLOT_W-1:0] pick;
+
+  always_comb begin
+    logic [RUN_SLOTS-1:0] remaining;
+    remaining = slot_free;
+    for (int k = 0; k < 3; k++) begin
+      pick[k] = '0;
+      for (int s = RUN_SLOTS - 1; s >= 0; s--) begin
+        if (remaining[s]) begin
+          pick[k] = SLOT_W'(s);
+        end
+      end
+      remaining[pick[k]] = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Admission
+  // ==========================================================================
+
+  logic [2:0] stat_credits;
+  logic       table_room;
+  logic       drain_open;
+  logic       slots_room;
+  logic       admit_ok;
+  logic       admit;
+  logic       admit_empty;
+  logic       header_more;
+  logic [1:0] header_takes;
+
+  assign table_room  = ~entry_valid[tail];
+  assign drain_open  = cfg_enable | (next_tag != cfg_drain_tag);
+  assign slots_room  = (committed + (SLOTS_W+2)'(admit_quota)) <= (SLOTS_W+2)'(RUN_SLOTS);
+  assign admit_ok    = table_room & drain_open & slots_room;
+
+  assign admit_empty = admit_ok & (local_peers == 3'd0);
+  assign header_more = header_valid & (header_shard != 2'd0);
+  assign header_grant = header_more | (header_valid & admit_ok & (stat_credits != 3'd0));
+  assign admit       = admit_empty | (header_valid & (header_shard == 2'd0) & header_grant);
+
+  // Slots taken by ingress: the upstream slot and the first run at admission
+  always_comb begin
+    header_takes = 2'd0;
+    header_slot  = pick[0];
+    if (header_grant) begin
+      if ((header_shard == 2'd0) && has_upstream) begin
+        header_takes = 2'd2;
+        header_slot  = pick[1];
+      end else begin
+        header_takes = 2'd1;
+      end
+    end else if (admit_empty) begin
+      header_takes = 2'd1;
+    end
+  end
+
+  assign header_tag = (header_shard == 2'd0) ? next_tag : entry_tag[ingest];
+
+  // ==========================================================================
+  // Merge issue, oldest request first
+  // ==========================================================================
+
+  logic                  issue_found;
+  logic [ENTRY_ID_W-1:0] issue_entry;
+  logic [1:0]            issue_merge;
+
+  always_comb begin
+    issue_found  = 1'b0;
+    issue_entry  = '0;
+    issue_merge  = '0;
+    cmd_slot_a   = '0;
+    cmd_slot_b   = '0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      logic [ENTRY_ID_W-1:0] e;
+      logic [3:0] ready;
+      e = head + ENTRY_ID_W'(i);
+      ready[0] = has_m0 & entry_shard[e][0] & entry_shard[e][1];
+      ready[1] = has_m1 & entry_shard[e][2] & entry_shard[e][3];
+      ready[2] = has_m2 & entry_merged[e][0] & (has_m1 ? entry_merged[e][1] : entry_shard[e][2]);
+      ready[3] = has_m3 & entry_list[e] & local_done(entry_shard[e], entry_merged[e], local_peers);
+      ready    = ready & ~entry_issued[e] & {4{entry_valid[e]}};
+      for (int m = 3; m >= 0; m--) begin
+        if (ready[m]) begin
+          issue_found = 1'b1;
+          issue_entry = e;
+          issue_merge = 2'(m);
+        end
+      end
+    end
+    case (issue_merge)
+      2'd0: begin
+        cmd_slot_a = entry_slot_run[issue_entry][0];
+        cmd_slot_b = entry_slot_run[issue_entry][1];
+      end
+      2'd1: begin
+        cmd_slot_a = entry_slot_run[issue_entry][2];
+        cmd_slot_b = entry_slot_run[issue_entry][3];
+      end
+      2'd2: begin
+        cmd_slot_a = entry_slot_merge[issue_entry][0];
+        cmd_slot_b = has_m1 ? entry_slot_merge[issue_entry][1] : entry_slot_run[issue_entry][2];
+      end
+      default: begin
+        cmd_slot_a = local_slot(entry_slot_run[issue_entry], entry_slot_merge[issue_entry], local_peers);
+        cmd_slot_b = entry_slot_up[issue_entry];
+      end
+    endcase
+  end
+
+  logic issue;
+
+  assign cmd_valid    = issue_found;
+  assign issue        = issue_found & cmd_ready;
+  assign cmd_slot_out = pick[header_takes];
+  assign cmd_id       = {issue_entry, issue_merge};
+
+  // ==========================================================================
+  // Upstream credits, in request order
+  // ==========================================================================
+
+  assign want_valid = has_upstream & entry_valid[upstream_ptr] & ~entry_credited[upstream_ptr];
+  assign want_slot  = entry_slot_up[upstream_ptr];
+  assign want_tag   = entry_tag[upstream_ptr];
+  assign want_id    = upstream_ptr;
+
+  // ==========================================================================
+  // Chain out
+  // ==========================================================================
+
+  logic [7:0]        cout_credits;
+  logic              send_ready;
+  logic [SLOT_W-1:0] send_slot;
+  logic              sending;
+  logic [1:0]        send_row;
+  logic              send_start;
+  logic              send_end;
+
+  always_comb begin
+    if (!has_upstream) begin
+      send_ready = local_done(entry_shard[head], entry_merged[head], local_peers);
+      send_slot  = local_slot(entry_slot_run[head], entry_slot_merge[head], local_peers);
+    end else if (local_peers == 3'd0) begin
+      send_ready = entry_list[head];
+      send_slot  = entry_slot_up[head];
+    end else begin
+      send_ready = entry_merged[head][3];
+      send_slot  = entry_slot_merge[head][3];
+    end
+  end
+
+  assign send_start = entry_valid[head] & send_ready & ~sending & (cout_credits != '0);
+  assign send_end   = sending & (send_row == 2'd3);
+  assign chain_read = sending;
+  assign chain_slot = send_slot;
+  assign chain_row  = send_row;
+
+  logic [READ_LATENCY-1:0] beat_q;
+  logic [TAG_W-1:0]        beat_tag_q [READ_LATENCY];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sending      <= 1'b0;
+      send_row     <= '0;
+      cout_credits <= '0;
+      beat_q       <= '0;
+    end else begin
+      if (send_start) begin
+        sending  <= 1'b1;
+        send_row <= '0;
+      end else if (sending) begin
+        send_row <= send_row + 1'b1;
+        if (send_end) begin
+          sending <= 1'b0;
+        end
+      end
+      cout_credits <= cout_credits + 8'(cout_credit) - 8'(send_start);
+      beat_q       <= {beat_q[READ_LATENCY-2:0], sending};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_tag_q[0] <= entry_tag[head];
+    for (int s = 1; s < READ_LATENCY; s++) begin
+      beat_tag_q[s] <= beat_tag_q[s-1];
+    end
+  end
+
+  assign cout_valid = beat_q[READ_LATENCY-1];
+  assign cout_tag   = beat_tag_q[READ_LATENCY-1];
+
+  // ==========================================================================
+  // Slot releases
+  // ==========================================================================
+
+  logic [ENTRY_ID_W-1:0] done_entry;
+  logic [1:0]            done_merge;
+
+  assign done_entry = done_id[MERGE_ID_W-1:2];
+  assign done_merge = done_id[1:0];
+
+  always_comb begin
+    slot_release = '0;
+    if (done_valid) begin
+      case (done_merge)
+        2'd0: begin
+          slot_release[entry_slot_run[done_entry][0]] = 1'b1;
+          slot_release[entry_slot_run[done_entry][1]] = 1'b1;
+        end
+        2'd1: begin
+          slot_release[entry_slot_run[done_entry][2]] = 1'b1;
+          slot_release[entry_slot_run[done_entry][3]] = 1'b1;
+        end
+        2'd2: begin
+          slot_release[entry_slot_merge[done_entry][0]] = 1'b1;
+          if (has_m1) begin
+            slot_release[entry_slot_merge[done_entry][1]] = 1'b1;
+          end else begin
+            slot_release[entry_slot_run[done_entry][2]] = 1'b1;
+          end
+        end
+        default: begin
+          slot_release[local_slot(entry_slot_run[done_entry], entry_slot_merge[done_entry], local_peers)] = 1'b1;
+          slot_release[entry_slot_up[done_entry]] = 1'b1;
+        end
+      endcase
+    end
+    if (send_end) begin
+      slot_release[send_slot] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    slot_take = '0;
+    if (header_takes != 2'd0) begin
+      slot_take[pick[0]] = 1'b1;
+    end
+    if (header_takes == 2'd2) begin
+      slot_take[pick[1]] = 1'b1;
+    end
+    if (issue) begin
+      slot_take[pick[header_takes]] = 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid  <= '0;
+      entry_list   <= '0;
+      entry_credited <= '0;
+      head         <= '0;
+      tail         <= '0;
+      ingest       <= '0;
+      upstream_ptr <= '0;
+      next_tag     <= '0;
+      slot_free    <= '1;
+      stat_credits <= 3'(STAT_CREDITS);
+      for (int e = 0; e < ENTRIES; e++) begin
+        entry_shard[e]  <= '0;
+        entry_issued[e] <= '0;
+        entry_merged[e] <= '0;
+      end
+    end else begin
+      slot_free <= (slot_free & ~slot_take) | slot_release;
+
+      // Admission
+      if (admit) begin
+        entry_valid[tail]  <= 1'b1;
+        entry_list[tail]   <= 1'b0;
+        entry_credited[tail] <= 1'b0;
+        entry_shard[tail]  <= '0;
+        entry_issued[tail] <= '0;
+        entry_merged[tail] <= '0;
+        tail               <= tail + 1'b1;
+        next_tag           <= next_tag + 1'b1;
+        if (!admit_empty) begin
+          ingest <= tail;
+        end
+      end
+      stat_credits <= stat_credits + 3'(st_credit) - 3'(admit & ~admit_empty);
+
+      // Shards, merges and lists
+      if (shard_done) begin
+        entry_shard[ingest][shard_done_index] <= 1'b1;
+      end
+      if (issue) begin
+        entry_issued[issue_entry][issue_merge] <= 1'b1;
+      end
+      if (done_valid) begin
+        entry_merged[done_entry][done_merge] <= 1'b1;
+      end
+      if (want_taken) begin
+        entry_credited[upstream_ptr] <= 1'b1;
+        upstream_ptr                 <= upstream_ptr + 1'b1;
+      end
+      if (list_done) begin
+        entry_list[list_done_id] <= 1'b1;
+      end
+
+      // Retire after the last chain beat is read
+      if (send_end) begin
+        entry_valid[head] <= 1'b0;
+        head              <= head + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (admit) begin
+      entry_tag[tail]     <= next_tag;
+      entry_slot_up[tail] <= pick[0];
+    end
+    if (header_grant) begin
+      entry_slot_run[(header_shard == 2'd0) ? tail : ingest][header_shard] <= header_slot;
+    end
+    if (issue) begin
+      entry_slot_merge[issue_entry][issue_merge] <= pick[header_takes];
+    end
+  end
+
+  // ==========================================================================
+  // Status
+  // ==========================================================================
+
+  assign sts_next_tag = next_tag;
+  assign sts_busy     = |entry_valid;
+
+endmodule
