@@ -462,29 +462,33 @@ following table gives what each reset alone does.
 +----------------------+--------------------------------------------------------------------+
 
 The core reset reaches the front end's ready outputs at least one
-``axi_clk`` cycle before it reaches the register file. A transfer that the
-front end has accepted before then completes with SLVERR once the front end
-is out of reset. A bus reset alone leaves a write that it interrupts either
-completed or without effect, as the following table gives for each phase of
-the transfer.
+``axi_clk`` cycle before it reaches the register file, and holds them low
+until the register file leaves reset. A transfer that the front end has
+accepted before then completes with SLVERR once the core reset has ended. A
+bus reset alone leaves a write that it interrupts either performed or without
+effect. The following table gives the outcome of a reset asserted in each
+phase of a write. A read interrupted in the same phases gets SLVERR with
+``s_axi_rdata`` = 0 after a core reset, and no response after a bus reset.
 
-+--------------------------------+----------------------------------------------------------+
-| Phase of the transfer when the | Outcome                                                  |
-| reset is asserted              |                                                          |
-+================================+==========================================================+
-| Before the address and data    | Nothing is accepted or written.                          |
-| are accepted                   |                                                          |
-+--------------------------------+----------------------------------------------------------+
-| Accepted by the front end, not | Core reset: SLVERR response. Bus reset: no write and no  |
-| yet at the register file       | response.                                                |
-+--------------------------------+----------------------------------------------------------+
-| At the register file           | Core reset: the register returns to its reset value,     |
-|                                | SLVERR response. Bus reset: the write completes, no      |
-|                                | response.                                                |
-+--------------------------------+----------------------------------------------------------+
-| Response presented, not yet    | Core reset: the response completes as presented. Bus     |
-| accepted                       | reset: the response is dropped.                          |
-+--------------------------------+----------------------------------------------------------+
++--------------------------------+------------------------------------+----------------------------+
+| Phase of the transfer          | Core reset                         | Bus reset                  |
++================================+====================================+============================+
+| Valid seen, ready not yet      | Nothing is accepted until the core | Nothing is accepted        |
+| raised                         | reset has ended                    |                            |
++--------------------------------+------------------------------------+----------------------------+
+| Address and data accepted, not | SLVERR response after the reset,   | No write and no response   |
+| yet passed to the register     | register at its reset value        |                            |
+| file                           |                                    |                            |
++--------------------------------+------------------------------------+----------------------------+
+| Passed to the register file,   | SLVERR response after the reset,   | No write and no response   |
+| not yet performed              | register at its reset value        |                            |
++--------------------------------+------------------------------------+----------------------------+
+| Performed, response not yet    | SLVERR response after the reset,   | The write stands, no       |
+| presented                      | register at its reset value        | response                   |
++--------------------------------+------------------------------------+----------------------------+
+| Response presented, not yet    | The response is held and completes | The response is dropped    |
+| accepted                       | as presented                       |                            |
++--------------------------------+------------------------------------+----------------------------+
 
 The following table gives the minimum length of each reset, with both clocks
 running.
