@@ -108,15 +108,61 @@ proc save_stage {stage} {
 # Reports
 # ------------------------------------------------------------------
 
+proc unit_of {name} {
+  regsub {^\\} $name {} name
+  return [lindex [split $name {./ }] 0]
+}
+
+# The worst path of each endpoint is listed, and paths are counted by
+# the units that they start and end in, so that a report names the
+# logic behind a miss rather than its last gate.
 proc report_stage {stage} {
   global layout_dir
   set report $layout_dir/$stage.rpt
-  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  report_checks -path_delay max -sort_by_slack -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $report
-  report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
+  report_checks -path_delay min -sort_by_slack -group_path_count 3 -digits 1 >> $report
   report_tns -digits 1 >> $report
   report_wns -digits 1 >> $report
   report_design_area >> $report
+
+  set paths $layout_dir/$stage.paths
+  report_checks -path_delay max -sort_by_slack -group_path_count 400 -endpoint_path_count 1 \
+    -fields {} -digits 1 > $paths.full
+  set channel [open $paths.full]
+  set rows {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^Startpoint: (\S+)} $line -> start]} continue
+    if {[regexp {^Endpoint: (\S+)} $line -> end]} continue
+    if {[regexp {^\s*(-?[0-9.]+)\s+slack} $line -> slack]} {
+      lappend rows [list $slack $start $end]
+    }
+  }
+  close $channel
+  file delete $paths.full
+  set counts [dict create]
+  foreach row $rows {
+    lassign $row slack start end
+    if {$slack >= 0} continue
+    set key "[unit_of $start] -> [unit_of $end]"
+    if {![dict exists $counts $key]} {
+      dict set counts $key [list 0 $slack $start $end]
+    }
+    lassign [dict get $counts $key] count worst first_start first_end
+    dict set counts $key [list [expr {$count + 1}] $worst $first_start $first_end]
+  }
+  set channel [open $paths w]
+  puts $channel [format "%-32s %6s %9s  %s" "units" "paths" "worst" "worst path"]
+  foreach key [dict keys $counts] {
+    lassign [dict get $counts $key] count worst start end
+    puts $channel [format "%-32s %6d %9.1f  %s -> %s" $key $count $worst $start $end]
+  }
+  puts $channel ""
+  foreach row [lrange $rows 0 39] {
+    puts $channel [format "%9.1f  %s -> %s" {*}$row]
+  }
+  close $channel
+
   puts "$stage:"
   report_wns -digits 1
   report_tns -digits 1

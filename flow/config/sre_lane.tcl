@@ -9,7 +9,7 @@ set block_views {}
 # ------------------------------------------------------------------
 
 set core_utilization   0.56
-set core_height        80.0
+set core_height        105.3
 set core_margin        0.54
 set site_name          asap7sc7p5t
 
@@ -17,7 +17,7 @@ set bank_master        fakeregfile_64x64
 set bank_masters       {fakeregfile_64x64}
 set bank_index_pattern {bank[^0-9]*([0-9]+)}
 set bank_channel       10.0
-set bank_west_share    0.40
+set bank_west_share    0.35
 
 set tap_master         TAPCELL_ASAP7_75t_R
 set tap_distance       25

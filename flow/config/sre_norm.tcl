@@ -11,7 +11,7 @@ set block_views {}
 # The height is two thirds of the top's lane stack, so that the
 # column covers the middle and southern thirds of the die.
 set core_utilization   0.68
-set core_height        238.0
+set core_height        304.0
 set core_margin        0.54
 set site_name          asap7sc7p5t
 

@@ -27,9 +27,9 @@ set south_margin       5.0
 set east_margin        1.0
 
 # Fences for the top's own units, by instance name
-set rx_fence_pattern     {*u_rx_retime*}
-set egress_fence_pattern {*u_egress_retime*}
-set axil_fence_pattern   {*u_axil_regs*}
+set rx_fence_pattern     {u_rx?.*}
+set egress_fence_pattern {u_egress.*}
+set axil_fence_pattern   {u_regs.*}
 
 set tap_master         TAPCELL_ASAP7_75t_R
 set tap_distance       25
@@ -88,7 +88,7 @@ set bump_pad           16.0
 set scan_chains        8
 set scan_clocks        {clk axi_clk}
 set scan_flop_map      {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-set sync_first_stage   {*u_reset_sync*stage1* *u_reset_sync*q1*}
+set sync_first_stage   {*_sync.stage?0?*}
 set scan_buffer        BUFx4_ASAP7_75t_R
 
 # ------------------------------------------------------------------
