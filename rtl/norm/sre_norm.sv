@@ -45,7 +45,6 @@ module sre_norm
 
   logic [NUM_PORTS*64-1:0] st_record;
   logic [NUM_PORTS*12-1:0] st_header_unused;
-  logic                    scan_unused;
 
   // Records are taken in arrival order, so their tag and peer fields are not needed
   for (genvar k = 0; k < NUM_PORTS; k++) begin : g_record
@@ -53,7 +52,9 @@ module sre_norm
     assign st_header_unused[k*12 +: 12] = st_data[k*STAT_W + 64 +: 12];
   end
 
-  assign scan_unused = scan_en ^ (^scan_in);
+  logic [SCAN_CHAINS-1:0] scan_in_unused;
+
+  assign scan_in_unused = scan_in;
 
   logic        stats_ready;
   logic [37:0] stats_m_fix;
@@ -66,6 +67,7 @@ module sre_norm
   sre_norm_stats u_stats (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .cfg_peers       (cfg_peers),
     .st_valid        (st_valid),
     .st_record       (st_record),
@@ -103,6 +105,7 @@ module sre_norm
   sre_norm_egress u_egress (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .cfg_top_p      (cfg_top_p),
     .cin_valid      (cin_valid),
     .cin_tag        (cin_tag),

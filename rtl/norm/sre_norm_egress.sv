@@ -7,6 +7,7 @@ module sre_norm_egress
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
 
   input  logic [PROB_W-1:0]               cfg_top_p,
 
@@ -67,10 +68,22 @@ module sre_norm_egress
 
   assign accept = cin_valid && (cin_beat == 2'd0);
 
-  always_ff @(posedge clk) begin
-    if (cin_valid) begin
-      list_mem[cin_beat] <= cin_data;
+  for (genvar b = 0; b < CHAIN_BEATS; b++) begin : g_row
+    logic               row_clk;
+    logic [CHAIN_W-1:0] row_q;
+
+    sre_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (cin_valid && (cin_beat == 2'(b))),
+      .scan_en   (scan_en),
+      .gated_clk (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row_q <= cin_data;
     end
+
+    assign list_mem[b] = row_q;
   end
 
   always_ff @(posedge clk) begin
@@ -88,18 +101,31 @@ module sre_norm_egress
   // Admission waits for the egress buffer to drain, so the next list is
   // accepted at least 26 cycles after this one and every stage has finished
   // with these values by then.
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      m_fix    <= stats_m_fix;
-      recip    <= stats_recip;
-      z_exp    <= stats_z_exp;
-      zero_sum <= stats_zero_sum;
-      top_p    <= cfg_top_p;
-      eg_tag   <= cin_tag;
-    end
+  logic params_clk;
+
+  sre_clock_gate u_params_gate (
+    .clk       (clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (params_clk)
+  );
+
+  always_ff @(posedge params_clk) begin
+    m_fix    <= stats_m_fix;
+    recip    <= stats_recip;
+    z_exp    <= stats_z_exp;
+    zero_sum <= stats_zero_sum;
+    top_p    <= cfg_top_p;
+    eg_tag   <= cin_tag;
   end
 
-  assign stats_take = accept;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stats_take <= 1'b0;
+    end else begin
+      stats_take <= accept;
+    end
+  end
 
   // ==========================================================================
   // Feed of eight entries per cycle
@@ -140,39 +166,81 @@ module sre_norm_egress
   // Egress buffer
   // ==========================================================================
 
-  logic [BEAT_W-1:0]    slot [EG_BEATS];
-  logic [EG_BEATS-1:0]  slot_full;
-  logic [2:0]           read_ptr;
-  logic                 handshake;
+  // Beat 0 always goes straight to the output register, because admission
+  // starts a list only when the buffer is empty, so slot 0 is not built.
+  logic [BEAT_W-1:0]   slot [1:EG_BEATS-1];
+  logic [EG_BEATS-1:1] slot_full;
+  logic [2:0]          read_ptr;
+  logic                head_valid;
+  logic                from_slot;
+  logic                bypass;
+  logic                load;
+  logic                handshake;
+  logic [BEAT_W-1:0]   head_next;
+  logic                head_clk;
 
-  assign eg_valid  = slot_full[read_ptr];
-  assign eg_data   = slot[read_ptr];
-  assign eg_last   = (read_ptr == 3'd7);
-  assign handshake = eg_valid && eg_ready;
+  assign from_slot = (read_ptr != 3'd0) && slot_full[read_ptr];
+  assign bypass    = write_valid && (write_beat == read_ptr);
+  assign load      = (!head_valid || eg_ready) && (from_slot || bypass);
+  assign handshake = head_valid && eg_ready;
+  assign head_next = from_slot ? slot[read_ptr] : write_data;
 
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
-      slot[write_beat] <= write_data;
+  for (genvar b = 1; b < EG_BEATS; b++) begin : g_slot
+    logic              slot_clk;
+    logic [BEAT_W-1:0] slot_q;
+
+    sre_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write_valid && (write_beat == 3'(b))),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_q <= write_data;
     end
+
+    assign slot[b] = slot_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_full[b] <= 1'b0;
+      end else if (write_valid && (write_beat == 3'(b)) && !(bypass && load)) begin
+        slot_full[b] <= 1'b1;
+      end else if (load && from_slot && (read_ptr == 3'(b))) begin
+        slot_full[b] <= 1'b0;
+      end
+    end
+  end
+
+  // Output register
+  sre_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (load),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    eg_data <= head_next;
+    eg_last <= (read_ptr == 3'd7);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_full <= '0;
-      read_ptr  <= '0;
+      head_valid <= 1'b0;
+      read_ptr   <= '0;
     end else begin
-      for (int b = 0; b < EG_BEATS; b++) begin
-        if (write_valid && (write_beat == 3'(b))) begin
-          slot_full[b] <= 1'b1;
-        end else if (handshake && (read_ptr == 3'(b))) begin
-          slot_full[b] <= 1'b0;
-        end
-      end
-      if (handshake) begin
-        read_ptr <= read_ptr + 3'd1;
+      if (load) begin
+        head_valid <= 1'b1;
+        read_ptr   <= read_ptr + 3'd1;
+      end else if (eg_ready) begin
+        head_valid <= 1'b0;
       end
     end
   end
+
+  assign eg_valid = head_valid;
 
   // ==========================================================================
   // Admission

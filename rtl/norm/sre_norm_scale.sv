@@ -32,14 +32,16 @@ module sre_norm_scale
     // Partial products and shift
     // ========================================================================
 
-    logic [34:0]        part_upper;
-    logic [34:0]        part_lower;
+    logic [30:0]        part_high;
+    logic [30:0]        part_mid;
+    logic [30:0]        part_low;
     logic signed [10:0] shift;
     logic               force_zero;
 
     always_ff @(posedge clk) begin
-      part_upper <= in_value[e*23 +: 23] * recip[23:12];
-      part_lower <= in_value[e*23 +: 23] * recip[11:0];
+      part_high  <= in_value[e*23 +: 23] * recip[23:16];
+      part_mid   <= in_value[e*23 +: 23] * recip[15:8];
+      part_low   <= in_value[e*23 +: 23] * recip[7:0];
       shift      <= $signed({z_exp[9], z_exp}) + 11'sd3 - $signed({in_power[e*10+9], in_power[e*10 +: 10]});
       force_zero <= in_invalid[e] || zero_sum;
     end
@@ -56,7 +58,7 @@ module sre_norm_scale
     logic        underflow;
     logic        force_zero_q;
 
-    assign {top, top_unused} = {part_upper, 12'd0} + 47'(part_lower);
+    assign {top, top_unused} = {part_high, 16'd0} + {8'd0, part_mid, 8'd0} + {16'd0, part_low};
 
     always_ff @(posedge clk) begin
       top_q        <= top;

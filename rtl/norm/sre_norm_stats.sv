@@ -7,6 +7,7 @@ module sre_norm_stats
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   input  logic [PEERS_W-1:0]          cfg_peers,
 
@@ -43,6 +44,22 @@ module sre_norm_stats
   logic        present;
   logic        release_tag;
 
+  // Input registers
+  logic [NUM_PORTS-1:0]    record_valid;
+  logic [NUM_PORTS*64-1:0] record_in;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_valid <= '0;
+    end else begin
+      record_valid <= st_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    record_in <= st_record;
+  end
+
   for (genvar k = 0; k < NUM_PORTS; k++) begin : g_lane
     logic [2:0] quarter;
     logic [1:0] quarter_unused;
@@ -50,10 +67,22 @@ module sre_norm_stats
     assign {quarter, quarter_unused} = cfg_peers - 5'(k) - 5'd1;
     assign lane_peers[k]             = (cfg_peers > 5'(k)) ? quarter + 3'd1 : 3'd0;
 
-    always_ff @(posedge clk) begin
-      if (st_valid[k]) begin
-        record_mem[k][write_ptr[k]] <= st_record[k*64 +: 64];
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+      logic        entry_clk;
+      logic [63:0] entry_q;
+
+      sre_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (record_valid[k] && (write_ptr[k] == 4'(i))),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_q <= record_in[k*64 +: 64];
       end
+
+      assign record_mem[k][i] = entry_q;
     end
 
     always_ff @(posedge clk) begin
@@ -63,13 +92,13 @@ module sre_norm_stats
         count[k]     <= '0;
         st_credit[k] <= 1'b0;
       end else begin
-        if (st_valid[k]) begin
+        if (record_valid[k]) begin
           write_ptr[k] <= write_ptr[k] + 4'd1;
         end
         if (release_tag) begin
           head[k] <= head[k] + 4'(lane_peers[k]);
         end
-        count[k]     <= count[k] + 5'(st_valid[k]) - (release_tag ? 5'(lane_peers[k]) : 5'd0);
+        count[k]     <= count[k] + 5'(record_valid[k]) - (release_tag ? 5'(lane_peers[k]) : 5'd0);
         st_credit[k] <= release_tag && (lane_peers[k] != 3'd0);
       end
     end
