@@ -205,16 +205,18 @@ module sre_norm_exp_unit (
   // Table product
   // ==========================================================================
 
-  logic [33:0] part_upper;
-  logic [34:0] part_lower;
+  logic [29:0] part_high;
+  logic [30:0] part_mid;
+  logic [30:0] part_low;
   logic [11:0] slope_q4;
   logic [9:0]  power_q4;
 
   always_ff @(posedge clk) begin
-    part_upper <= high_q * mid_q[22:12];
-    part_lower <= high_q * mid_q[11:0];
-    slope_q4   <= slope_q;
-    power_q4   <= power_q3;
+    part_high <= high_q * mid_q[22:16];
+    part_mid  <= high_q * mid_q[15:8];
+    part_low  <= high_q * mid_q[7:0];
+    slope_q4  <= slope_q;
+    power_q4  <= power_q3;
   end
 
   logic [22:0] product_round;
@@ -223,7 +225,8 @@ module sre_norm_exp_unit (
   logic [11:0] slope_q5;
   logic [9:0]  power_q5;
 
-  assign {product_unused[22], product_round, product_unused[21:0]} = {part_upper, 12'd0} + 46'(part_lower) + 46'd2097152;
+  assign {product_unused[22], product_round, product_unused[21:0]} =
+      {part_high, 16'd0} + {7'd0, part_mid, 8'd0} + {15'd0, part_low} + 46'd2097152;
 
   always_ff @(posedge clk) begin
     product  <= product_round;
@@ -235,22 +238,27 @@ module sre_norm_exp_unit (
   // Linear correction
   // ==========================================================================
 
-  logic [10:0] correction_round;
-  logic [23:0] correction_unused;
-  logic [10:0] correction;
+  logic [28:0] correction_high;
+  logic [28:0] correction_low;
   logic [22:0] product_q6;
   logic [9:0]  power_q6;
 
-  assign {correction_round, correction_unused} = product * slope_q5 + 35'd8388608;
-
   always_ff @(posedge clk) begin
-    correction <= correction_round;
-    product_q6 <= product;
-    power_q6   <= power_q5;
+    correction_high <= product * slope_q5[11:6];
+    correction_low  <= product * slope_q5[5:0];
+    product_q6      <= product;
+    power_q6        <= power_q5;
   end
 
+  // value = product + round(product * slope / 2^24), as one sum
+  logic [22:0] value_round;
+  logic [24:0] value_unused;
+
+  assign {value_unused[24], value_round, value_unused[23:0]} =
+      {1'b0, product_q6, 24'd0} + {13'd0, correction_high, 6'd0} + {19'd0, correction_low} + 48'd8388608;
+
   always_ff @(posedge clk) begin
-    value <= product_q6 + 23'(correction);
+    value <= value_round;
     power <= power_q6;
   end
 

@@ -32,16 +32,23 @@ module sre_norm_scale
     // Partial products and shift
     // ========================================================================
 
+    logic [23:0]        recip_local;
     logic [30:0]        part_high;
     logic [30:0]        part_mid;
     logic [30:0]        part_low;
     logic signed [10:0] shift;
     logic               force_zero;
 
+    // A copy of 1/Z per entry keeps its fan-out off the multiplier path. It
+    // lags the list parameter by one cycle, eight cycles before its first use.
     always_ff @(posedge clk) begin
-      part_high  <= in_value[e*23 +: 23] * recip[23:16];
-      part_mid   <= in_value[e*23 +: 23] * recip[15:8];
-      part_low   <= in_value[e*23 +: 23] * recip[7:0];
+      recip_local <= recip;
+    end
+
+    always_ff @(posedge clk) begin
+      part_high  <= in_value[e*23 +: 23] * recip_local[23:16];
+      part_mid   <= in_value[e*23 +: 23] * recip_local[15:8];
+      part_low   <= in_value[e*23 +: 23] * recip_local[7:0];
       shift      <= $signed({z_exp[9], z_exp}) + 11'sd3 - $signed({in_power[e*10+9], in_power[e*10 +: 10]});
       force_zero <= in_invalid[e] || zero_sum;
     end
