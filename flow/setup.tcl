@@ -65,17 +65,21 @@ proc liberty_files {corner} {
   return $files
 }
 
+# One corner a session: timing views written with several corners
+# loaded all take the slow clock-to-output.
+set corner [setting LAYOUT_CORNER SS]
+
 proc read_libraries {} {
-  global lef_files block_views
+  global lef_files block_views corner
   foreach lef $lef_files {
     read_lef $lef
   }
-  foreach lib [liberty_files SS] {
+  foreach lib [liberty_files $corner] {
     read_liberty $lib
   }
-  foreach {block lef lib} $block_views {
+  foreach {block lef lib_dir} $block_views {
     read_lef $lef
-    read_liberty $lib
+    read_liberty $lib_dir/${block}_$corner.lib
   }
 }
 

@@ -42,7 +42,7 @@ foreach lef [list \
     $platform/lef/fakeregfile_64x64.lef] {
   read_lef $lef
 }
-foreach {block lef lib} $block_views {
+foreach {block lef lib_dir} $block_views {
   read_lef $lef
 }
 foreach file [list $check_def $plan_def] {

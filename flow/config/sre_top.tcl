@@ -6,7 +6,7 @@
 set block_views {}
 foreach partition {sre_lane sre_norm} {
   set dir [setting PARTITION_DIR_$partition $build_dir/$partition/layout]
-  lappend block_views $partition $dir/$partition.lef $dir/${partition}_SS.lib
+  lappend block_views $partition $dir/$partition.lef $dir
 }
 
 # ------------------------------------------------------------------
