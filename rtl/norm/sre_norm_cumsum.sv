@@ -26,6 +26,16 @@ module sre_norm_cumsum
   localparam int CARRY_W = 28;
   localparam logic [CARRY_W-1:0] PROB_ONE = CARRY_W'(1) << PROB_FRAC;
 
+  // Side data beside the sums
+  logic [2:0]              valid_pipe;
+  logic [2:0]              beat_q1;
+  logic [PROB_W-1:0]       prob_q1    [BEAT_ENTRIES];
+  logic [PROB_W-1:0]       prob_q2    [BEAT_ENTRIES];
+  logic [PROB_W-1:0]       prob_q3    [BEAT_ENTRIES];
+  logic [BEAT_ENTRIES-1:0] invalid_q1;
+  logic [BEAT_ENTRIES-1:0] invalid_q2;
+  logic [BEAT_ENTRIES-1:0] invalid_q3;
+
   // ==========================================================================
   // Prefix sums within each half beat
   // ==========================================================================
@@ -125,15 +135,6 @@ module sre_norm_cumsum
   // ==========================================================================
   // Control and side data
   // ==========================================================================
-
-  logic [2:0]              valid_pipe;
-  logic [2:0]              beat_q1;
-  logic [PROB_W-1:0]       prob_q1    [BEAT_ENTRIES];
-  logic [PROB_W-1:0]       prob_q2    [BEAT_ENTRIES];
-  logic [PROB_W-1:0]       prob_q3    [BEAT_ENTRIES];
-  logic [BEAT_ENTRIES-1:0] invalid_q1;
-  logic [BEAT_ENTRIES-1:0] invalid_q2;
-  logic [BEAT_ENTRIES-1:0] invalid_q3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

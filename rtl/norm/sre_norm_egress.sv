@@ -223,16 +223,17 @@ module sre_norm_egress
 
   always_ff @(posedge head_clk) begin
     eg_data <= head_next;
-    eg_last <= (read_ptr == 3'd7);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
+      eg_last    <= 1'b0;
       read_ptr   <= '0;
     end else begin
       if (load) begin
         head_valid <= 1'b1;
+        eg_last    <= (read_ptr == 3'd7);
         read_ptr   <= read_ptr + 3'd1;
       end else if (eg_ready) begin
         head_valid <= 1'b0;
