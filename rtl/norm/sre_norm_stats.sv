@@ -28,7 +28,7 @@ module sre_norm_stats
   output logic                        busy
 );
 
-  localparam int DEPTH    = NUM_PORTS * STAT_CREDITS;
+  localparam int DEPTH    = (MAX_PEERS / NUM_PORTS) * STAT_CREDITS;
   localparam int ACC_HALF = 35;
   localparam int EXP_LAT  = 7;
 
