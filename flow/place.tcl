@@ -28,6 +28,14 @@ run_hook repair
 # ------------------------------------------------------------------
 
 detailed_placement
+
+# ------------------------------------------------------------------
+# Setup repair
+# ------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

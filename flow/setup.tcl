@@ -117,6 +117,41 @@ proc unit_of {name} {
   return [lindex [split $name {./ }] 0]
 }
 
+proc summarize_paths {channel scratch selection} {
+  report_checks -path_delay max -sort_by_slack -group_path_count 400 -endpoint_path_count 1 \
+    -fields {} -digits 1 {*}$selection > $scratch
+  set input [open $scratch]
+  set rows {}
+  while {[gets $input line] >= 0} {
+    if {[regexp {^Startpoint: (\S+)} $line -> start]} continue
+    if {[regexp {^Endpoint: (\S+)} $line -> end]} continue
+    if {[regexp {^\s*(-?[0-9.]+)\s+slack} $line -> slack]} {
+      lappend rows [list $slack $start $end]
+    }
+  }
+  close $input
+  file delete $scratch
+  set counts [dict create]
+  foreach row $rows {
+    lassign $row slack start end
+    if {$slack >= 0} continue
+    set key "[unit_of $start] -> [unit_of $end]"
+    if {![dict exists $counts $key]} {
+      dict set counts $key [list 0 $slack $start $end]
+    }
+    lassign [dict get $counts $key] count worst first_start first_end
+    dict set counts $key [list [expr {$count + 1}] $worst $first_start $first_end]
+  }
+  puts $channel [format "%-32s %6s %9s  %s" "units" "paths" "worst" "worst path"]
+  foreach key [dict keys $counts] {
+    lassign [dict get $counts $key] count worst start end
+    puts $channel [format "%-32s %6d %9.1f  %s -> %s" $key $count $worst $start $end]
+  }
+  foreach row [lrange $rows 0 19] {
+    puts $channel [format "%9.1f  %s -> %s" {*}$row]
+  }
+}
+
 # The worst path of each endpoint is listed, and paths are counted by
 # the units that they start and end in, so that a report names the
 # logic behind a miss rather than its last gate.
@@ -131,43 +166,30 @@ proc report_stage {stage} {
   report_design_area >> $report
 
   set paths $layout_dir/$stage.paths
-  report_checks -path_delay max -sort_by_slack -group_path_count 400 -endpoint_path_count 1 \
-    -fields {} -digits 1 > $paths.full
-  set channel [open $paths.full]
-  set rows {}
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^Startpoint: (\S+)} $line -> start]} continue
-    if {[regexp {^Endpoint: (\S+)} $line -> end]} continue
-    if {[regexp {^\s*(-?[0-9.]+)\s+slack} $line -> slack]} {
-      lappend rows [list $slack $start $end]
-    }
-  }
-  close $channel
-  file delete $paths.full
-  set counts [dict create]
-  foreach row $rows {
-    lassign $row slack start end
-    if {$slack >= 0} continue
-    set key "[unit_of $start] -> [unit_of $end]"
-    if {![dict exists $counts $key]} {
-      dict set counts $key [list 0 $slack $start $end]
-    }
-    lassign [dict get $counts $key] count worst first_start first_end
-    dict set counts $key [list [expr {$count + 1}] $worst $first_start $first_end]
-  }
   set channel [open $paths w]
-  puts $channel [format "%-32s %6s %9s  %s" "units" "paths" "worst" "worst path"]
-  foreach key [dict keys $counts] {
-    lassign [dict get $counts $key] count worst start end
-    puts $channel [format "%-32s %6d %9.1f  %s -> %s" $key $count $worst $start $end]
+  puts $channel "All endpoints"
+  summarize_paths $channel $paths.full {}
+  puts $channel "\nRegister to register"
+  summarize_paths $channel $paths.full [list -from [all_registers -clock_pins] -to [all_registers -data_pins]]
+  close $channel
+
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL $master]} {
+      incr slvt
+    }
   }
-  puts $channel ""
-  foreach row [lrange $rows 0 39] {
-    puts $channel [format "%9.1f  %s -> %s" {*}$row]
-  }
+  set vt_line [format "SLVT %d of %d cells, %.1f%%" $slvt $cells [expr {100.0 * $slvt / max(1, $cells)}]]
+  set channel [open $report a]
+  puts $channel $vt_line
   close $channel
 
   puts "$stage:"
+  puts $vt_line
   report_wns -digits 1
   report_tns -digits 1
   report_design_area
