@@ -206,11 +206,12 @@ module sre_top_tb;
   logic [17:0] case_base [MAX_PEERS];
   int case_rx_beats [NUM_PORTS];
   string case_name;
+  string case_folder;
 
   task automatic load_case(input string name);
     for (int i = 0; i < VEC_DEPTH; i++)
       vec[i] = '0;
-    $readmemh($sformatf("tests/cases/top_%s.hex", name), vec);
+    $readmemh($sformatf("%s/top_%s.hex", case_folder, name), vec);
     case_name      = name;
     case_peers     = int'(vec[CFG_PEERS][31:0]);
     case_top_p     = vec[CFG_TOP_P][31:0];
@@ -763,7 +764,7 @@ module sre_top_tb;
 
   task automatic bus_reset(input int cycles = BUS_RESET_CYCLES);
     axi_rst_n = 1'b0;
-    repeat (cycles) axi_tick();
+    repeat (2 * cycles) @(negedge clk);
     axi_rst_n = 1'b1;
   endtask
 
@@ -836,6 +837,8 @@ module sre_top_tb;
     axi_idle();
     senders_idle();
     void'($value$plusargs("cycle_limit=%d", cycle_limit));
+    if (!$value$plusargs("cases=%s", case_folder))
+      case_folder = "tests/cases";
   endtask
 
   // --------------------------------------------------------------------------
