@@ -5,22 +5,22 @@
 module sre_axil_regfile
   import sre_pkg::*;
 (
-  input  logic                                clk,
-  input  logic                                rst_n,
-  input  logic                                bus_rst_n,
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 bus_rst_n,
 
   // Front end request and answer
-  input  logic                                req,
-  input  logic                                op_write,
+  input  logic                                 req,
+  input  logic                                 op_write,
   // Address bits 1:0 and the upper data bits of every register are ignored.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [11:0]                         op_addr,
-  input  logic [31:0]                         op_wdata,
+  input  logic [11:0]                          op_addr,
+  input  logic [31:0]                          op_wdata,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [3:0]                          op_wstrb,
-  output logic                                ack,
-  output logic                                ack_error,
-  output logic [31:0]                         ack_rdata,
+  input  logic [3:0]                           op_wstrb,
+  output logic                                 ack,
+  output logic                                 ack_error,
+  output logic [31:0]                          ack_rdata,
 
   // Lane and normalization status
   input  logic [NUM_PORTS-1:0][STS_LANE_W-1:0] lane_event,
@@ -82,7 +82,8 @@ module sre_axil_regfile
   logic                                  write_error;
   logic                                  do_write;
   logic [31:0]                           read_value;
-  logic [5:0]                            lane_event_any;
+  logic [STS_LANE_W-1:0]                 lane_event_any;
+  logic [7:0]                            error_events;
 
   // ---------------------------------------------------------------------------
   // Status sampling
@@ -316,13 +317,15 @@ module sre_axil_regfile
     end
   end
 
+  assign error_events = {norm_event_q[EV_ZERO_SUM], norm_event_q[EV_BAD_STATS], lane_event_any};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       errors <= '0;
     end else if (do_write && select[WORD_ERRORS]) begin
-      errors <= (errors & ~op_wdata[7:0]) | {norm_event_q[EV_ZERO_SUM], norm_event_q[EV_BAD_STATS], lane_event_any};
+      errors <= (errors & ~op_wdata[7:0]) | error_events;
     end else begin
-      errors <= errors | {norm_event_q[EV_ZERO_SUM], norm_event_q[EV_BAD_STATS], lane_event_any};
+      errors <= errors | error_events;
     end
   end
 
