@@ -34,6 +34,10 @@ module sre_egress_retime
   logic              out_free;
 
   assign up_take  = up_valid & up_ready;
+
+  // The port's ready selects the hold of all 522 output registers, because
+  // the data must change on the edge of a transfer. It is the one top input
+  // with a wide load, and its budget is set by that tree.
   assign out_free = ~port_valid | port_ready;
 
   // Skid entry. It loads on every accepted beat and counts as full only

@@ -62,6 +62,7 @@ module sre_top
 
   // Scan
   input  logic               scan_en,
+  // Bits 7:0 reach the top's own chains only after stitching
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [47:0]        scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
