@@ -131,8 +131,9 @@ Requests are numbered by an 8-bit tag. The first request after the core reset
 has tag 0, and the tag counts 0, 1, ... 255, 0 in the same sequence on every
 port. Peer ``p`` is sent on port ``p mod 4``. Within one request port ``k``
 carries the shards of the peers ``k``, ``k + 4``, ``k + 8`` and ``k + 12``
-that are below the peer count ``P``, in ascending peer order. A port with
-``k`` at or above ``P`` carries no shards.
+that are below the peer count ``P``, in ascending peer order. The number of
+those peers is written ``n_k``, and a port with ``k`` at or above ``P`` carries
+no shards.
 
 Each port delivers the requests in tag order. Every shard of request ``n``
 on a port arrives before any shard of request ``n + 1`` on that port. Ports
@@ -274,14 +275,19 @@ that one value.
 Latency
 -------
 
-From the first chain beat of a list at normalization's input to the write of
-its first egress beat into the egress buffer, the latency is fixed at ``L``
-cycles, at most 20, whatever the data, the arrival order of the peers, the
-merge width and ``eg_ready``. At the port the first beat is presented a fixed
-number of cycles later (the top's egress registers, to be measured), unless
-earlier beats are still waiting, in which case it follows directly behind
-them. The measured value of ``L`` is the figure ``bench_norm_latency_cycles``
-of the normalization testbench.
+The latency ``L`` of normalization is 17 cycles (``NORM_LATENCY``). When the
+first chain beat of a list is on normalization's ``cin_`` pins in cycle
+``a``, its first egress beat is written into the egress buffer at the end of
+cycle ``a + 16`` and is presented on normalization's ``eg_`` pins in cycle
+``a + 17``. The latency does not depend on the data, the arrival order of the
+records, the merge width or ``eg_ready``. Normalization grants the next list
+only when all eight beats of the previous list have left its egress buffer,
+so no earlier beat is waiting there when a list arrives. The top's egress
+register adds one cycle, so the first beat reaches the egress pins in cycle
+``a + 18`` unless earlier beats are still held in the top's egress registers,
+in which case it follows directly behind them. The normalization testbench
+reports ``L`` as the figure ``bench_norm_latency_cycles``, which the limits
+hold to at most 20.
 
 Registers
 =========
@@ -318,16 +324,13 @@ Offset          Name        Access       Reset        Fields
 =============== =========== ============ ============ ================================================
 0x000           ``ID``      RO           0x53524501   [31:0] identifier
 0x004           ``CTRL``    RW           0x00000000   [0] enable
-0x008           ``STATUS``  RO           0x00000001   [0] idle
+0x008           ``STATUS``  RO           0x00000001   [0] idle (1 once the reset has settled)
 0x00C           ``ERRORS``  RW1C         0x00000000   [7:0] sticky error bits (table below)
 0x010           ``PEERS``   RW, idle     0x00000010   [4:0] peer count ``P``, 1 to 16
 0x014           ``TOP_P``   RW           0x00200000   [21:0] top-p value, U1.21 (reset 1.0)
 0x018           ``LISTS``   RO           0x00000000   [31:0] lists sent on egress, wraps
 0x040 + 4p      ``BASE[p]`` RW, idle     0x00000000   [17:0] shard base of peer p (p = 0 to 15)
 =============== =========== ============ ============ ================================================
-
-``STATUS.idle`` is 1 when ``enable`` is clear, every lane has drained,
-no request is in flight and the egress is empty.
 
 The following table gives the fields of ``ERRORS``. Each bit is set by its
 event and cleared by writing 1 to it.
@@ -348,11 +351,26 @@ Bit   Name              Set when
 Enable and drain
 ----------------
 
-While ``enable`` is set the lanes admit requests as their shards arrive.
-When ``enable`` clears, every lane finishes up to the newest request that any
-lane has admitted, then stops. Shards that wait in the ingress buffers are not
-in flight, and they stay there until ``enable`` is set again. ``STATUS.idle``
-rises when that last request has left the egress.
+While ``enable`` is set, the lanes that have a peer (lane ``k`` with
+``k`` < ``P``) admit requests as their shards arrive. The lanes without a peer
+never see the enable. They admit up to the drain tag, which follows the next
+tag of the furthest lane with a peer two cycles late, so they never reserve a
+tag that no sender has started. When ``enable`` clears, the drain tag stops
+following two cycles after the lanes first see the enable low, which is when
+an admission on the last enabled edge has reached it. Every lane then
+finishes up to that tag and stops. Shards that wait in the ingress buffers are
+not in flight, and they stay there until ``enable`` is set again or a core
+reset clears them.
+
+``STATUS.idle`` is 1 when ``enable`` has been clear for three cycles, the next
+tag of every lane equals the drain tag, no lane and no part of normalization
+reports busy, and no chain link, statistics link or egress register holds a
+beat. It is registered and follows the partitions' status by two cycles. Its
+reset value of 1 is reached once the reset has settled.
+
+An event pulse at a partition pin reaches ``ERRORS`` on the second core edge
+after it starts. ``LISTS`` counts a list on the core edge after the one that
+takes its last beat at the egress pins.
 
 Concurrent requests
 ===================
@@ -370,8 +388,8 @@ correct and a testbench must accept both.
 | A bus read and a bus write waiting   | They are taken in turn (section 6.1), and the read returns   |
 | together                             | the value that the transfers before it left                  |
 +--------------------------------------+--------------------------------------------------------------+
-| Bus write of 1 to an ``ERRORS`` bit  | The bit stays set, because a hardware event wins over a      |
-| and its event in the same cycle      | clear in the same cycle                                      |
+| Bus write of 1 to an ``ERRORS`` bit  | The bit stays set, because an event that reaches ``ERRORS``  |
+| and its event in the same cycle      | in the cycle of the clear is kept                            |
 +--------------------------------------+--------------------------------------------------------------+
 | Bus read of ``ERRORS`` and an event  | Free: the read returns the bit before or after the event     |
 | in the same cycle                    |                                                              |
@@ -399,8 +417,10 @@ correct and a testbench must accept both.
 | Ingress and write-back on the bank   | Write-back goes first. The beat waits in the ingress buffer  |
 | write ports                          | and its credit is returned later                             |
 +--------------------------------------+--------------------------------------------------------------+
-| Records of two tags at normalization | Each record is stored with its own tag, and tags are reduced |
-|                                      | in tag order, so the records of one tag never mix with       |
+| Records of two tags at normalization | Each lane's records are stored in arrival order, which is    |
+|                                      | tag order, four tags per lane. A tag is reduced when every   |
+|                                      | lane k holds its n_k records, and the tag and peer fields of |
+|                                      | a record are not read, so records of one tag never mix with  |
 |                                      | another                                                      |
 +--------------------------------------+--------------------------------------------------------------+
 | One port several requests ahead of   | Each lane holds up to three requests waiting for their       |
@@ -411,99 +431,228 @@ Error behaviour
 ===============
 
 The following table gives the behaviour in each case of bad input. Every
-case lets later requests run normally.
+case lets later requests run normally. A sum is usable when it is positive
+and finite, normal or denormal.
 
-================================== ============================================================ ===============
-Case                               Behaviour                                                    Bit
-================================== ============================================================ ===============
-NaN logit                          Lowest key, entry invalid on egress with probability 0       ``nan_logit``
-Infinite logit                     Clamped to the largest finite value of its sign              ``inf_logit``
-Token ID of 2^18 or more           Low 18 bits kept                                             ``id_overflow``
-Header tag not the expected one    Shard processed with the expected tag                        ``header``
-Header peer not the expected one   Shard processed as the expected peer                         ``header``
-Shard not sorted                   That request's entries are unspecified, but it still gives   ``unsorted``
-                                   eight egress beats with its tag
-Upstream list with another tag     Merged anyway                                                ``chain_tag``
-Header maximum +inf                Taken as 0x7F7FFFFF                                          none
-Header maximum -inf                The peer adds zero to ``Z`` whatever its sum                 none
-Header maximum NaN                 The peer adds zero to ``Z``                                  ``bad_stats``
-Sum +0.0 or -0.0                   The peer adds zero to ``Z``                                  none
-Sum NaN, infinite or below zero    The peer adds zero to ``Z``                                  ``bad_stats``
-``Z`` = 0                          Every probability and cumulative probability of the list     ``zero_sum``
-                                   is 0, and every flag is 1 when top-p is above 0
-Statistics late against the list   Lane 3 holds the list until its statistics are reduced, and
-                                   the latency ``L`` does not change
-Beat sent without a credit         Undefined (an error of the sender)
-Register value out of range        SLVERR, register unchanged
-================================== ============================================================ ===============
++----------------------------------+----------------------------------------------------+-----------------+
+| Case                             | Behaviour                                          | Bit             |
++==================================+====================================================+=================+
+| NaN logit                        | Lowest key. On egress the entry is invalid with    | ``nan_logit``   |
+|                                  | probability 0, and its token ID is kept            |                 |
++----------------------------------+----------------------------------------------------+-----------------+
+| Infinite logit                   | Clamped to the largest finite value of its sign    | ``inf_logit``   |
++----------------------------------+----------------------------------------------------+-----------------+
+| Token ID of 2^18 or more         | Low 18 bits kept                                   | ``id_overflow`` |
++----------------------------------+----------------------------------------------------+-----------------+
+| Header tag not the expected one  | Shard processed with the expected tag              | ``header``      |
++----------------------------------+----------------------------------------------------+-----------------+
+| Header peer not the expected one | Shard processed as the expected peer               | ``header``      |
++----------------------------------+----------------------------------------------------+-----------------+
+| Shard not sorted                 | That request's entries are unspecified, but it     | ``unsorted``    |
+|                                  | still gives eight egress beats with its tag        |                 |
++----------------------------------+----------------------------------------------------+-----------------+
+| Upstream list with another tag   | Merged anyway                                      | ``chain_tag``   |
++----------------------------------+----------------------------------------------------+-----------------+
+| Header maximum +inf, sum usable  | Maximum taken as 0x7F7FFFFF, and the peer adds to  | none            |
+|                                  | Z                                                  |                 |
++----------------------------------+----------------------------------------------------+-----------------+
+| Header maximum -inf, sum usable  | The peer adds zero to Z                            | none            |
++----------------------------------+----------------------------------------------------+-----------------+
+| Header maximum NaN               | The peer adds zero to Z                            | ``bad_stats``   |
++----------------------------------+----------------------------------------------------+-----------------+
+| Sum +0.0 or -0.0                 | The peer adds zero to Z                            | none            |
++----------------------------------+----------------------------------------------------+-----------------+
+| Sum NaN, infinite or below zero  | The peer adds zero to Z, whatever its maximum      | ``bad_stats``   |
++----------------------------------+----------------------------------------------------+-----------------+
+| Z = 0 (no peer adds to Z, or     | Every probability and cumulative probability of    | ``zero_sum``    |
+| every term is below the sum's    | the list is 0, and every flag is 1 when top-p is   |                 |
+| last place)                      | above 0                                            |                 |
++----------------------------------+----------------------------------------------------+-----------------+
+| Statistics late against the list | Lane 3 holds the list until its statistics are     | none            |
+|                                  | reduced, and the latency L does not change         |                 |
++----------------------------------+----------------------------------------------------+-----------------+
+| Beat sent without a credit       | Undefined (an error of the sender)                 | none            |
++----------------------------------+----------------------------------------------------+-----------------+
+| Register value out of range      | SLVERR, register unchanged                         | none            |
++----------------------------------+----------------------------------------------------+-----------------+
 
 Resets
 ======
 
-Each reset is asserted asynchronously and released synchronously to its
-clock. No port accepts a transfer while the logic behind it is in reset. The
-following table gives what each reset alone does.
+Reset network
+-------------
+
+Each reset pin clears a two-stage synchronizer asynchronously, and the
+synchronizer releases on the second edge of its own clock after the pin
+rises. Every other flip-flop sees only registered, synchronous resets, so both
+clocks must run during either reset. No port accepts a transfer while the
+logic behind it is in reset. The following table gives what each reset alone
+does.
 
 +----------------------+--------------------------------------------------------------------+
 | Reset                | Effect                                                             |
 +======================+====================================================================+
-| ``rst_n`` alone      | Clears the lanes, normalization, the register file and the core    |
-|                      | side of the transfer between the clocks. No credit is returned,    |
-|                      | ``rxK_valid`` is ignored, ``eg_valid`` is low and the AXI4-Lite    |
-|                      | ready outputs are low. Registers return to their reset values and  |
-|                      | the next request has tag 0. After the reset ends each port returns |
-|                      | its 16 credits.                                                    |
+| ``rst_n`` alone      | Clears the lanes, normalization, the top's link and port           |
+|                      | registers, the register file and the core side of the transfer     |
+|                      | between the clocks. No credit is returned, ``rxK_valid`` is        |
+|                      | ignored, ``eg_valid`` is low and the AXI4-Lite ready outputs are   |
+|                      | low. Registers return to their reset values and the next request   |
+|                      | has tag 0. A response already presented on the bus is held until   |
+|                      | its handshake.                                                     |
 +----------------------+--------------------------------------------------------------------+
-| ``axi_rst_n`` alone  | Clears the AXI4-Lite front end and the bus side of the transfer    |
-|                      | between the clocks. The register file and the datapath keep        |
-|                      | running, and the registers keep their values.                      |
+| ``axi_rst_n`` alone  | Clears the AXI4-Lite front end and stops the register file from    |
+|                      | acting on a request. The register file, the configuration and the  |
+|                      | datapath keep running, and the registers keep their values.        |
 +----------------------+--------------------------------------------------------------------+
-| Both                 | Both of the above.                                                 |
+| Both                 | The bus reset governs the front end, which is cleared and gives no |
+|                      | response. Every register has its reset value afterwards.           |
 +----------------------+--------------------------------------------------------------------+
-
-The core reset reaches the front end's ready outputs at least one
-``axi_clk`` cycle before it reaches the register file, and holds them low
-until the register file leaves reset. A transfer that the front end has
-accepted before then completes with SLVERR once the core reset has ended. A
-bus reset alone leaves a write that it interrupts either performed or without
-effect. The following table gives the outcome of a reset asserted in each
-phase of a write. A read interrupted in the same phases gets SLVERR with
-``s_axi_rdata`` = 0 after a core reset, and no response after a bus reset.
-
-+--------------------------------+------------------------------------+----------------------------+
-| Phase of the transfer          | Core reset                         | Bus reset                  |
-+================================+====================================+============================+
-| Valid seen, ready not yet      | Nothing is accepted until the core | Nothing is accepted        |
-| raised                         | reset has ended                    |                            |
-+--------------------------------+------------------------------------+----------------------------+
-| Address and data accepted, not | SLVERR response after the reset,   | No write and no response   |
-| yet passed to the register     | register at its reset value        |                            |
-| file                           |                                    |                            |
-+--------------------------------+------------------------------------+----------------------------+
-| Passed to the register file,   | SLVERR response after the reset,   | No write and no response   |
-| not yet performed              | register at its reset value        |                            |
-+--------------------------------+------------------------------------+----------------------------+
-| Performed, response not yet    | SLVERR response after the reset,   | The write stands, no       |
-| presented                      | register at its reset value        | response                   |
-+--------------------------------+------------------------------------+----------------------------+
-| Response presented, not yet    | The response is held and completes | The response is dropped    |
-| accepted                       | as presented                       |                            |
-+--------------------------------+------------------------------------+----------------------------+
 
 The following table gives the minimum length of each reset, with both clocks
-running.
+running. A reset of this length clears every clock domain, pipeline and
+handshake that it must clear.
 
-============== ================== ===========================================
-Reset          Minimum length     Cleared within that time
-============== ================== ===========================================
-``rst_n``      to be confirmed    Synchronizers, the reset distribution to the
-                                  partitions, every pipeline and handshake
-``axi_rst_n``  to be confirmed    Synchronizers, the front end and its side
-                                  of the transfer
-============== ================== ===========================================
++----------------+----------------------------+------------------------------------------------+
+| Reset          | Minimum length             | Reason                                         |
++================+============================+================================================+
+| ``rst_n``      | 4 cycles of ``clk`` (2 of  | Gives every partition at least 5 reset edges,  |
+|                | ``axi_clk``)               | and makes the credits, ``eg_valid`` and the    |
+|                |                            | AXI4-Lite ready outputs low before the pin can |
+|                |                            | rise                                           |
++----------------+----------------------------+------------------------------------------------+
+| ``axi_rst_n``  | 3 cycles of ``axi_clk``    | Gives the front end at least one reset edge    |
+|                |                            | and leaves every AXI4-Lite output low at every |
+|                |                            | edge after the pin rises                       |
++----------------+----------------------------+------------------------------------------------+
+
+A pulse on ``rst_n`` holds the synchronized core reset low for at least one
+edge more than its length, because the synchronizer can lose one edge at
+assertion and adds two at release. The register file enters reset three core
+edges after the synchronized reset and must be in reset before the partitions
+leave it. On the bus side a shorter pulse than 3 cycles can leave a response
+from before the reset visible for one edge after the pin rises.
 
 Every sender on a receive port must be reset while ``rst_n`` is low, and must
 be out of reset and counting credits before ``rst_n`` rises.
+
+Core reset at the ports
+-----------------------
+
+In the following table C is the core edge at which the synchronized core
+reset falls (the first or second core edge after ``rst_n`` falls) and R is
+the core edge at which it rises (the third core edge after ``rst_n`` rises,
+or the fourth after a metastable release). An edge written as C+2c is the
+second core edge after C.
+
++--------------------------------+------------------------------+--------------------------------+
+| Port                           | In reset                     | First normal edge              |
++================================+==============================+================================+
+| ``rxK_credit``                 | Low from C+2c                | R+2c at the lanes, one cycle   |
+|                                |                              | later at the pin               |
++--------------------------------+------------------------------+--------------------------------+
+| ``rxK_valid``, ``rxK_sop``,    | Ignored from C+2c            | Captured from R+2c             |
+| ``rxK_data``                   |                              |                                |
++--------------------------------+------------------------------+--------------------------------+
+| ``eg_valid``                   | Low from C+2c, skid buffer   | R+2c                           |
+|                                | emptied                      |                                |
++--------------------------------+------------------------------+--------------------------------+
+| ``s_axi_awready``,             | Low from the first bus edge  | First bus edge after R+3c      |
+| ``s_axi_wready``,              | after C                      |                                |
+| ``s_axi_arready``              |                              |                                |
++--------------------------------+------------------------------+--------------------------------+
+| ``s_axi_bvalid``,              | A response already presented | A pending SLVERR is presented  |
+| ``s_axi_rvalid``               | stays until its handshake    | at the first bus edge after    |
+|                                |                              | R+3c                           |
++--------------------------------+------------------------------+--------------------------------+
+
+After the core reset each lane returns its 16 receive credits as one pulse
+per cycle. The chain and statistics links start with no credits and no valid
+beat, because both sides of each link are reset together. The first
+AXI4-Lite handshake after a core reset alone can occur at the fifth bus edge
+after ``rst_n`` rises, and after a bus reset at the fifth bus edge after
+``axi_rst_n`` rises. With both, it can occur at the fifth bus edge after the
+later of the two pins rises.
+
+Transfers between the clocks
+----------------------------
+
+Every rising edge of ``axi_clk`` coincides with a rising edge of ``clk``.
+Bus edges are numbered A0, A1 and on, and A4+1c is the core edge half way
+between A4 and A5. The following table gives the phases of a write whose
+``s_axi_awvalid`` and ``s_axi_wvalid`` are first high at A0. A read runs
+the same phases with the read address and read data channels.
+
++--------+------------------------------------------------+--------------------------------------+
+| Edge   | Front end                                      | Register file                        |
++========+================================================+======================================+
+| A0     | Input registers capture AWVALID and WVALID     |                                      |
++--------+------------------------------------------------+--------------------------------------+
+| A1     | AWREADY and WREADY rise                        |                                      |
++--------+------------------------------------------------+--------------------------------------+
+| A2     | Handshake. Address, data and strobes are       |                                      |
+|        | captured, and the readies fall                 |                                      |
++--------+------------------------------------------------+--------------------------------------+
+| A3     | Address, data and strobes move to the request  | Decoded into registers at A3+1c      |
+|        | registers                                      |                                      |
++--------+------------------------------------------------+--------------------------------------+
+| A4     | Request rises                                  | Acts at A4+1c. The write lands and   |
+|        |                                                | the acknowledge rises                |
++--------+------------------------------------------------+--------------------------------------+
+| A5     | Answer taken, BVALID and BRESP rise, request   | Acknowledge falls at A5+1c           |
+|        | falls                                          |                                      |
++--------+------------------------------------------------+--------------------------------------+
+| A6     | Earliest B handshake                           |                                      |
++--------+------------------------------------------------+--------------------------------------+
+
+Each transfer acts once. The register file acts on the first core edge that
+sees the request with the acknowledge low, and that edge raises the
+acknowledge. BVALID and RVALID fall on the edge of their handshake, and the
+next transfer can be offered at the edge after it.
+
+Let F be the first bus edge at which the front end sees a core reset. The
+register file reset falls at F+2c or later, so every request raised before F
+is acted on. The following table gives the outcome of a write against F.
+A read follows the same table, and its SLVERR response carries
+``s_axi_rdata`` = 0. The SLVERR response is presented at the first bus edge
+at which the front end is out of the core reset and is held until its
+handshake.
+
++----------------+--------------------------------------------------------------------------+
+| F              | Outcome of a core reset                                                  |
++================+==========================================================================+
+| A1 or earlier  | No ready rises. The transfer waits and runs normally after the reset,    |
+|                | with OKAY                                                                |
++----------------+--------------------------------------------------------------------------+
+| A2 to A4       | The handshake has happened or happens at A2, no request is raised, and   |
+|                | the response after the reset is SLVERR                                   |
++----------------+--------------------------------------------------------------------------+
+| A5             | The write landed at A4+1c and is then cleared by the reset. The answer   |
+|                | is dropped, and the response after the reset is SLVERR                   |
++----------------+--------------------------------------------------------------------------+
+| A6 or later    | BVALID rose at A5 with the register file's answer and is held through    |
+|                | the reset until BREADY                                                   |
++----------------+--------------------------------------------------------------------------+
+
+A bus reset alone leaves the register file, the configuration and the
+datapath running. The master is in reset as well, so its transfer ends when
+``axi_rst_n`` falls and no response is given after that. Let B be the first
+bus edge after ``axi_rst_n`` falls, or the second when the fall lies within
+the setup window of the first. The front end is cleared at B+1, and from
+B+1c the register file acts on no request. The following table gives what a
+write leaves in its register against B.
+
++----------------+--------------------------------------------------------------------------+
+| B              | Register after a bus reset                                               |
++================+==========================================================================+
+| A4 or earlier  | Unchanged, because no request was raised or the register file is held    |
+|                | off at A4+1c                                                             |
++----------------+--------------------------------------------------------------------------+
+| A5 or later    | Written at A4+1c                                                         |
++----------------+--------------------------------------------------------------------------+
+
+A write therefore lands when ``axi_rst_n`` falls after A4 and is dropped when
+it falls more than a setup time before A4. A fall within the setup window of
+A4 gives one of the two.
 
 Partition ports
 ===============
@@ -584,7 +733,7 @@ Port                  Direction Width  Description
 ``eg_tag``            out       8      Request tag
 ``eg_ready``          in        1      Ready from the top's egress registers
 ``sts_event``         out       2      Pulses of ``bad_stats`` (bit 0) and ``zero_sum`` (bit 1)
-``sts_busy``          out       1      A list or record held
+``sts_busy``          out       1      A record, reduction or list held
 ===================== ========= ====== ========================================================
 
 Chain link
@@ -617,6 +766,14 @@ Bits        Field
 Each lane starts with four credits and no pulses at reset. A lane spends one
 credit to admit a request that has shards, and sends one record per shard,
 with the tag and peer as processed. Normalization stores the records of up to
-four tags per lane and pulses ``st_credit[k]`` when it has reduced lane
-``k``'s records of a tag. A lane with no peer sends no record and needs no
-credit.
+four tags per lane (16 records) in arrival order and does not read their tag
+and peer fields. It starts the reduction of a tag when every lane ``k`` holds
+its ``n_k`` records, and when it has read them it pulses ``st_credit[k]`` for
+one cycle for every lane with ``n_k`` above 0. A lane with no peer sends no
+record and needs no credit.
+
+The status outputs of normalization are pulses of ``bad_stats`` and
+``zero_sum``, at most one of each per tag, issued in tag order when the
+reduction of the tag ends. ``sts_busy`` is high while a record is stored, a
+reduction or reciprocal is in progress, or a list has been granted and not
+all of its beats have left on ``eg_``.
