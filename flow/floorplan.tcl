@@ -164,27 +164,50 @@ if {[info exists lane_instances]} {
   set norm_y [snap [expr {$core_lly + $south_margin}] $row_height]
   place_fixed [find_instance $norm_instance] $norm_x $norm_y R0
 
-  set third [expr {$core_h / 3.0}]
+  # Fences hold the top's own units beside their pins. The egress
+  # strip is centred on the line between the middle and southern
+  # thirds, and the register fence hangs from the north-east corner;
+  # both are as tall as their cells need at the fence utilization.
+  proc member_cells {pattern} {
+    global block dbu
+    set members {}
+    set area 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![$master isBlock] && [string match $pattern [$inst getName]]} {
+        lappend members $inst
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+      }
+    }
+    return [list $members $area]
+  }
+
+  set third_line [expr {$core_lly + $core_h / 3.0}]
+  set east_x     [expr {$lane_x + $lane_w + $partition_channel}]
+  lassign [member_cells $egress_fence_pattern] egress_cells egress_area
   set egress_x [expr {$norm_x + $norm_w + $egress_gap}]
-  set axil_y   [expr {$norm_y + $norm_h + $partition_channel}]
+  set egress_h [expr {max(10.0, $egress_area / $fence_utilization / ($core_urx - $egress_x))}]
+  lassign [member_cells $axil_fence_pattern] axil_cells axil_area
+  set axil_h [expr {max(10.0, $axil_area / $fence_utilization / ($core_urx - $east_x))}]
+  lassign [member_cells $rx_fence_pattern] rx_cells rx_area
   set fences [list \
-    rx     $rx_fence_pattern     [list $core_llx $core_lly $lane_x $core_ury] \
-    egress $egress_fence_pattern [list $egress_x [expr {$core_lly + $third / 2}] $core_urx [expr {$core_lly + 1.5 * $third}]] \
-    axil   $axil_fence_pattern   [list [expr {$lane_x + $lane_w + $partition_channel}] $axil_y $core_urx $core_ury]]
-  foreach {name pattern box} $fences {
+    rx     $rx_cells     [list $core_llx $core_lly $lane_x $core_ury] \
+    egress $egress_cells [list $egress_x [expr {$third_line - $egress_h / 2}] $core_urx [expr {$third_line + $egress_h / 2}]] \
+    axil   $axil_cells   [list $east_x [expr {$core_ury - $axil_h}] $core_urx $core_ury]]
+  foreach {name members box} $fences {
+    if {![llength $members]} {
+      error "fence $name has no cells"
+    }
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
     lassign $box x1 y1 x2 y2
     odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
       [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
     set group [odb::dbGroup_create $region $name]
-    set members 0
-    foreach inst [$block getInsts] {
-      if {![[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr members
-      }
+    foreach inst $members {
+      $group addInst $inst
     }
+    set members [llength $members]
     puts [format "fence %s: %d cells in %.1f %.1f %.1f %.1f" $name $members $x1 $y1 $x2 $y2]
   }
 }

@@ -30,6 +30,7 @@ set east_margin        1.0
 set rx_fence_pattern     {u_rx?.*}
 set egress_fence_pattern {u_egress.*}
 set axil_fence_pattern   {u_regs.*}
+set fence_utilization    0.50
 
 set tap_master         TAPCELL_ASAP7_75t_R
 set tap_distance       25
@@ -48,7 +49,7 @@ set pin_groups {
   west  @u_lane3 0.02 {rx3_valid rx3_sop rx3_credit rx3_data*}
   east  0.34     0.66 {eg_valid eg_ready eg_last eg_tag* eg_data*}
   north 0.44     0.52 {clk axi_clk rst_n axi_rst_n}
-  north 0.56     0.98 {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*}
+  north 0.78     0.99 {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*}
   south 0.05     0.95 {scan_en scan_in* scan_out*}
 }
 
