@@ -807,9 +807,9 @@ module sre_top_tb;
   endtask
 
   task automatic check_errors(input logic [31:0] expected);
-    check_reg(REG_ERRORS, expected, OKAY, 32'hFF);
+    check_reg(REG_ERRORS, expected);
     write_reg(REG_ERRORS, 32'hFF);
-    check_reg(REG_ERRORS, 32'h0, OKAY, 32'hFF);
+    check_reg(REG_ERRORS, 32'h0);
   endtask
 
   // Load, program and run one case to its last list
@@ -856,14 +856,14 @@ module sre_top_tb;
 
   task automatic check_reset_values();
     check_reg(REG_ID, ID_VALUE);
-    check_reg(REG_CTRL, 32'h0, OKAY, 32'h1);
-    check_reg(REG_STATUS, 32'h1, OKAY, 32'h1);
-    check_reg(REG_ERRORS, 32'h0, OKAY, 32'hFF);
-    check_reg(REG_PEERS, 32'd16, OKAY, 32'h1F);
-    check_reg(REG_TOP_P, TOP_P_ONE, OKAY, 32'h3F_FFFF);
+    check_reg(REG_CTRL, 32'h0);
+    check_reg(REG_STATUS, 32'h1);
+    check_reg(REG_ERRORS, 32'h0);
+    check_reg(REG_PEERS, 32'd16);
+    check_reg(REG_TOP_P, TOP_P_ONE);
     check_reg(REG_LISTS, 32'h0);
     for (int p = 0; p < MAX_PEERS; p++)
-      check_reg(REG_BASE + 12'(4 * p), 32'h0, OKAY, 32'h3_FFFF);
+      check_reg(REG_BASE + 12'(4 * p), 32'h0);
   endtask
 
   task automatic stop_traffic();
@@ -986,9 +986,9 @@ module sre_top_tb;
       if (!partial_done && $countones(expected) >= 2) begin
         lowest = expected & -expected;
         write_reg(REG_ERRORS, 32'h0);
-        check_reg(REG_ERRORS, expected, OKAY, 32'hFF);
+        check_reg(REG_ERRORS, expected);
         write_reg(REG_ERRORS, lowest);
-        check_reg(REG_ERRORS, expected & ~lowest, OKAY, 32'hFF);
+        check_reg(REG_ERRORS, expected & ~lowest);
         partial_done = 1'b1;
       end
       check_errors(expected);
@@ -1008,20 +1008,20 @@ module sre_top_tb;
 
     // Read and write back
     write_reg(REG_TOP_P, 32'h0012_3456);
-    check_reg(REG_TOP_P, 32'h0012_3456, OKAY, 32'h3F_FFFF);
+    check_reg(REG_TOP_P, 32'h0012_3456);
     write_reg(REG_TOP_P, 32'h0005_4321, OKAY, 4'hF, 1);
-    check_reg(REG_TOP_P, 32'h0005_4321, OKAY, 32'h3F_FFFF);
+    check_reg(REG_TOP_P, 32'h0005_4321);
     write_reg(REG_TOP_P, 32'h0020_0000, OKAY, 4'hF, 2);
-    check_reg(REG_TOP_P, 32'h0020_0000, OKAY, 32'h3F_FFFF);
+    check_reg(REG_TOP_P, 32'h0020_0000);
     for (int p = 0; p < MAX_PEERS; p++)
       write_reg(REG_BASE + 12'(4 * p), 32'(((p * 32'h1_1111) + 32'h2A) & 32'h3_FFFF));
     write_reg(REG_BASE + 12'd60, 32'h3_FFFF);
     for (int p = 0; p < MAX_PEERS - 1; p++)
-      check_reg(REG_BASE + 12'(4 * p), 32'(((p * 32'h1_1111) + 32'h2A) & 32'h3_FFFF), OKAY, 32'h3_FFFF);
-    check_reg(REG_BASE + 12'd60, 32'h3_FFFF, OKAY, 32'h3_FFFF);
+      check_reg(REG_BASE + 12'(4 * p), 32'(((p * 32'h1_1111) + 32'h2A) & 32'h3_FFFF));
+    check_reg(REG_BASE + 12'd60, 32'h3_FFFF);
     for (int peers = 1; peers <= MAX_PEERS; peers++) begin
       write_reg(REG_PEERS, 32'(peers));
-      check_reg(REG_PEERS, 32'(peers), OKAY, 32'h1F);
+      check_reg(REG_PEERS, 32'(peers));
     end
 
     // Bits outside the fields and address bits [1:0]
@@ -1042,7 +1042,7 @@ module sre_top_tb;
     write_reg(REG_PEERS, 32'd0, SLVERR);
     write_reg(REG_PEERS, 32'd17, SLVERR);
     write_reg(REG_PEERS, 32'd31, SLVERR);
-    check_reg(REG_PEERS, 32'd16, OKAY, 32'h1F);
+    check_reg(REG_PEERS, 32'd16);
 
     // Partial strobes
     write_reg(REG_TOP_P, 32'h0000_00FF, SLVERR, 4'b0001);
@@ -1051,9 +1051,9 @@ module sre_top_tb;
     write_reg(REG_TOP_P, 32'h0000_0001, SLVERR, 4'b0000);
     write_reg(REG_PEERS, 32'd3, SLVERR, 4'b0001);
     write_reg(REG_BASE + 12'd8, 32'h0, SLVERR, 4'b1110);
-    check_reg(REG_TOP_P, 32'h0020_0000, OKAY, 32'h3F_FFFF);
-    check_reg(REG_PEERS, 32'd16, OKAY, 32'h1F);
-    check_reg(REG_BASE + 12'd8, 32'h2_224C, OKAY, 32'h3_FFFF);
+    check_reg(REG_TOP_P, 32'h0020_0000);
+    check_reg(REG_PEERS, 32'd16);
+    check_reg(REG_BASE + 12'd8, 32'h2_224C);
 
     // Unmapped addresses
     unmapped = '{12'h01C, 12'h020, 12'h03C, 12'h080, 12'h0FC, 12'h100, 12'h800, 12'hFFC};
@@ -1067,17 +1067,17 @@ module sre_top_tb;
     write_reg(REG_STATUS, 32'h0, SLVERR);
     write_reg(REG_LISTS, 32'h1234, SLVERR);
     check_reg(REG_ID, ID_VALUE);
-    check_reg(REG_STATUS, 32'h1, OKAY, 32'h1);
+    check_reg(REG_STATUS, 32'h1);
     check_reg(REG_LISTS, 32'h0);
 
     // Idle-only registers while enabled
     write_reg(REG_CTRL, 32'h1);
-    check_reg(REG_CTRL, 32'h1, OKAY, 32'h1);
-    check_reg(REG_STATUS, 32'h0, OKAY, 32'h1);
+    check_reg(REG_CTRL, 32'h1);
+    check_reg(REG_STATUS, 32'h0);
     write_reg(REG_PEERS, 32'd4, SLVERR);
     write_reg(REG_BASE + 12'd4, 32'h100, SLVERR);
-    check_reg(REG_PEERS, 32'd16, OKAY, 32'h1F);
-    check_reg(REG_BASE + 12'd4, 32'h1_113B, OKAY, 32'h3_FFFF);
+    check_reg(REG_PEERS, 32'd16);
+    check_reg(REG_BASE + 12'd4, 32'h1_113B);
     write_reg(REG_CTRL, 32'h0);
     wait_idle();
 
@@ -1088,12 +1088,12 @@ module sre_top_tb;
     senders_start(5);
     wait_lists(4, 20000);
     write_reg(REG_TOP_P, case_top_p_alt);
-    check_reg(REG_TOP_P, case_top_p_alt, OKAY, 32'h3F_FFFF);
-    check_reg(REG_STATUS, 32'h0, OKAY, 32'h1);
+    check_reg(REG_TOP_P, case_top_p_alt);
+    check_reg(REG_STATUS, 32'h0);
     write_reg(REG_PEERS, 32'd8, SLVERR);
     write_reg(REG_BASE + 12'd20, 32'h0, SLVERR);
-    check_reg(REG_PEERS, 32'(case_peers), OKAY, 32'h1F);
-    check_reg(REG_BASE + 12'd20, 32'(case_base[5]), OKAY, 32'h3_FFFF);
+    check_reg(REG_PEERS, 32'(case_peers));
+    check_reg(REG_BASE + 12'd20, 32'(case_base[5]));
     wait_lists(case_requests, 30000);
     finish_case();
     $display("lists with the new top-p: %0d of %0d", eg_alt_lists, case_requests);
@@ -1156,11 +1156,11 @@ module sre_top_tb;
     if (eg_lists != drained)
       fail("lists came out after the block became idle");
     check_reg(REG_LISTS, 32'(drained));
-    check_reg(REG_STATUS, 32'h1, OKAY, 32'h1);
+    check_reg(REG_STATUS, 32'h1);
     write_reg(REG_PEERS, 32'd8);
-    check_reg(REG_PEERS, 32'd8, OKAY, 32'h1F);
+    check_reg(REG_PEERS, 32'd8);
     write_reg(REG_BASE + 12'd12, 32'h777);
-    check_reg(REG_BASE + 12'd12, 32'h777, OKAY, 32'h3_FFFF);
+    check_reg(REG_BASE + 12'd12, 32'h777);
 
     // The shards left in the ingress buffers go with a core reset
     stop_traffic();
@@ -1212,10 +1212,10 @@ module sre_top_tb;
         bus_reset(cycles);
       end
     join
-    check_reg(REG_TOP_P, case_top_p, OKAY, 32'h3F_FFFF);
-    check_reg(REG_PEERS, 32'(case_peers), OKAY, 32'h1F);
-    check_reg(REG_BASE + 12'd8, 32'(case_base[2]), OKAY, 32'h3_FFFF);
-    check_reg(REG_CTRL, 32'h1, OKAY, 32'h1);
+    check_reg(REG_TOP_P, case_top_p);
+    check_reg(REG_PEERS, 32'(case_peers));
+    check_reg(REG_BASE + 12'd8, 32'(case_base[2]));
+    check_reg(REG_CTRL, 32'h1);
     write_reg(REG_TOP_P, case_top_p);
   endtask
 
@@ -1237,7 +1237,7 @@ module sre_top_tb;
     stop_traffic();
     core_reset();
     write_reg(REG_TOP_P, 32'h0011_1111);
-    check_reg(REG_TOP_P, 32'h0011_1111, OKAY, 32'h3F_FFFF);
+    check_reg(REG_TOP_P, 32'h0011_1111);
 
     // Bus reset alone, with traffic running on
     core_reset();
