@@ -746,7 +746,7 @@ pulse allows one whole list, and no credit exists after reset. A lane pulses
 ``cin_credit`` when it has reserved the upstream slot of its next waiting
 request and its four-row upstream buffer is free. Normalization pulses its
 ``cin_credit`` for the next tag only when that tag's ``M`` and 1/``Z`` are
-ready and the egress buffer has room for all eight beats. Lane 0 has no
+ready and all eight beats of the previous list have left its egress buffer. Lane 0 has no
 upstream, and its ``cin_valid`` is tied to 0.
 
 Statistics link

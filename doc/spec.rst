@@ -298,28 +298,37 @@ peers of the shard sum times exp(shard maximum - ``M``). It then computes
 stored.
 
 Normalization grants the chain credit for the next tag only when that tag's
-``M`` and 1/``Z`` are ready and the egress buffer has room for all eight
-beats. Lane 3 sends a list only with that credit, so every list is accepted
-on arrival. From the first chain beat at normalization's input to the first
-egress beat written into its egress buffer the latency is fixed at ``L``
-cycles, whatever the data, the arrival order of the peers, the merge width
-and the later state of ``eg_ready``. ``L`` is at most 20, because the
-request tracker of the accelerator schedules egress by it. The value is set
-as ``NORM_LATENCY`` in ``sre_norm``.
+``M`` and 1/``Z`` are ready and all eight beats of the previous list have left
+its egress buffer. Lane 3 sends a list only with that credit, so every list
+is accepted on arrival and finds no earlier beat waiting. From the first
+chain beat at normalization's input to the first egress beat at its output
+the latency is fixed at ``L`` cycles, whatever the data, the arrival order of
+the peers, the merge width and the later state of ``eg_ready``. ``L`` must be
+at most 20, because the request tracker of the accelerator schedules egress
+by it, and it is set at 17 as ``NORM_LATENCY`` in ``sre_norm``.
 
-The following table gives the planned pipeline of normalization.
+The following table gives the pipeline of normalization, counted from the
+cycle of the first chain beat.
 
-======================================== ========================
-Step                                     Cycles
-======================================== ========================
-Chain beats into the list buffer         to be measured
-Logit recovery and subtraction of M      to be measured
-Exponential (eight units)                to be measured
-Multiplication by 1/Z                    to be measured
-Prefix sums in the beat, carry, flags    to be measured
-Write into the egress buffer             to be measured
-Total ``L``                              at most 20, to be measured
-======================================== ========================
+=================== ==================================================================
+Cycle               Step
+=================== ==================================================================
+0                   Chain beat written into the list buffer
+1                   First eight entries read, logits recovered and converted
+2                   Difference to ``M`` and clamp
+3 to 9              Exponential
+10 to 12            Product with 1/``Z``, shift and rounding
+13 to 15            Prefix sums and cumulative carry
+16                  Saturation, flags and entry format, write into the egress buffer
+17                  First beat presented at normalization's ``eg_`` pins
+=================== ==================================================================
+
+The credit rule spaces lists at least 27 cycles apart when ``eg_ready``
+stays high. The statistics unit needs 2P + 17 cycles per tag (49 at
+``P`` = 16) once every record of the tag is present, and a further 27 cycles
+for the reciprocal, which overlap the next tag. A request of 16 peers
+therefore fits the 64-cycle interval. The simulator measured 48 cycles per
+list at ``P`` = 16 with records and lists sent as fast as the credits allow.
 
 Each entry gets its probability exp(logit - ``M``) / ``Z``, its cumulative
 probability over the list so far, and its top-p flag, which is set when the
@@ -493,22 +502,25 @@ Split between top and partitions
 --------------------------------
 
 Paths that cross a partition boundary run from a register in one partition
-to a link register of the top in the channel beside it, or the reverse. The
-partition constraints give each partition port an input and an output delay
-that leaves the partition half of the cycle, and the top's share holds the
-link register and the wire across the channel. The following table gives the
-split.
+to a link register of the top, or the reverse. The top has one register stage
+in each direction on every link, so no path runs from one partition into
+another. The partition constraints give every port an input and an output
+delay of 300 ps from the mean clock arrival. The partition therefore keeps
+740.7 - 300 - 22 = 418.7 ps for its side of the path, and the top has 300 ps
+for the link register and the wire across the channel. The following table
+gives the split.
 
-============================= ================= ================= ==============
-Boundary                      Partition share   Top share         Measured slack
-============================= ================= ================= ==============
-Lane ``rx_`` inputs           to be confirmed   to be confirmed   to be measured
-Lane ``cin_``, ``cout_``      to be confirmed   to be confirmed   to be measured
-Lane ``st_`` outputs          to be confirmed   to be confirmed   to be measured
-Normalization ``cin_``        to be confirmed   to be confirmed   to be measured
-Normalization ``eg_``         to be confirmed   to be confirmed   to be measured
-Configuration and status      to be confirmed   to be confirmed   to be measured
-============================= ================= ================= ==============
+============================= ============== ================ ============== ==============
+Boundary                      Port delay     Partition side   Top side       Measured slack
+============================= ============== ================ ============== ==============
+Lane ``rx_``                  300 ps         418.7 ps         300 ps         to be measured
+Lane ``cin_`` and ``cout_``   300 ps         418.7 ps         300 ps         to be measured
+Lane ``st_``                  300 ps         418.7 ps         300 ps         to be measured
+Normalization ``cin_``        300 ps         418.7 ps         300 ps         to be measured
+Normalization ``st_``         300 ps         418.7 ps         300 ps         to be measured
+Normalization ``eg_``         300 ps         418.7 ps         300 ps         to be measured
+Configuration, status, reset  300 ps         418.7 ps         300 ps         to be measured
+============================= ============== ================ ============== ==============
 
 Slack kept for the ECO
 ----------------------
