@@ -43,13 +43,15 @@ each.
 |      | statistics finish after the list arrives, so |          | the fixed latency L from its first beat. | and 4)                       |
 |      | the latency moves with the arrival order.    |          |                                          |                              |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
-| R4   | The core reset reaches the register file one | High     | Either reset clears the handshake state  | Top bench test=reset_core,   |
-|      | clk edge before the front end's registered   |          | on both sides. The core reset reaches    | test=reset_bus,              |
-|      | ready completes a write, so the write is     |          | the front end's ready outputs at least   | test=reset_both,             |
-|      | accepted by logic in reset and BVALID never  |          | one axi_clk cycle before the register    | test=reset_transfer          |
-|      | rises. A bus reset alone finishes or drops a |          | file, and an accepted transfer completes |                              |
-|      | write depending on the cycle.                |          | with SLVERR. The outcome of a reset in   |                              |
-|      |                                              |          | each phase of a transfer is specified.   |                              |
+| R4   | The core reset reaches the register file one | High     | Either reset clears the handshake state  | Top bench test=reset_mid     |
+|      | clk edge before the front end's registered   |          | on both sides. The core reset reaches    | (each reset alone in         |
+|      | ready completes a write, so the write is     |          | the front end's ready outputs at least   | traffic, access in the first |
+|      | accepted by logic in reset and BVALID never  |          | one axi_clk cycle before the register    | cycle after), test=reset_min |
+|      | rises. A bus reset alone finishes or drops a |          | file, and an accepted transfer completes | (minimum lengths, alone and  |
+|      | write depending on the cycle.                |          | with SLVERR. The outcome of a reset in   | together, random start),     |
+|      |                                              |          | each phase of a transfer is specified.   | test=reset_axi (a reset in   |
+|      |                                              |          |                                          | each cycle of a write and a  |
+|      |                                              |          |                                          | read)                        |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
 | R5   | The kit's view charges 1.345 pJ on every     | High     | The bank wrapper gates both bank clocks, | Lane sign-off power report   |
 |      | edge of both bank clocks, 7.26 mW per bank   |          | and the build uses a copy of the view    | (32 mW of macro power), IR   |
@@ -120,10 +122,11 @@ each.
 |      | exp(max - M) is NaN for some peer, and so is |          |                                          |                              |
 |      | every probability of the list.               |          |                                          |                              |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
-| R16  | A sender that leaves reset after the block   | High     | The interface requires every sender to   | Top bench test=credits,      |
-|      | misses the credit pulses returned at the end |          | be reset while rst_n is low and to be    | test=reset_core              |
-|      | of the core reset, so the port runs with too |          | out of reset and counting credits before |                              |
-|      | few credits or none.                         |          | rst_n rises.                             |                              |
+| R16  | A sender that leaves reset after the block   | High     | The interface requires every sender to   | Top bench test=reset_mid     |
+|      | misses the credit pulses returned at the end |          | be reset while rst_n is low and to be    | (senders reset with the      |
+|      | of the core reset, so the port runs with too |          | out of reset and counting credits before | core), test=backpressure (16 |
+|      | few credits or none.                         |          | rst_n rises.                             | credits returned after       |
+|      |                                              |          |                                          | reset)                       |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
 
 Test and run names are those of the top-level testbench (``test=NAME``),
