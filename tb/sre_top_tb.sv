@@ -12,7 +12,7 @@ module sre_top_tb;
 
   // Minimum reset lengths, in cycles of each reset's own clock
   localparam int CORE_RESET_CYCLES = 4;
-  localparam int BUS_RESET_CYCLES  = 2;
+  localparam int BUS_RESET_CYCLES  = 3;
 
   // Vector file layout, as tests/gen_cases.py writes it
   localparam int WORD_W        = 528;
