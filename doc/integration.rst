@@ -51,20 +51,23 @@ that depends on a bank path is an estimate.
 Pins
 ====
 
-Every top-level port is registered next to its pin. The following table
-gives the edges of the top's pins. The outline is about 307 um wide and
-372 um tall (to be measured).
+Every top-level port is registered next to its pin. Pins on the west and east
+edges alternate between M4 and M6, and pins on the north and south edges
+between M5 and M3. The following table gives the positions, as shares of
+each edge's length measured from its south or west end. The outline is about
+307 um wide and 372 um tall (to be measured).
 
-============================ ======= ============================================== ===============
-Interface                    Pins    Edge and position                              Layers
-============================ ======= ============================================== ===============
-Receive ports 0 to 3         2,060   West, port 0 northmost, each beside its lane   to be confirmed
-Egress (base)                523     East, middle third, in port order              to be confirmed
-Egress (ECO)                 523     East, southern third, in the same order        to be confirmed
-AXI4-Lite                    106     North, eastern half                            to be confirmed
-Clocks and resets            4       North, middle                                  to be confirmed
-Scan                         97      South                                          to be confirmed
-============================ ======= ============================================== ===============
+============================ ======= ======= ============================================
+Interface                    Pins    Edge    Position
+============================ ======= ======= ============================================
+Receive port K (0 to 3)      515     West    Beside lane K, less 2% at each end, port 0
+                                             northmost
+Egress (base)                523     East    0.34 to 0.66, the middle third
+Egress (ECO)                 523     East    Southern third, in the same order
+Clocks and resets            4       North   0.44 to 0.52
+AXI4-Lite                    106     North   0.56 to 0.98
+Scan                         97      South   0.05 to 0.95
+============================ ======= ======= ============================================
 
 The chip must route each interface to its edge. The receive and egress
 budgets of section 7 assume that the link layer's registers sit within the
@@ -85,7 +88,9 @@ AXI4-Lite   ``axi_clk``   1481.4 ps    10 ns       Synchronous with ``clk``, ris
 
 The chip must derive both clocks from one source and deliver them with their
 rising edges aligned at the pins, because paths between the two domains are
-timed as single-cycle synchronous paths. The block's clock tree balances
+timed as single-cycle synchronous paths. Both clocks must also run during
+either reset, because every reset inside the block is applied synchronously.
+The block's clock tree balances
 both clocks to one insertion delay, which is to be measured and is given in
 the Liberty view. The uncertainty assumed is 22 ps for setup and 8 ps for
 hold. The AXI4-Lite budgets are timed against ``axi_clk``.
@@ -95,8 +100,9 @@ Resets
 
 Each clock domain has its own active-low reset, ``rst_n`` for the core and
 ``axi_rst_n`` for the bus. Both are asserted asynchronously and synchronized
-inside the block, so they can come from any source. Their minimum lengths
-and the effect of each reset alone are given in the Tilcara-SRE Interface
+inside the block, so they can come from any source. ``rst_n`` must stay low for at least 4
+cycles of ``clk`` and ``axi_rst_n`` for at least 3 cycles of ``axi_clk``. The
+effect of each reset alone is given in the Tilcara-SRE Interface
 Specification.
 
 Every sender on a receive port must be reset while ``rst_n`` is low, and must
@@ -108,9 +114,12 @@ therefore release the link layer's senders no later than ``rst_n``.
 Power
 =====
 
-The block has one supply, ``VDD``, and one ground, ``VSS``. The top's grid
-uses M8 and M9, and each partition's grid reaches up to M6, where the top's
-grid feeds it. The following table gives the power figures.
+The block has one supply, ``VDD``, and one ground, ``VSS``, with their pins
+on the M9 straps of the top's grid. The top's grid has rails on M1 and M2 and
+straps on M5 to M9, with M8 and M9 at a pitch of 34.56 um. Each partition's
+grid reaches up to M6, and the top's M7 straps feed it there. The banks'
+rails on M4 are joined to the M5 straps that cross them. The following table
+gives the power figures.
 
 ================================== ===================== ===============
 Item                               Figure                Measured
@@ -124,9 +133,9 @@ Static IR drop, each partition     at most 1.0%          to be measured
 The IR shares add to the 3% limit per rail at the partitions' cells, measured
 from the block's supply pins. The chip's grid must feed the block's M9
 straps with its own drop outside that budget. The bank power of 2 mW is the
-figure of the specification, because the kit's view of the bank has no
-usable energy figures, and the build analyses power with a copy of that view
-whose energy tables are zero.
+figure of the specification. The kit's view of the bank charges energy on
+every clock edge, which is no figure of the specification, so the build
+analyses power with a copy of that view whose energy tables are zero.
 
 Revisions
 =========
