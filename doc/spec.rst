@@ -88,29 +88,33 @@ gates and synchronizers stand behind wrappers in ``rtl/common``
 holds its own behavioural model of the SRAM on the pins of its LEF. The
 following table lists the units of each level, the hardest first.
 
-============== ======================= ==========================================================
-Level          Unit                    Function
-============== ======================= ==========================================================
-Lane           ``sre_lane_merge``      Run-select decision, block fetch, network feedback, stop
-                                       after 64 entries
-Lane           ``sre_lane_bitonic``    Bitonic merge network of 2 x ``MERGE_W`` inputs,
-                                       one stage per cycle
-Lane           ``sre_lane_banks``      16 bank wrappers, write-port arbitration, run slot table
-Lane           ``sre_lane_ingress``    Ingress buffer sized by the credits, header checks,
-                                       key formation
-Lane           ``sre_lane_sched``      Merge schedule of each request, chain and statistics credits
-Normalization  ``sre_norm_stats``      Reduction of maxima and rescaled sums, reciprocal of Z
-Normalization  ``sre_norm_exp``        Eight exponential units
-Normalization  ``sre_norm_scale``      Eight multipliers by 1/Z
-Normalization  ``sre_norm_cumsum``     Prefix sums, cumulative carry, top-p flags
-Normalization  ``sre_norm_egress``     List buffer, egress buffer and chain credit
-Top            ``sre_rx_retime``       Receive-port input registers and credit return (4 copies)
-Top            ``sre_chain_link``      Link registers between lanes and into normalization
-Top            ``sre_stats_link``      Statistics link registers (4 copies)
-Top            ``sre_egress_retime``   Egress output registers and skid buffer on registered ready
-Top            ``sre_axil_regs``       AXI4-Lite front end and register file
-Top            ``sre_reset_sync``      Reset synchronizers of both clock domains
-============== ======================= ==========================================================
+============== ======================== =========================================================================
+Level          Unit                     Function
+============== ======================== =========================================================================
+Lane           ``sre_lane_merge``       Run-select decision, block fetch, network feedback, stop after 64 entries
+Lane           ``sre_lane_bitonic``     Bitonic merge network of 2 x ``MERGE_W`` inputs, one stage per cycle
+Lane           ``sre_lane_banks``       16 bank wrappers, write-port arbitration, run slot table
+Lane           ``sre_lane_ingress``     Ingress buffer sized by the credits, header checks, key formation
+Lane           ``sre_lane_sched``       Merge schedule of each request, admission, statistics credits
+Lane           ``sre_lane_upstream``    Chain credit and four-row upstream buffer
+Lane           ``sre_lane``             Lane level
+Normalization  ``sre_norm_stats``       Reduction of maxima and rescaled sums, reciprocal of Z
+Normalization  ``sre_norm_exp``         Eight exponential units (``sre_norm_exp_unit``)
+Normalization  ``sre_norm_to_fixed``    FP32 to signed fixed point
+Normalization  ``sre_norm_scale``       Eight multipliers by 1/Z
+Normalization  ``sre_norm_cumsum``      Prefix sums, cumulative carry, top-p flags
+Normalization  ``sre_norm_egress``      List buffer, egress buffer and chain credit
+Normalization  ``sre_norm``             Normalization level
+Top            ``sre_rx_retime``        Receive-port input registers and credit return (4 copies)
+Top            ``sre_chain_link``       Link registers between lanes and into normalization
+Top            ``sre_stats_link``       Statistics link registers (4 copies)
+Top            ``sre_egress_retime``    Egress output registers and skid buffer on registered ready
+Top            ``sre_axil_front``       AXI4-Lite front end on ``axi_clk``
+Top            ``sre_axil_regfile``     Register file, drain control and status on ``clk``
+Top            ``sre_axil_regs``        Front end and register file together
+Top            ``sre_reset_sync``       Reset synchronizers of both clock domains
+Top            ``sre_top``              Top level
+============== ======================== =========================================================================
 
 Data flow
 =========
@@ -363,8 +367,9 @@ Each domain has its own active-low reset input, ``rst_n`` for the core and
 in ``sre_reset_sync``, and distributed as a synchronous reset, because ASAP7
 has no scan flip-flop with an asynchronous reset. The partitions receive a
 synchronized ``rst_n`` through registers of the top. Control state is reset
-and datapath registers are not. The effect of each reset alone and the
-minimum lengths are given in the Tilcara-SRE Interface Specification.
+and datapath registers are not. Both clocks must run during either reset.
+The effect of each reset alone and the minimum lengths are given in the
+Tilcara-SRE Interface Specification.
 
 The ``func`` mode holds ``scan_en`` at 0 and the ``shift`` mode holds it at
 1, both by case analysis. Flip-flops are scan flip-flops (SDFH, which has
@@ -632,7 +637,7 @@ Target                          Limit                Base             ECO
 Core clock at SS                740.7 ps             to be measured   to be measured
 Hold at SS and FF               0 ps slack           to be measured   to be measured
 Request interval at W = 16      64 cycles            to be measured
-Normalization latency ``L``     at most 20 cycles    to be measured
+Normalization latency ``L``     at most 20 cycles    17 (RTL), bench
 IR drop, top and partitions     2.0% and 1.0%        to be measured   to be measured
 SLVT share                      at most 35%          to be measured
 Channels                        at most 10 um        to be measured
