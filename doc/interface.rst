@@ -72,7 +72,10 @@ Beats and shards
 
 A beat is transferred on each cycle in which ``rxK_valid`` is high. A shard
 is one header beat (``rxK_sop`` = 1) followed by eight data beats
-(``rxK_sop`` = 0). Beats of a shard may have gaps between them.
+(``rxK_sop`` = 0). Beats of a shard may have gaps between them. The ingress
+frames shards by counting beats, nine to a shard, from the first beat after
+the core reset. It checks ``rxK_sop`` on the beat that it takes as a header,
+where a 0 sets the header error, and ignores ``rxK_sop`` on data beats.
 
 The following table gives the header beat. Bits not listed are ignored.
 
@@ -98,7 +101,7 @@ Bits                  Field
 
 A shard must be sorted by logit, highest first, with ties in ascending local
 index. The order is judged on the keys of section 4, so -0.0 and +0.0 are
-equal and NaN is the lowest value.
+equal and NaN is the lowest value. Equal keys are not an error.
 
 Credits
 -------
@@ -447,6 +450,8 @@ and finite, normal or denormal.
 | Header tag not the expected one  | Shard processed with the expected tag              | ``header``      |
 +----------------------------------+----------------------------------------------------+-----------------+
 | Header peer not the expected one | Shard processed as the expected peer               | ``header``      |
++----------------------------------+----------------------------------------------------+-----------------+
+| Header beat with ``rxK_sop`` = 0 | Beat taken as the header all the same              | ``header``      |
 +----------------------------------+----------------------------------------------------+-----------------+
 | Shard not sorted                 | That request's entries are unspecified, but it     | ``unsorted``    |
 |                                  | still gives eight egress beats with its tag        |                 |
