@@ -64,5 +64,51 @@ if {[info exists lane_instances]} {
 
 pdngen
 
+# ------------------------------------------------------------------
+# Power sources
+# ------------------------------------------------------------------
+
+# The top is fed by bumps on a square grid, one on every M9 strap at
+# each bump pitch, the VDD rows offset from the VSS rows by half a
+# pitch. Each bump is modelled as points along its strap under the
+# pad, because one point per bump overstates the drop of thin M9.
+proc strap_centres {net_name layer_name} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set net [[ord::get_db_block] findNet $net_name]
+  set centres {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer_name} continue
+      if {[$wire getDY] > [$wire getDX]} {
+        lappend centres [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
+  return [lsort -real -unique $centres]
+}
+
+if {[info exists bump_pitch]} {
+  set die [[ord::get_db_block] getDieArea]
+  set die_h [expr {[$die dy] / double([[ord::get_db_block] getDefUnits])}]
+  set sources [open $layout_dir/power_sources.toml w]
+  puts $sources "\[power.sources\]"
+  foreach {net offset} [list VDD 0.0 VSS [expr {$bump_pitch / 2}]] {
+    set points {}
+    foreach x [strap_centres $net M9] {
+      for {set y [expr {$offset + $bump_pitch / 2}]} {$y < $die_h} {set y [expr {$y + $bump_pitch}]} {
+        foreach dy {-7.0 -3.5 0.0 3.5 7.0} {
+          set py [expr {$y + $dy}]
+          if {$py > 1.0 && $py < $die_h - 1.0} {
+            lappend points [format {["M9", %.3f, %.3f]} $x $py]
+          }
+        }
+      }
+    }
+    puts $sources "$net = \[[join $points {, }]\]"
+    puts "power sources: $net [llength $points] points"
+  }
+  close $sources
+}
+
 run_hook pdn
 save_stage pdn
