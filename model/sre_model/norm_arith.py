@@ -116,14 +116,18 @@ def unordered(value):
     return ~value & 0xFFFFFFFF
 
 
-def recover(entry):
-    """Return (invalid, logit bits, token) of one 51-bit chain entry."""
-    key = entry & ((1 << KEY_W) - 1)
-    valid = (entry >> KEY_W) & 1
-    order = key >> TOKEN_W
+def recover_key(key):
+    """Return (invalid, logit bits, token) of a 50-bit key; NaN keys are invalid."""
+    order = (key >> TOKEN_W) & 0xFFFFFFFF
     token = ~key & TOKEN_MASK
-    invalid = (not valid) or order < ORDERED_MIN_NUMBER
-    return int(invalid), unordered(order), token
+    return int(order < ORDERED_MIN_NUMBER), unordered(order), token
+
+
+def recover(entry):
+    """Return (invalid, logit bits, token) of a 51-bit chain entry {valid, key}."""
+    invalid, logit, token = recover_key(entry & ((1 << KEY_W) - 1))
+    valid = (entry >> KEY_W) & 1
+    return int(invalid or not valid), logit, token
 
 
 # ----------------------------------------------------------------------------

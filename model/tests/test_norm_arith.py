@@ -156,6 +156,10 @@ class SpecialCases(unittest.TestCase):
         self.assertEqual(na.recover(entry_of(bits_of(-1.5), 5))[0:2], (0, bits_of(-1.5)))
         self.assertEqual(na.recover(nan_entry(9))[0], 1)
         self.assertEqual(na.recover(entry_of(bits_of(1.0), 3) & ~(1 << na.KEY_W))[0], 1)
+        self.assertEqual(na.recover_key(entry_of(bits_of(-0.5), 8) & ((1 << na.KEY_W) - 1)),
+                         (0, bits_of(-0.5), 8))
+        self.assertEqual(na.recover_key(0x7FFFFF << 18)[0], 1)
+        self.assertEqual(na.recover_key(0x800000 << 18)[0:2], (0, 0xFF7FFFFF))
 
     def test_nan_keys(self):
         entries = list(self.entries)
