@@ -68,10 +68,10 @@ pdngen
 # Power sources
 # ------------------------------------------------------------------
 
-# The top is fed by bumps on a square grid, one on every M9 strap at
-# each bump pitch, the VDD rows offset from the VSS rows by half a
-# pitch. Each bump is modelled as points along its strap under the
-# pad, because one point per bump overstates the drop of thin M9.
+# The top is fed by bumps on a square grid in a checkerboard of VDD
+# and VSS, each bump on the nearest M9 strap of its rail. Each bump is
+# modelled as points along that strap under its pad, because one point
+# a bump overstates the drop of the thin M9.
 proc strap_centres {net_name layer_name} {
   set dbu [[ord::get_db_block] getDefUnits]
   set net [[ord::get_db_block] findNet $net_name]
@@ -87,27 +87,45 @@ proc strap_centres {net_name layer_name} {
   return [lsort -real -unique $centres]
 }
 
+proc nearest {values target} {
+  set best [lindex $values 0]
+  foreach value $values {
+    if {abs($value - $target) < abs($best - $target)} {
+      set best $value
+    }
+  }
+  return $best
+}
+
 if {[info exists bump_pitch]} {
   set die [[ord::get_db_block] getDieArea]
-  set die_h [expr {[$die dy] / double([[ord::get_db_block] getDefUnits])}]
-  set sources [open $layout_dir/power_sources.toml w]
-  puts $sources "\[power.sources\]"
-  foreach {net offset} [list VDD 0.0 VSS [expr {$bump_pitch / 2}]] {
-    set points {}
-    foreach x [strap_centres $net M9] {
-      for {set y [expr {$offset + $bump_pitch / 2}]} {$y < $die_h} {set y [expr {$y + $bump_pitch}]} {
-        foreach dy {-7.0 -3.5 0.0 3.5 7.0} {
-          set py [expr {$y + $dy}]
-          if {$py > 1.0 && $py < $die_h - 1.0} {
-            lappend points [format {["M9", %.3f, %.3f]} $x $py]
-          }
-        }
+  set dbu [[ord::get_db_block] getDefUnits]
+  set die_w [expr {[$die dx] / double($dbu)}]
+  set die_h [expr {[$die dy] / double($dbu)}]
+  set columns [expr {int($die_w / $bump_pitch)}]
+  set rows    [expr {int($die_h / $bump_pitch)}]
+  set x0 [expr {($die_w - ($columns - 1) * $bump_pitch) / 2}]
+  set y0 [expr {($die_h - ($rows - 1) * $bump_pitch) / 2}]
+  set straps [dict create VDD [strap_centres VDD M9] VSS [strap_centres VSS M9]]
+  set points [dict create VDD {} VSS {}]
+  set reach [expr {$bump_pad / 2 - 1.0}]
+  for {set i 0} {$i < $columns} {incr i} {
+    for {set j 0} {$j < $rows} {incr j} {
+      set net [expr {($i + $j) % 2 ? "VSS" : "VDD"}]
+      set x [nearest [dict get $straps $net] [expr {$x0 + $i * $bump_pitch}]]
+      set y [expr {$y0 + $j * $bump_pitch}]
+      foreach dy [list -$reach [expr {-$reach / 2}] 0.0 [expr {$reach / 2}] $reach] {
+        dict lappend points $net [format {["M9", %.3f, %.3f]} $x [expr {$y + $dy}]]
       }
     }
-    puts $sources "$net = \[[join $points {, }]\]"
-    puts "power sources: $net [llength $points] points"
+  }
+  set sources [open $layout_dir/power_sources.toml w]
+  puts $sources "\[power.sources\]"
+  foreach net {VDD VSS} {
+    puts $sources "$net = \[[join [dict get $points $net] {, }]\]"
   }
   close $sources
+  puts "power sources: $columns by $rows bumps at $bump_pitch um"
 }
 
 run_hook pdn

@@ -69,7 +69,7 @@ set strap_m7_spacing   0.256
 set strap_m7_pitch     17.28
 set strap_m8_width     1.600
 set strap_m8_spacing   1.600
-set strap_m8_pitch     34.56
+set strap_m8_pitch     17.28
 set strap_m9_width     1.600
 set strap_m9_spacing   1.600
 set strap_m9_pitch     34.56
@@ -77,8 +77,7 @@ set cut_pitch_m6_m7    0.078
 set cut_pitch_m8_m9    0.114
 set supply_pin_layer   M9
 
-# Bumps on a grid of one pair of straps each way, VDD and VSS
-# alternating, 16 um pads
+# Bumps in a checkerboard of VDD and VSS, 16 um pads
 set bump_pitch         34.56
 set bump_pad           16.0
 
