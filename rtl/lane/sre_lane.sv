@@ -8,7 +8,9 @@ module sre_lane
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]             scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]             scan_out,
 
   // Configuration
@@ -55,18 +57,40 @@ module sre_lane
   assign scan_out = '0;
 
   // ==========================================================================
-  // Local peer count
+  // Configuration registers
   // ==========================================================================
 
-  logic [2:0] local_peers;
-  logic       has_upstream;
+  // The peer count, lane number and bases change only while the block is
+  // idle, so they are registered here and admission waits until the copies
+  // are valid after reset.
+  logic [1:0]           lane_q;
+  logic [PEERS_W-1:0]   peers_q;
+  logic [4*TOKEN_W-1:0] base_q;
+  logic [2:0]           local_peers;
+  logic                 has_upstream;
+  logic [1:0]           settle;
+  logic                 armed;
 
-  // The peer count changes only while the block is idle
-  assign local_peers  = 3'(cfg_peers > {3'd0, cfg_lane})
-                      + 3'(cfg_peers > ({3'd0, cfg_lane} + 5'd4))
-                      + 3'(cfg_peers > ({3'd0, cfg_lane} + 5'd8))
-                      + 3'(cfg_peers > ({3'd0, cfg_lane} + 5'd12));
-  assign has_upstream = (cfg_lane != 2'd0);
+  always_ff @(posedge clk) begin
+    lane_q       <= cfg_lane;
+    peers_q      <= cfg_peers;
+    base_q       <= cfg_base;
+    local_peers  <= 3'(peers_q > {3'd0, lane_q})
+                  + 3'(peers_q > ({3'd0, lane_q} + 5'd4))
+                  + 3'(peers_q > ({3'd0, lane_q} + 5'd8))
+                  + 3'(peers_q > ({3'd0, lane_q} + 5'd12));
+    has_upstream <= (lane_q != 2'd0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle <= '0;
+    end else begin
+      settle <= {settle[0], 1'b1};
+    end
+  end
+
+  assign armed = settle[1];
 
   // ==========================================================================
   // Interconnect
@@ -105,7 +129,6 @@ module sre_lane
   logic [NUM_BANKS-1:0][BANK_ADDR_W-1:0] read_address;
   logic [NUM_BANKS-1:0][ENTRY_W-1:0]     read_data;
 
-  logic                                  wb_valid;
   logic [NUM_BANKS-1:0]                  wb_banks;
   logic [BANK_ADDR_W-1:0]                wb_address;
   logic [NUM_BANKS-1:0][ENTRY_W-1:0]     wb_data;
@@ -136,9 +159,9 @@ module sre_lane
   sre_lane_ingress u_ingress (
     .clk              (clk),
     .rst_n            (rst_n),
-    .cfg_lane         (cfg_lane),
+    .cfg_lane         (lane_q),
     .local_peers      (local_peers),
-    .cfg_base         (cfg_base),
+    .cfg_base         (base_q),
     .rx_data          (rx_data),
     .rx_valid         (rx_valid),
     .rx_sop           (rx_sop),
@@ -169,6 +192,7 @@ module sre_lane
   ) u_sched (
     .clk              (clk),
     .rst_n            (rst_n),
+    .armed            (armed),
     .cfg_enable       (cfg_enable),
     .cfg_drain_tag    (cfg_drain_tag),
     .has_upstream     (has_upstream),
@@ -227,7 +251,6 @@ module sre_lane
     .read_enable  (read_enable),
     .read_address (read_address),
     .read_data    (read_data),
-    .wb_valid     (wb_valid),
     .wb_banks     (wb_banks),
     .wb_address   (wb_address),
     .wb_data      (wb_data)

@@ -156,6 +156,51 @@ module sre_lane_ingress
   end
 
   // ==========================================================================
+  // Key register and sort check
+  // ==========================================================================
+
+  logic                               key_valid_q;
+  logic                               key_header_q;
+  logic                               key_first_q;
+  logic [BEAT_ENTRIES-1:0][KEY_W-1:0] key_q;
+  logic [63:0]                        key_stats_q;
+  logic [KEY_W-1:0]                   previous_key;
+  logic                               rising;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_valid_q <= 1'b0;
+    end else begin
+      key_valid_q <= beat_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    key_header_q <= arrive_header;
+    key_first_q  <= (arrive_beat == 4'd1);
+    key_q        <= beat_keys;
+    key_stats_q  <= {beat_data_q[63:32], beat_data_q[95:64]};
+  end
+
+  always_comb begin
+    rising = 1'b0;
+    if (!key_first_q && (previous_key < key_q[0])) begin
+      rising = 1'b1;
+    end
+    for (int e = 1; e < BEAT_ENTRIES; e++) begin
+      if (key_q[e-1] < key_q[e]) begin
+        rising = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (key_valid_q && !key_header_q) begin
+      previous_key <= key_q[BEAT_ENTRIES-1];
+    end
+  end
+
+  // ==========================================================================
   // Receive buffer
   // ==========================================================================
 
@@ -167,12 +212,15 @@ module sre_lane_ingress
   logic [PTR_W:0]       fill;
   logic                 pop;
 
-  assign payload = arrive_header ? PAYLOAD_W'(beat_data_q[95:32]) : beat_keys;
+  assign payload = key_header_q ? PAYLOAD_W'(key_stats_q) : key_q;
   assign head    = buffer[read_ptr];
 
-  always_ff @(posedge clk) begin
-    if (beat_valid_q) begin
-      buffer[write_ptr] <= payload;
+  // One register per beat, so that the buffer is built from flip-flops
+  for (genvar i = 0; i < DEPTH; i++) begin : g_beat
+    always_ff @(posedge clk) begin
+      if (key_valid_q && (write_ptr == PTR_W'(i))) begin
+        buffer[i] <= payload;
+      end
     end
   end
 
@@ -182,13 +230,13 @@ module sre_lane_ingress
       read_ptr  <= '0;
       fill      <= '0;
     end else begin
-      if (beat_valid_q) begin
+      if (key_valid_q) begin
         write_ptr <= write_ptr + 1'b1;
       end
       if (pop) begin
         read_ptr <= read_ptr + 1'b1;
       end
-      fill <= fill + (PTR_W+1)'(beat_valid_q) - (PTR_W+1)'(pop);
+      fill <= fill + (PTR_W+1)'(key_valid_q) - (PTR_W+1)'(pop);
     end
   end
 
@@ -294,32 +342,7 @@ module sre_lane_ingress
 
   always_ff @(posedge clk) begin
     if (header_valid & header_grant) begin
-      st_data <= {header_tag, process_shard, cfg_lane, head[31:0], head[63:32]};
-    end
-  end
-
-  // ==========================================================================
-  // Sort check across the shard
-  // ==========================================================================
-
-  logic [KEY_W-1:0] previous_key;
-  logic             rising;
-
-  always_comb begin
-    rising = 1'b0;
-    if ((data_beat != 3'd0) && (previous_key < head[0 +: KEY_W])) begin
-      rising = 1'b1;
-    end
-    for (int e = 1; e < BEAT_ENTRIES; e++) begin
-      if (head[(e-1)*KEY_W +: KEY_W] < head[e*KEY_W +: KEY_W]) begin
-        rising = 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (write_valid & write_grant) begin
-      previous_key <= head[(BEAT_ENTRIES-1)*KEY_W +: KEY_W];
+      st_data <= {header_tag, process_shard, cfg_lane, head[63:0]};
     end
   end
 
@@ -339,7 +362,7 @@ module sre_lane_ingress
       ev_inf      <= beat_valid_q & ~arrive_header & |entry_inf;
       ev_overflow <= beat_valid_q & ~arrive_header & |entry_overflow;
       ev_header   <= beat_valid_q & arrive_header & header_bad;
-      ev_unsorted <= write_valid & write_grant & rising;
+      ev_unsorted <= key_valid_q & ~key_header_q & rising;
     end
   end
 

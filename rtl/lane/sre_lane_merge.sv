@@ -33,7 +33,6 @@ module sre_lane_merge
   input  logic [NUM_BANKS-1:0][ENTRY_W-1:0]    read_data,
 
   // Write-back
-  output logic                                 wb_valid,
   output logic [NUM_BANKS-1:0]                 wb_banks,
   output logic [BANK_ADDR_W-1:0]               wb_address,
   output logic [NUM_BANKS-1:0][ENTRY_W-1:0]    wb_data
@@ -109,6 +108,15 @@ module sre_lane_merge
   assign a_exhausted  = (ctx_ptr_a[fetch_ctx] == PTR_W'(BLOCKS));
   assign b_exhausted  = (ctx_ptr_b[fetch_ctx] == PTR_W'(BLOCKS));
 
+  // One lead compare per context, so the fetch position selects one bit
+  logic [WHEEL-1:0] lead_a_wins;
+
+  always_comb begin
+    for (int c = 0; c < WHEEL; c++) begin
+      lead_a_wins[c] = (ctx_lead_a[c] >= ctx_lead_b[c]);
+    end
+  end
+
   always_comb begin
     if (fetch_state == CTX_LOADED) begin
       take_a = 1'b1;
@@ -117,7 +125,7 @@ module sre_lane_merge
     end else if (a_exhausted) begin
       take_a = 1'b0;
     end else begin
-      take_a = (ctx_lead_a[fetch_ctx] >= ctx_lead_b[fetch_ctx]);
+      take_a = lead_a_wins[fetch_ctx];
     end
   end
 
@@ -170,7 +178,6 @@ module sre_lane_merge
   typedef struct packed {
     logic               pass;
     logic               block_valid;
-    logic               first;
     logic               hold;
     logic               last;
     logic               update;
@@ -190,7 +197,6 @@ module sre_lane_merge
     fetch_now             = '0;
     fetch_now.pass        = issue_read | issue_bubble;
     fetch_now.block_valid = issue_read;
-    fetch_now.first       = issue_load;
     fetch_now.hold        = issue_load | issue_bubble;
     fetch_now.last        = issue_last;
     fetch_now.update      = issue_read & select_more;
@@ -225,9 +231,7 @@ module sre_lane_merge
   // ==========================================================================
 
   logic [WIDTH-1:0][ENTRY_W-1:0] net_block;
-  logic [WIDTH-1:0][ENTRY_W-1:0] net_feedback;
   logic [WIDTH-1:0][ENTRY_W-1:0] net_upper;
-  logic [WIDTH-1:0][ENTRY_W-1:0] net_lower;
   logic [ENTRY_W-1:0]            next_lead;
 
   typedef struct packed {
@@ -250,20 +254,6 @@ module sre_lane_merge
     next_lead = read_data[((int'(arrive.group) + 1) % GROUPS) * WIDTH];
   end
 
-  // Feedback is the lower half of the context's previous pass, or its upper
-  // half after a pass that only holds (the load pass and bubbles).
-  always_comb begin
-    for (int j = 0; j < WIDTH; j++) begin
-      if (arrive.first) begin
-        net_feedback[j] = '0;
-      end else if (net_out_ctrl.hold) begin
-        net_feedback[j] = net_upper[j];
-      end else begin
-        net_feedback[j] = net_lower[j];
-      end
-    end
-  end
-
   always_comb begin
     net_in_ctrl           = '0;
     net_in_ctrl.hold      = arrive.hold;
@@ -282,11 +272,11 @@ module sre_lane_merge
     .clk         (clk),
     .rst_n       (rst_n),
     .in_valid    (arrive.pass),
+    .in_keep     (arrive.hold),
+    .in_last     (arrive.last),
     .in_block    (net_block),
-    .in_feedback (net_feedback),
     .in_ctrl     (net_in_ctrl),
     .out_upper   (net_upper),
-    .out_lower   (net_lower),
     .out_valid   (net_out_valid),
     .out_ctrl    (net_out_ctrl)
   );
@@ -295,11 +285,12 @@ module sre_lane_merge
   // Write-back of each output block
   // ==========================================================================
 
-  logic [6:0] wb_entry;
+  logic       wb_valid;
+  logic [1:0] wb_row;
 
   assign wb_valid   = net_out_valid & ~net_out_ctrl.hold;
-  assign wb_entry   = 7'(net_out_ctrl.out_index * WIDTH);
-  assign wb_address = {net_out_ctrl.slot_out, wb_entry[5:4]};
+  assign wb_row     = 2'((net_out_ctrl.out_index * WIDTH) / NUM_BANKS);
+  assign wb_address = {net_out_ctrl.slot_out, wb_row};
   assign done_valid = wb_valid & net_out_ctrl.last;
   assign done_id    = net_out_ctrl.id;
 

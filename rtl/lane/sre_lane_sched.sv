@@ -13,6 +13,7 @@ module sre_lane_sched
   input  logic                    rst_n,
 
   // Configuration
+  input  logic                    armed,
   input  logic                    cfg_enable,
   input  logic [TAG_W-1:0]        cfg_drain_tag,
   input  logic                    has_upstream,
@@ -100,23 +101,24 @@ module sre_lane_sched
   assign has_m2 = (local_peers >= 3'd3);
   assign has_m3 = has_upstream & (local_peers != 3'd0);
 
-  function automatic logic local_done(input logic [3:0] shard, input logic [3:0] merged, input logic [2:0] peers);
+  // The local result is the last local merge, or the only run
+  function automatic logic local_done(input logic shard0, input logic merged0, input logic merged2, input logic [2:0] peers);
     if (peers >= 3'd3) begin
-      return merged[2];
+      return merged2;
     end else if (peers == 3'd2) begin
-      return merged[0];
+      return merged0;
     end else begin
-      return shard[0];
+      return shard0;
     end
   endfunction
 
-  function automatic logic [SLOT_W-1:0] local_slot(input logic [3:0][SLOT_W-1:0] runs, input logic [3:0][SLOT_W-1:0] merges, input logic [2:0] peers);
+  function automatic logic [SLOT_W-1:0] local_slot(input logic [SLOT_W-1:0] run0, input logic [SLOT_W-1:0] merge0, input logic [SLOT_W-1:0] merge2, input logic [2:0] peers);
     if (peers >= 3'd3) begin
-      return merges[2];
+      return merge2;
     end else if (peers == 3'd2) begin
-      return merges[0];
+      return merge0;
     end else begin
-      return runs[0];
+      return run0;
     end
   endfunction
 
@@ -164,13 +166,14 @@ module sre_lane_sched
 
   assign admit_quota = quota(4'd0, local_peers, has_upstream);
 
-  // Three lowest free slots
-  logic [2:0][SLOT_W-1:0] pick;
+  // Ingress takes the two lowest free slots and merges the highest
+  logic [1:0][SLOT_W-1:0] pick;
+  logic [SLOT_W-1:0]      pick_high;
 
   always_comb begin
     logic [RUN_SLOTS-1:0] remaining;
     remaining = slot_free;
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 2; k++) begin
       pick[k] = '0;
       for (int s = RUN_SLOTS - 1; s >= 0; s--) begin
         if (remaining[s]) begin
@@ -179,6 +182,12 @@ module sre_lane_sched
       end
       remaining[pick[k]] = 1'b0;
     end
+    pick_high = '0;
+    for (int s = 0; s < RUN_SLOTS; s++) begin
+      if (slot_free[s]) begin
+        pick_high = SLOT_W'(s);
+      end
+    end
   end
 
   // ==========================================================================
@@ -186,37 +195,49 @@ module sre_lane_sched
   // ==========================================================================
 
   logic [2:0] stat_credits;
-  logic       table_room;
   logic       drain_open;
-  logic       slots_room;
-  logic       admit_ok;
+  logic       admit_ready_q;
+  logic [1:0] admit_recent;
+  logic       admit_window;
   logic       admit;
   logic       admit_empty;
+  logic       admit_shard;
   logic       header_more;
+  logic       ingress_blocked;
   logic [1:0] header_takes;
 
-  assign table_room  = ~entry_valid[tail];
-  assign drain_open  = cfg_enable | (next_tag != cfg_drain_tag);
-  assign slots_room  = (committed + (SLOTS_W+2)'(admit_quota)) <= (SLOTS_W+2)'(RUN_SLOTS);
-  assign admit_ok    = table_room & drain_open & slots_room;
+  // Room for the next request is judged a cycle ahead, from state that can
+  // only gain room until the next admission. Only the enable and drain tag
+  // ports arrive late, so they join at the end.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      admit_ready_q <= 1'b0;
+    end else begin
+      admit_ready_q <= armed
+                     & ~entry_valid[tail]
+                     & ((committed + (SLOTS_W+2)'(admit_quota)) <= (SLOTS_W+2)'(RUN_SLOTS))
+                     & ((stat_credits != 3'd0) | (local_peers == 3'd0));
+    end
+  end
 
-  assign admit_empty = admit_ok & (local_peers == 3'd0);
-  assign header_more = header_valid & (header_shard != 2'd0);
-  assign header_grant = header_more | (header_valid & admit_ok & (stat_credits != 3'd0));
-  assign admit       = admit_empty | (header_valid & (header_shard == 2'd0) & header_grant);
+  assign drain_open      = cfg_enable | (next_tag != cfg_drain_tag);
+  assign admit_window    = admit_ready_q & ~|admit_recent;
+  assign ingress_blocked = issue & ((pick_high == pick[0]) | ((pick_high == pick[1]) & (header_shard == 2'd0) & has_upstream));
+
+  assign admit_empty  = admit_window & drain_open & (local_peers == 3'd0);
+  assign admit_shard  = admit_window & drain_open & header_valid & (header_shard == 2'd0) & ~ingress_blocked;
+  assign header_more  = header_valid & (header_shard != 2'd0) & ~ingress_blocked;
+  assign header_grant = header_more | admit_shard;
+  assign admit        = admit_empty | admit_shard;
 
   // Slots taken by ingress: the upstream slot and the first run at admission
   always_comb begin
     header_takes = 2'd0;
     header_slot  = pick[0];
-    if (header_grant) begin
-      if ((header_shard == 2'd0) && has_upstream) begin
-        header_takes = 2'd2;
-        header_slot  = pick[1];
-      end else begin
-        header_takes = 2'd1;
-      end
-    end else if (admit_empty) begin
+    if (admit_shard & has_upstream) begin
+      header_takes = 2'd2;
+      header_slot  = pick[1];
+    end else if (header_grant | admit_empty) begin
       header_takes = 2'd1;
     end
   end
@@ -235,8 +256,8 @@ module sre_lane_sched
     issue_found  = 1'b0;
     issue_entry  = '0;
     issue_merge  = '0;
-    cmd_slot_a   = '0;
-    cmd_slot_b   = '0;
+    issue_slot_a = '0;
+    issue_slot_b = '0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
       logic [ENTRY_ID_W-1:0] e;
       logic [3:0] ready;
@@ -244,7 +265,7 @@ module sre_lane_sched
       ready[0] = has_m0 & entry_shard[e][0] & entry_shard[e][1];
       ready[1] = has_m1 & entry_shard[e][2] & entry_shard[e][3];
       ready[2] = has_m2 & entry_merged[e][0] & (has_m1 ? entry_merged[e][1] : entry_shard[e][2]);
-      ready[3] = has_m3 & entry_list[e] & local_done(entry_shard[e], entry_merged[e], local_peers);
+      ready[3] = has_m3 & entry_list[e] & local_done(entry_shard[e][0], entry_merged[e][0], entry_merged[e][2], local_peers);
       ready    = ready & ~entry_issued[e] & {4{entry_valid[e]}};
       for (int m = 3; m >= 0; m--) begin
         if (ready[m]) begin
@@ -256,30 +277,49 @@ module sre_lane_sched
     end
     case (issue_merge)
       2'd0: begin
-        cmd_slot_a = entry_slot_run[issue_entry][0];
-        cmd_slot_b = entry_slot_run[issue_entry][1];
+        issue_slot_a = entry_slot_run[issue_entry][0];
+        issue_slot_b = entry_slot_run[issue_entry][1];
       end
       2'd1: begin
-        cmd_slot_a = entry_slot_run[issue_entry][2];
-        cmd_slot_b = entry_slot_run[issue_entry][3];
+        issue_slot_a = entry_slot_run[issue_entry][2];
+        issue_slot_b = entry_slot_run[issue_entry][3];
       end
       2'd2: begin
-        cmd_slot_a = entry_slot_merge[issue_entry][0];
-        cmd_slot_b = has_m1 ? entry_slot_merge[issue_entry][1] : entry_slot_run[issue_entry][2];
+        issue_slot_a = entry_slot_merge[issue_entry][0];
+        issue_slot_b = has_m1 ? entry_slot_merge[issue_entry][1] : entry_slot_run[issue_entry][2];
       end
       default: begin
-        cmd_slot_a = local_slot(entry_slot_run[issue_entry], entry_slot_merge[issue_entry], local_peers);
-        cmd_slot_b = entry_slot_up[issue_entry];
+        issue_slot_a = local_slot(entry_slot_run[issue_entry][0], entry_slot_merge[issue_entry][0], entry_slot_merge[issue_entry][2], local_peers);
+        issue_slot_b = entry_slot_up[issue_entry];
       end
     endcase
   end
 
-  logic issue;
+  // Command register towards the merge unit
+  logic                  issue;
+  logic [SLOT_W-1:0]     issue_slot_a;
+  logic [SLOT_W-1:0]     issue_slot_b;
 
-  assign cmd_valid    = issue_found;
-  assign issue        = issue_found & cmd_ready;
-  assign cmd_slot_out = pick[header_takes];
-  assign cmd_id       = {issue_entry, issue_merge};
+  assign issue = issue_found & (~cmd_valid | cmd_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_valid <= 1'b0;
+    end else if (issue) begin
+      cmd_valid <= 1'b1;
+    end else if (cmd_ready) begin
+      cmd_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      cmd_slot_a   <= issue_slot_a;
+      cmd_slot_b   <= issue_slot_b;
+      cmd_slot_out <= pick_high;
+      cmd_id       <= {issue_entry, issue_merge};
+    end
+  end
 
   // ==========================================================================
   // Upstream credits, in request order
@@ -304,8 +344,8 @@ module sre_lane_sched
 
   always_comb begin
     if (!has_upstream) begin
-      send_ready = local_done(entry_shard[head], entry_merged[head], local_peers);
-      send_slot  = local_slot(entry_slot_run[head], entry_slot_merge[head], local_peers);
+      send_ready = local_done(entry_shard[head][0], entry_merged[head][0], entry_merged[head][2], local_peers);
+      send_slot  = local_slot(entry_slot_run[head][0], entry_slot_merge[head][0], entry_slot_merge[head][2], local_peers);
     end else if (local_peers == 3'd0) begin
       send_ready = entry_list[head];
       send_slot  = entry_slot_up[head];
@@ -386,7 +426,7 @@ module sre_lane_sched
           end
         end
         default: begin
-          slot_release[local_slot(entry_slot_run[done_entry], entry_slot_merge[done_entry], local_peers)] = 1'b1;
+          slot_release[local_slot(entry_slot_run[done_entry][0], entry_slot_merge[done_entry][0], entry_slot_merge[done_entry][2], local_peers)] = 1'b1;
           slot_release[entry_slot_up[done_entry]] = 1'b1;
         end
       endcase
@@ -405,7 +445,7 @@ module sre_lane_sched
       slot_take[pick[1]] = 1'b1;
     end
     if (issue) begin
-      slot_take[pick[header_takes]] = 1'b1;
+      slot_take[pick_high] = 1'b1;
     end
   end
 
@@ -425,6 +465,7 @@ module sre_lane_sched
       next_tag     <= '0;
       slot_free    <= '1;
       stat_credits <= 3'(STAT_CREDITS);
+      admit_recent <= '0;
       for (int e = 0; e < ENTRIES; e++) begin
         entry_shard[e]  <= '0;
         entry_issued[e] <= '0;
@@ -447,7 +488,8 @@ module sre_lane_sched
           ingest <= tail;
         end
       end
-      stat_credits <= stat_credits + 3'(st_credit) - 3'(admit & ~admit_empty);
+      stat_credits <= stat_credits + 3'(st_credit) - 3'(admit_shard);
+      admit_recent <= {admit_recent[0], admit};
 
       // Shards, merges and lists
       if (shard_done) begin
@@ -484,7 +526,7 @@ module sre_lane_sched
       entry_slot_run[(header_shard == 2'd0) ? tail : ingest][header_shard] <= header_slot;
     end
     if (issue) begin
-      entry_slot_merge[issue_entry][issue_merge] <= pick[header_takes];
+      entry_slot_merge[issue_entry][issue_merge] <= pick_high;
     end
   end
 
