@@ -21,8 +21,10 @@ top-p flag onto one egress port. The accelerator carries two blocks, one per
 endpoint.
 
 The block is built in ASAP7 with a core clock of 740.7 ps (1.35 GHz at the
-SS corner, 0.63 V, 100 C). It holds about 280,000 cells and 64 SRAM macros.
-The sustained rate is one request of 16 peers every 64 cycles.
+SS corner, 0.63 V, 100 C). It was planned at about 280,000 cells, and the
+first synthesis gives 457,750 with the lane placed four times (section 10.1).
+It holds 64 SRAM macros. The sustained rate is one request of 16 peers every
+64 cycles.
 
 The peers arrive over four receive ports, each a 512-bit credit-based
 stream. Peer ``p`` always uses port ``p mod 4``, and port ``k`` feeds merge
@@ -387,76 +389,114 @@ Outline and strips
 
 The outline is about 1.2 tall to 1 wide, and data flows from west to east.
 The four lanes are horizontal strips stacked north to south in port order,
-with 10 um channels between them. All four lanes are placed R0, so that the
+10 um apart and 12 um from the west edge. All four are placed R0, so that the
 ``cout_`` pins on the south edge of each lane sit over the ``cin_`` pins on
 the north edge of the next lane, at the lane's east end. Normalization is a
-column east of the lanes over the southern and middle thirds of the height.
-The following table gives the planned regions. The sizes are recomputed from
-the first synthesis (section 10.1).
+column 10 um east of the lanes and 5 um above the south edge, over the
+southern and middle thirds of the height. The chain and statistics link
+registers of the top are placed in the channels, between the lanes' chain
+pins and at the west edge of normalization. The following table gives the
+regions of the first floorplan, which rests on the first synthesis of each
+level. The planned column gives the figure before that synthesis.
 
-================================== ============================================ ================ ==============
-Region                             Position                                     Planned size     Measured
-================================== ============================================ ================ ==============
-Die                                                                             307 x 372 um     to be measured
-Receive retiming strip             West edge, beside each lane's ``rx_`` pins   12 um wide       to be measured
-Lanes 0 to 3                       Strips north to south in port order          221 x 80 um      to be measured
-Channels                           Between partitions                           10 um            at most 10 um
-Normalization                      East of the lanes, southern and middle        52 x 248 um      to be measured
-                                   thirds, 10 um from the lanes
-Egress strip                       East of normalization, centred on the line   12 um wide       to be measured
-                                   between the middle and southern thirds
-AXI4-Lite front end and registers  North-east corner, under their pins          to be measured   to be measured
-================================== ============================================ ================ ==============
+================================== ============================================ ================ ==================
+Region                             Position                                     Planned          First floorplan
+================================== ============================================ ================ ==================
+Die                                                                             307 x 372 um     390.4 x 466.9 um
+Receive retiming strip             West edge, full height                       12 um wide       12 um wide
+Lanes 0 to 3 (core)                Strips north to south in port order          221 x 80 um      275.4 x 105.3 um
+Channels                           Between partitions                           10 um            10 um
+Normalization (core)               East of the lanes, southern and middle       52 x 248 um      71.3 x 304.0 um
+                                   thirds
+Egress strip                       4 um east of normalization, centred on the   12 um wide       12 um wide
+                                   line between the middle and southern thirds
+AXI4-Lite front end and registers  North-east corner, hung from the north edge  by cell area     by cell area
+North and south margins            Above and below the lane stack               none             5 um each
+================================== ============================================ ================ ==================
 
-The width is 12 + 221 + 10 + 52 + 12 = 307 um. The lane stack is
-4 x 80 + 3 x 10 = 350 um tall, and normalization covers two thirds of the
-372 um height, which is 248 um. Lane 3's chain link turns into the western
-edge of normalization at its south end, and the statistics links cross the
-channel from the east edges of the lanes.
+The height is 4 x (105.3 + 1.08) + 3 x 10 + 2 x 5 = 465.5 um of core, where
+1.08 um is the two margins of a partition, and it rounds to 465.8 um on the
+rows. The width is the receive strip, a lane, a channel, the normalization
+column, the gap, the egress strip and 2 um of margin, which gives 389.3 um of
+core. The lane height of 105.3 um is the one that solves height over width =
+1.2 for the synthesized areas, and the normalization column then ends at
+66.6% of the height. The plan's die of 307 x 372 um rested on 48,000 cells a
+lane, and the first synthesis gave 1.8 times that. The heights are settings
+of the partitions' layout and are recomputed whenever a synthesis moves a
+level's area by more than a few percent.
+
+The egress strip and the register fence are inclusive regions, each as tall
+as its cells need at 50% density.
 
 Egress strip
 ------------
 
-The egress registers and port buffers stand in a strip on the east side of
+The egress registers and port buffers stand in the strip east of
 normalization, centred on the line between the middle and southern thirds of
-the height. The base revision has the egress pins on the middle third of the
-east edge and the ECO moves them to the southern third in the same order.
-From the centre line of the strip, every pin of either position is within a
-third of the die height (124 um), so one placement of the strip serves both
-revisions and no register has to move in the ECO.
+the height. Normalization's ``eg_`` pins cover 25% to 75% of its east edge,
+which is centred on the same line. The base revision has the egress pins on
+the middle third of the east edge and the ECO moves them to the southern
+third in the same order. From the centre line of the strip every pin of
+either position is within a third of the die height (155.6 um), so one
+placement of the strip serves both revisions and no register moves in the
+ECO.
 
 Pins and edges
 --------------
 
-The following table gives the pin edges of the top. The pin counts follow
-the port list of the Tilcara-SRE Interface Specification.
+Pins are placed in bit order, spread evenly over a stretch of an edge, and
+alternate between two layers, M4 and M6 on the west and east edges and M5
+and M3 on the north and south edges. The following table gives the pins of
+the top. Stretches are shares of the edge from its south or west end.
 
-============================ ======= ============================================ ============
-Interface                    Pins    Edge                                         Track use
-============================ ======= ============================================ ============
-Receive ports 0 to 3         2,060   West, port 0 northmost, each port beside     to be measured
-                                     its own lane
-Egress                       523     East, middle third (ECO: southern third)     to be measured
-AXI4-Lite                    106     North, eastern half                          to be measured
-Clocks and resets            4       North, middle                                to be measured
-Scan                         97      South                                        to be measured
-============================ ======= ============================================ ============
+============================ ======= ======= ==================================== =================
+Interface                    Pins    Edge    Stretch                              Pitch on a layer
+============================ ======= ======= ==================================== =================
+Receive port K (0 to 3)      515     West    Lane K's side less 2% at each end,   0.40 um
+                                             port 0 northmost
+Egress                       523     East    34% to 66% (ECO: southern third)     0.57 um
+Clocks and resets            4       North   44% to 52%
+AXI4-Lite                    106     North   78% to 99%
+Scan                         97      South   5% to 95%
+============================ ======= ======= ==================================== =================
 
-Each receive port has 515 pins beside an 80 um lane. On the horizontal M4
-layer (48 nm pitch) the lane's height holds 1,666 tracks, so one port uses
-about one track in three. The 523 egress pins in a third of the height
-(124 um, 2,583 tracks of M4) use about one track in five.
+A receive port spreads 515 pins over about 102 um, 258 of them on M4, which
+is one M4 track in eight. The egress spreads 523 pins over 149 um, one M4
+track in twelve. The following table gives the pin groups of the partitions.
+
+=============== ======= ============ ===================================================
+Level           Edge    Stretch      Ports
+=============== ======= ============ ===================================================
+``sre_lane``    West    3% to 97%    ``rx_valid``, ``rx_sop``, ``rx_credit``, ``rx_data``
+``sre_lane``    North   62% to 98%   ``cin_*``
+``sre_lane``    South   62% to 98%   ``cout_*``
+``sre_lane``    East    5% to 40%    ``st_*``
+``sre_lane``    East    45% to 55%   ``clk``, ``rst_n``, ``scan_en``
+``sre_lane``    East    58% to 95%   ``cfg_*``, ``sts_*``, ``scan_in``, ``scan_out``
+``sre_norm``    West    1% to 40%    ``cin_*``
+``sre_norm``    West    44% to 96%   ``st_*`` by lane, lane 3 southmost
+``sre_norm``    East    25% to 75%   ``eg_*``
+``sre_norm``    North   10% to 95%   ``cfg_*``, ``sts_*``, ``clk``, ``rst_n``, scan
+=============== ======= ============ ===================================================
+
+The ``cin_`` and ``cout_`` groups of the lane use the same stretch and layer
+order, so each ``cout_`` pin lies within 0.01 um of the x of its ``cin_``
+partner in the next lane. The floorplan check holds this.
 
 Banks in a lane
 ---------------
 
-Inside a lane the 16 banks stand in two rows of eight, along the north and
-south edges of the lane in its middle section. All pins of the macro are on
-its west edge on M4, so the banks are paired in MY and R0 with the pins of
-each pair facing one shared channel. The ingress sits west of the banks and
-the merge network east of them, near the chain pins. Bank ``b`` holds entry
-``b`` of every row, so a block of ``MERGE_W`` entries reads adjacent banks.
-The orientation and position of each macro are checked on the placed design.
+The 16 banks stand in a north and a south row of eight, flush with the
+lane's north and south core edges, banks 0 to 7 in the north row and 8 to 15
+in the south row, west to east. All pins of the macro are on its west edge on
+M4, so each pair is placed MY then R0 with the pins of both banks facing a
+10 um channel between them, and the pairs abut back to back so that no row
+stub is left without tap cells. The channel holds each bank's read register
+and the hold buffers of its inputs. The bank block is 106.9 um wide (four
+pairs of 2 x 8.36 + 10 um) and starts at 35% of the free width from the west,
+which is the ingress's share of the lane's registers. The ingress is placed
+west of the banks next to the ``rx_`` pins, and the merge network east of
+them next to the chain pins.
 
 Budgets
 =======
@@ -466,23 +506,24 @@ Sizes
 
 The core area of a lane is its cell area plus 3,745 um2 of banks, divided by
 the starting utilization of 0.56. The core area of normalization is its cell
-area divided by 0.68. The plan assumes an average placed cell area of
-0.128 um2, which is the density that a 221 x 80 um lane implies. The
-following table derives the sizes. Every cell area is replaced by the first
-synthesis.
+area divided by 0.68. The plan assumed an average cell area of 0.128 um2,
+which is the density that a 221 x 80 um lane implies. The following table
+compares the plan with the first synthesis, whose cells average 0.147 um2 in
+the lane and 0.145 um2 in normalization.
 
-============== ======== ============== ============ ============ ============= ==============
-Level          Cells    Cell area      Macro area   Utilization  Core area     Measured
-============== ======== ============== ============ ============ ============= ==============
-Lane           48,000   6,160 um2      3,745 um2    0.56         17,690 um2    to be measured
-Normalization  65,000   8,320 um2      none         0.68         12,240 um2    to be measured
-Top (own)      25,000   3,200 um2      none         in strips    in strips     to be measured
-============== ======== ============== ============ ============ ============= ==============
+============== ========== ========== ============ ============ ============ ============= =====================
+Level          Cells      Cells      Cell area    Macro area   Utilization  Core area     Core
+               (plan)     (synth.)   (synth.)
+============== ========== ========== ============ ============ ============ ============= =====================
+Lane           48,000     84,713     12,492 um2   3,745 um2    0.56         28,995 um2    275.4 x 105.3 um
+Normalization  65,000     101,515    14,742 um2   none         0.68         21,679 um2    71.3 x 304.0 um
+Top (own)      25,000     17,383     2,780 um2    5 partitions by outline   by outline    389.3 x 465.8 um
+============== ========== ========== ============ ============ ============ ============= =====================
 
-A lane of 17,690 um2 is 221 x 80 um. Normalization needs about 12,200 um2,
-which a column 248 um tall holds at about 50 um. It is planned at 52 um
-(12,900 um2) for the flip-flops of its list buffer, its egress buffer of
-eight 512-bit beats and its pipeline.
+The lane's 84,713 cells stay within its cell setting of 96,000 and below the
+100,000 cells that sign-off fits in one level. Normalization's 101,515 cells
+are near that figure, so any growth of normalization reopens its
+architecture, as the Tilcara-SRE Design Review (finding R10) requires.
 
 Port budgets
 ------------
@@ -533,9 +574,9 @@ Slack kept for the ECO
 The base layout keeps at least the ECO's extra delay as slack on the top's
 port paths. On the receive ports that is 90 ps on every ``rx*`` pin. On the
 egress port it is 70 ps plus the delay of a third of the die height of wire
-(124 um), because the ECO moves the pins that far along the east edge. With
-the platform's M4 values (20.3 ohm/um and 0.189 fF/um) the distributed delay
-of 124 um is about 0.5 x 2.52 kohm x 23.4 fF = 29 ps, before the load that it
+(155.6 um), because the ECO moves the pins that far along the east edge. On
+the vertical layer M7 (12.5 ohm/um and 0.147 fF/um) the distributed delay of
+155.6 um is about 0.5 x 1.95 kohm x 22.9 fF = 22 ps, before the load that it
 puts on its driver. The following table gives the slack to be held. The wire
 figure is an estimate until the base layout measures it.
 
@@ -543,23 +584,35 @@ figure is an estimate until the base layout measures it.
 Pins                    Base slack to keep               Measured
 ======================= ================================ ==============
 ``rx*``                 90 ps                            to be measured
-``eg_*``                70 ps + wire of 124 um           to be measured
+``eg_*``                70 ps + wire of 155.6 um         to be measured
 ======================= ================================ ==============
 
 Static IR drop
 --------------
 
 The IR-drop limit is 3% per rail. The drops of the levels add, because each
-partition is fed at its own pins from the top's grid, so the limit is shared
-out. The following table gives the shares.
+partition is fed at its own M6 pins from the top's grid, so the limit is
+shared out. The top is fed from a flip-chip bump array over the block, a
+checkerboard of VDD and VSS bumps at a pitch of 34.56 um with 16 um pads
+(143 bumps, 11 by 13), which gives each rail a bump every 48.9 um. The
+following table gives the shares, with a line estimate of the mesh at a
+density of about 6.3 uA/um2 (a lane at about 130 mW, 32 mW of it banks, over
+29,000 um2 at 0.7 V). The estimates must be confirmed by the sign-off drop
+analysis.
 
-================= ============ ======================================= ==============
-Grid              Share        Layers                                  Measured
-================= ============ ======================================= ==============
-Top               2.0%         M1 to M7 for signals, M8 and M9 power   to be measured
-Each partition    1.0%         M1 to M6, supply up to M6               to be measured
+================= ======= ========================================== =================== ==============
+Grid              Share   Straps                                     Estimate            Measured
+================= ======= ========================================== =================== ==============
+Each partition    1.0%    M1, M2 rails, M5 at 4.32 um, M6 at 8.64 um about 1.2 mV (0.2%) to be measured
+Top               2.0%    M7 at 17.28 um, M8 at 17.28 um, M9 at      about 1.8%          to be measured
+                          34.56 um
 Sum               3.0%
-================= ============ ======================================= ==============
+================= ======= ========================================== =================== ==============
+
+Inside a partition the rails between M5 straps drop about 0.2 mV and the M5
+straps between M6 straps about 1 mV. At the top each stage of straps fed at
+the crossings of the one above drops about 3 mV, from M6 between M7 straps to
+M9 between bumps.
 
 Power of the banks
 ------------------
@@ -578,15 +631,17 @@ Vt mix and cell counts
 
 SLVT cells may make up at most 35% of the cells at every level, and LVT cells
 are unrestricted. The merge network and the run-select loop are planned in
-LVT. The following table holds the figures of the first synthesis.
+LVT. The following table gives the figures of the first placement. Timing is
+at SS with ideal clocks, the 5% derates, 10% on the bank view and the setup
+uncertainty of 22 ps.
 
-============== =================== ============== ===============
-Level          Synthesized cells   SLVT share     Placed cells
-============== =================== ============== ===============
-Lane           to be measured      to be measured to be measured
-Normalization  to be measured      to be measured to be measured
-Top (own)      to be measured      to be measured to be measured
-============== =================== ============== ===============
+============== ================== =============== =============== =============== ==========
+Level          Synthesized cells  SLVT share      Utilization     WNS             TNS
+============== ================== =============== =============== =============== ==========
+Lane           84,713             to be measured  to be measured  to be measured  to be measured
+Normalization  101,515            20.4%           77.4%           +18.3 ps        0
+Top (own)      17,383             to be measured  to be measured  to be measured  to be measured
+============== ================== =============== =============== =============== ==========
 
 ECO
 ===
@@ -637,7 +692,7 @@ Target                          Limit                Base             ECO
 Core clock at SS                740.7 ps             to be measured   to be measured
 Hold at SS and FF               0 ps slack           to be measured   to be measured
 Request interval at W = 16      64 cycles            to be measured
-Normalization latency ``L``     at most 20 cycles    17 (RTL), bench
+Normalization latency ``L``     at most 20 cycles    17 in the RTL
 IR drop, top and partitions     2.0% and 1.0%        to be measured   to be measured
 SLVT share                      at most 35%          to be measured
 Channels                        at most 10 um        to be measured
