@@ -22,7 +22,7 @@ endpoint.
 
 The block is built in ASAP7 with a core clock of 740.7 ps (1.35 GHz at the
 SS corner, 0.63 V, 100 C). It was planned at about 280,000 cells, and the
-first synthesis gives 457,750 with the lane placed four times (section 10.1).
+first synthesis gives 457,750 with the lane placed four times (section 9.1).
 It holds 64 SRAM macros. The sustained rate is one request of 16 peers every
 64 cycles.
 
@@ -56,7 +56,7 @@ one level on the build machine. The first synthesis is the point at which the
 architecture of a larger level is revisited.
 
 Both revisions ship. The base revision is signed off under the
-configurations ``signoff/NAME.toml``. The ECO revision (section 11) has the
+configurations ``signoff/NAME.toml``. The ECO revision (section 10) has the
 configurations ``signoff/NAME_eco.toml`` for every level, which include the
 same locked limits and add a ``[frozen]`` table and the ECO's own targets.
 
@@ -281,7 +281,7 @@ At the lower widths the interval grows as 1024 / ``MERGE_W`` while the
 receive beats and the rows written stay the same, and the network passes grow
 in proportion to the interval. Every share in the table is therefore at its
 highest at ``MERGE_W`` = 16. The measured interval is a result of the
-sustained workload run of the top-level testbench (section 12).
+sustained workload run of the top-level testbench (section 11).
 
 Bank write ports
 ----------------
