@@ -36,8 +36,8 @@ GDS               top, with partitions    none                         Merged, p
                                                                        included
 LEF               top, each partition     none                         Abstract with pins and
                                                                        blockages up to the top layer
-Liberty           top, each partition     SS 0.63 V 100 C, FF          Timing views from the routed
-                                                                       design
+Liberty           top, each partition     SS 0.63 V 100 C, TT, FF      Timing views, one session a
+                                                                       corner
 Netlist           top, each partition     none                         Verilog after routing, with
                                                                        scan stitched
 SPEF              top, each partition     SS, FF                       Extracted after routing
@@ -54,8 +54,9 @@ Pins
 Every top-level port is registered next to its pin. Pins on the west and east
 edges alternate between M4 and M6, and pins on the north and south edges
 between M5 and M3. The following table gives the positions, as shares of
-each edge's length measured from its south or west end. The outline is about
-307 um wide and 372 um tall (to be measured).
+each edge's length measured from its south or west end. The first floorplan
+gives a die of 390.4 um wide and 466.9 um tall, which is recomputed with
+every synthesis that moves a level's area.
 
 ============================ ======= ======= ============================================
 Interface                    Pins    Edge    Position
@@ -65,7 +66,7 @@ Receive port K (0 to 3)      515     West    Beside lane K, less 2% at each end,
 Egress (base)                523     East    0.34 to 0.66, the middle third
 Egress (ECO)                 523     East    Southern third, in the same order
 Clocks and resets            4       North   0.44 to 0.52
-AXI4-Lite                    106     North   0.56 to 0.98
+AXI4-Lite                    106     North   0.78 to 0.99
 Scan                         97      South   0.05 to 0.95
 ============================ ======= ======= ============================================
 
@@ -116,10 +117,10 @@ Power
 
 The block has one supply, ``VDD``, and one ground, ``VSS``, with their pins
 on the M9 straps of the top's grid. The top's grid has rails on M1 and M2 and
-straps on M5 to M9, with M8 and M9 at a pitch of 34.56 um. Each partition's
-grid reaches up to M6, and the top's M7 straps feed it there. The banks'
-rails on M4 are joined to the M5 straps that cross them. The following table
-gives the power figures.
+straps on M5 to M9, M8 at a pitch of 17.28 um and M9 at 34.56 um. Each
+partition's grid reaches up to M6, and the top's M7 straps feed it there. The
+banks' rails on M4 are joined to the M5 straps that cross them. The following
+table gives the power figures.
 
 ================================== ===================== ===============
 Item                               Figure                Measured
@@ -130,10 +131,14 @@ Static IR drop, top grid           at most 2.0%          to be measured
 Static IR drop, each partition     at most 1.0%          to be measured
 ================================== ===================== ===============
 
-The IR shares add to the 3% limit per rail at the partitions' cells, measured
-from the block's supply pins. The chip's grid must feed the block's M9
-straps with its own drop outside that budget. The bank power of 2 mW is the
-figure of the specification. The kit's view of the bank charges energy on
+The IR shares add to the 3% limit per rail at the partitions' cells. The
+analysis feeds the block from a flip-chip
+bump array over it, a checkerboard of VDD and VSS bumps at a pitch of
+34.56 um with 16 um pads on the M9 straps (143 bumps, 11 by 13). The chip
+must provide bumps at that pitch or denser over the block, and its own drop
+to the bumps lies outside the block's budget.
+
+The bank power of 2 mW is the figure of the specification. The kit's view of the bank charges energy on
 every clock edge, which is no figure of the specification, so the build
 analyses power with a copy of that view whose energy tables are zero.
 
@@ -155,7 +160,8 @@ Clock tree                  as built                  unchanged
 Logic                       as built                  equivalent to the base
 =========================== ========================= =========================
 
-A budget is the delay outside the block, counted from the clock edge, and it
+A budget is the delay outside the block, counted from the mean clock
+arrival at the port registers, and it
 applies to every pin of its interface in both directions. The receive credits
 and the egress ready therefore carry the same budget as their data. The ECO
 repairs by resizing and buffering cells that are not clock cells, within 3%
