@@ -60,9 +60,12 @@ Port               Direction      Width  Clock       Description
 ================== ============== ====== =========== ===============================================
 
 The AXI4-Lite port has no ``AxPROT`` signals, because the register file has
-no privileged registers. Scan chains 0 to 7 belong to the top, chains 8 to 39
-to lanes 0 to 3 (eight each, in lane order) and chains 40 to 47 to
-normalization.
+no privileged registers. Scan chains 0 to 7 belong to the top and are shared
+between the ``clk`` and ``axi_clk`` domains by flop count, chains 8 to 39
+belong to lanes 0 to 3 (eight each, in lane order) and chains 40 to 47 to
+normalization. Every chain stays in one clock domain, and each scan flip-flop
+inverts, so a chain inverts the data once per flip-flop. The synchronizers'
+first stages are on no chain.
 
 Receive ports
 =============
