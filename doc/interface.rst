@@ -64,8 +64,8 @@ no privileged registers. Scan chains 0 to 7 belong to the top and are shared
 between the ``clk`` and ``axi_clk`` domains by flop count, chains 8 to 39
 belong to lanes 0 to 3 (eight each, in lane order) and chains 40 to 47 to
 normalization. Every chain stays in one clock domain, and each scan flip-flop
-inverts, so a chain inverts the data once per flip-flop. The synchronizers'
-first stages are on no chain.
+inverts, so a chain inverts the data once per flip-flop. The flip-flops of the
+reset synchronizers, which have an asynchronous clear, are on no chain.
 
 Receive ports
 =============
