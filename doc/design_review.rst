@@ -132,3 +132,8 @@ each.
 Test and run names are those of the top-level testbench (``test=NAME``),
 the lane and normalization testbenches, the make target ``sim-widths`` and
 the run records in ``runs/``.
+
+The first synthesis settled R9 and R10 with figures. The lane has 84,713
+cells and normalization 101,515, both within their cell settings, and the
+die grew to about 390 x 467 um. Normalization is near the 100,000 cells that
+sign-off fits in one level, so its architecture is revisited if it grows.
