@@ -162,8 +162,8 @@ peer would never grant a chain credit, and the chain would stop.
 Each lane also sends one statistics record (tag, peer, maximum, sum) per
 shard to normalization on a narrow link of its own. The link has four
 credits per lane, one per request. A lane needs a credit to admit a request
-that has shards, and normalization returns it when it has reduced that
-lane's records of the tag.
+that has shards, and normalization returns it when it has read that lane's
+records of the tag.
 
 Progress
 --------
@@ -222,6 +222,15 @@ whole request are free, and it reserves the upstream slot at that time. Since
 lists while it builds a fourth. A lane that runs further ahead stops
 returning receive credits instead of taking a slot that its upstream list
 will need. The four statistics credits per lane allow the same depth.
+
+The lane keeps a quota for every request, which is the most slots it can
+still hold from its present step on, and admits a request only when the
+quotas and the new request's own fit in 16. The quota falls as merges
+complete. A request that waits for its upstream list counts its local result
+and the upstream slot, and only the oldest request also counts the slot of
+its chain result. A younger one takes that slot from spare room when it
+issues its chain merge. Lane 0 has no upstream, so a request of four shards
+needs at most six slots there, and requests with fewer shards need fewer.
 
 Admission also stops when the block is disabled. When ``enable`` clears, the
 newest tag that any lane has admitted sets the drain point. Every lane keeps
