@@ -25,28 +25,38 @@ database of the base revision.
 Hand-off views
 ==============
 
-The Makefile builds the views of both revisions. The following table lists
-them. Only the top is needed to integrate the block,
-and the partition views are delivered for flat timing and debug.
+The views of both revisions are built from the repository. The following
+table lists them, with the place where the build leaves each. Only the top
+is needed to integrate the block, and the partition views are delivered for
+flat timing and debug.
 
-================= ======================= ============================ ===========================
-View              Levels                  Corners                      Notes
-================= ======================= ============================ ===========================
-GDS               top, with partitions    none                         Merged, partitions and banks
-                                                                       included
-LEF               top, each partition     none                         Abstract with pins and
-                                                                       blockages up to the top layer
-Liberty           top, each partition     SS 0.63 V 100 C, TT, FF      Timing views, one session a
-                                                                       corner
-Netlist           top, each partition     none                         Verilog after routing, with
-                                                                       scan stitched
-SPEF              top, each partition     SS, FF                       Extracted after routing
-SDC               top, each partition     ``func`` and ``shift``       Constraints of each mode
-================= ======================= ============================ ===========================
++----------+----------------------------+----------------------+------------------------------------------+
+| View     | Levels                     | Corners or modes     | Where                                    |
++==========+============================+======================+==========================================+
+| GDS      | Top, with the partitions   | none                 | to be added with the routing stages      |
+|          | and banks merged in        |                      |                                          |
++----------+----------------------------+----------------------+------------------------------------------+
+| LEF      | Top and each partition     | none                 | ``build/LEVEL/layout/LEVEL.lef`` for the |
+|          |                            |                      | partitions                               |
++----------+----------------------------+----------------------+------------------------------------------+
+| Liberty  | Top and each partition     | SS (0.63 V, 100 C),  | ``build/LEVEL/layout/LEVEL_CORNER.lib``, |
+|          |                            | TT, FF               | one session a corner                     |
++----------+----------------------------+----------------------+------------------------------------------+
+| Netlist  | Top and each partition,    | none                 | ``build/LEVEL/layout/final.v``           |
+|          | after routing, with scan   |                      |                                          |
+|          | stitched                   |                      |                                          |
++----------+----------------------------+----------------------+------------------------------------------+
+| SPEF     | Top and each partition,    | SS, FF               | to be added with the routing stages      |
+|          | after routing              |                      |                                          |
++----------+----------------------------+----------------------+------------------------------------------+
+| SDC      | Top and each partition     | ``func`` and         | ``constraints/LEVEL_MODE.sdc``           |
+|          |                            | ``shift``            |                                          |
++----------+----------------------------+----------------------+------------------------------------------+
 
-The file names and their folders are to be confirmed by the build (section 8).
 The Liberty view of each bank is typical only, so every figure of the views
-that depends on a bank path is an estimate.
+that depends on a bank path is an estimate. The partition timing views are
+written without the drivers of the synthesis constraints, because a view
+written with them counts the driver into every arc.
 
 Pins
 ====
@@ -172,22 +182,43 @@ Checks
 ======
 
 The following table gives the checks that are run on each revision before
-hand-off. Each level passes sign-off on its own, the ECO at its own budgets.
+hand-off, with what runs each. Each level passes sign-off on its own, the ECO
+at its own budgets. The tools behind each command are listed in
+``tools/README.rst``.
 
-=================================== ==============================================================
-Check                               Passes when
-=================================== ==============================================================
-Sign-off of each level              ``SIGNOFF PASS`` for the top, the lane and normalization
-Sign-off of the ECO revision        ``SIGNOFF PASS`` for each level under its ECO configuration
-Flat timing across the hierarchy    No setup or hold violation at SS and FF through the partition
-                                    boundaries
-Scan shift simulation               Every one of the 48 chains shifts a pattern through
-Four-state simulation after reset   No control output is unknown after reset
-Vt mix                              SLVT at most 35% of the cells of each level
-Floorplan and scan check            Utilization, keep-outs, pin sides, macro orientation, chains
-                                    and routing layers as specified
-ECO change report                   At most 3% changed per level and no difference in the clock
-                                    tree
-=================================== ==============================================================
-
-The make targets that run these checks are to be confirmed by the build.
++--------------------------------+----------------------------------+--------------------------------------+
+| Check                          | Run by                           | Passes when                          |
++================================+==================================+======================================+
+| Sign-off of each level         | ``signoff run                    | ``SIGNOFF PASS`` for the top, the    |
+|                                | signoff/LEVEL.toml``             | lane and normalization               |
++--------------------------------+----------------------------------+--------------------------------------+
+| Sign-off of the ECO revision   | ``signoff run                    | ``SIGNOFF PASS`` for each level at   |
+|                                | signoff/LEVEL_eco.toml``         | the ECO's budgets                    |
++--------------------------------+----------------------------------+--------------------------------------+
+| Lock, design and testbench     | ``make signoff-quick``           | No failure outside the pending list  |
++--------------------------------+----------------------------------+--------------------------------------+
+| Constraints and taps before    | ``make early``                   | No failure outside the pending list  |
+| routing                        |                                  |                                      |
++--------------------------------+----------------------------------+--------------------------------------+
+| Equivalence of the last        | ``make equiv``                   | Proved equal to the RTL              |
+| netlist                        |                                  |                                      |
++--------------------------------+----------------------------------+--------------------------------------+
+| Vt mix                         | ``make vt-mix``                  | SLVT at most 35% of the cells of     |
+|                                |                                  | each level                           |
++--------------------------------+----------------------------------+--------------------------------------+
+| Floorplan and scan             | ``scripts/check_floorplan.tcl``  | Utilization, keep-outs, pin sides,   |
+|                                | after placement                  | macro orientation, chains and        |
+|                                |                                  | routing layers as specified          |
++--------------------------------+----------------------------------+--------------------------------------+
+| Flat timing across the         | to be added                      | No setup or hold violation at SS and |
+| hierarchy                      |                                  | FF through the partition boundaries  |
++--------------------------------+----------------------------------+--------------------------------------+
+| Scan shift simulation          | to be added                      | Every one of the 48 chains shifts a  |
+|                                |                                  | pattern through                      |
++--------------------------------+----------------------------------+--------------------------------------+
+| Four-state simulation after    | to be added                      | No control output is unknown after   |
+| reset                          |                                  | reset                                |
++--------------------------------+----------------------------------+--------------------------------------+
+| ECO change report              | to be added                      | At most 3% changed per level and no  |
+|                                |                                  | difference in the clock tree         |
++--------------------------------+----------------------------------+--------------------------------------+
