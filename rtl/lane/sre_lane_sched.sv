@@ -122,23 +122,31 @@ module sre_lane_sched
     end
   endfunction
 
-  // Slots that a request may still hold at its worst point from here on
-  function automatic logic [2:0] quota(input logic [3:0] merged, input logic [2:0] peers, input logic upstream);
+  // Slots that a request may still hold at its worst point from here on. The
+  // second first-level merge waits for the first, so four peers hold at most
+  // six slots, the upstream slot included, instead of seven. A
+  // request that waits for its upstream list holds its local result and the
+  // upstream slot, and only the oldest request also keeps the slot of its
+  // chain result in reserve. A younger one takes that slot from spare room
+  // when it issues its chain merge.
+  function automatic logic [2:0] quota(input logic [3:0] merged, input logic chain_issued, input logic oldest, input logic [2:0] peers, input logic upstream);
     logic [2:0] count;
-    count = 3'd1;
+    logic [2:0] waiting;
+    count   = 3'd1;
+    waiting = (chain_issued | oldest) ? 3'd3 : 3'd2;
     if (upstream) begin
       case (peers)
-        3'd1: count = merged[3] ? 3'd1 : 3'd3;
-        3'd2: count = merged[3] ? 3'd1 : (merged[0] ? 3'd3 : 3'd4);
-        3'd3: count = merged[3] ? 3'd1 : (merged[2] ? 3'd3 : (merged[0] ? 3'd4 : 3'd5));
-        3'd4: count = merged[3] ? 3'd1 : (merged[2] ? 3'd3 : ((merged[0] & merged[1]) ? 3'd4 : ((merged[0] | merged[1]) ? 3'd5 : 3'd7)));
+        3'd1: count = merged[3] ? 3'd1 : waiting;
+        3'd2: count = merged[3] ? 3'd1 : (merged[0] ? waiting : 3'd4);
+        3'd3: count = merged[3] ? 3'd1 : (merged[2] ? waiting : (merged[0] ? 3'd4 : 3'd5));
+        3'd4: count = merged[3] ? 3'd1 : (merged[2] ? waiting : (merged[1] ? 3'd4 : (merged[0] ? 3'd5 : 3'd6)));
         default: count = 3'd1;
       endcase
     end else begin
       case (peers)
         3'd2: count = merged[0] ? 3'd1 : 3'd3;
         3'd3: count = merged[2] ? 3'd1 : (merged[0] ? 3'd3 : 3'd4);
-        3'd4: count = merged[2] ? 3'd1 : ((merged[0] & merged[1]) ? 3'd3 : ((merged[0] | merged[1]) ? 3'd4 : 3'd6));
+        3'd4: count = merged[2] ? 3'd1 : (merged[1] ? 3'd3 : (merged[0] ? 3'd4 : 3'd5));
         default: count = 3'd1;
       endcase
     end
@@ -159,12 +167,18 @@ module sre_lane_sched
     committed = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (entry_valid[e]) begin
-        committed = committed + (SLOTS_W+2)'(quota(entry_merged[e], local_peers, has_upstream));
+        committed = committed + (SLOTS_W+2)'(quota(entry_merged[e], entry_issued[e][3], ENTRY_ID_W'(e) == head, local_peers, has_upstream));
       end
     end
   end
 
-  assign admit_quota = quota(4'd0, local_peers, has_upstream);
+  assign admit_quota = quota(4'd0, 1'b0, 1'b0, local_peers, has_upstream);
+
+  // Spare room for a younger request's chain result, kept clear of an
+  // admission in the same cycle
+  logic chain_room;
+
+  assign chain_room = (committed + (SLOTS_W+2)'(admit_quota)) < (SLOTS_W+2)'(RUN_SLOTS);
 
   // Ingress takes the two lowest free slots and merges the highest
   logic [1:0][SLOT_W-1:0] pick;
@@ -215,7 +229,7 @@ module sre_lane_sched
     end else begin
       admit_ready_q <= armed
                      & ~entry_valid[tail]
-                     & ((committed + (SLOTS_W+2)'(admit_quota)) <= (SLOTS_W+2)'(RUN_SLOTS))
+                     & ((committed + (SLOTS_W+2)'(admit_quota) + (SLOTS_W+2)'(chain_upgrade)) <= (SLOTS_W+2)'(RUN_SLOTS))
                      & ((stat_credits != 3'd0) | (local_peers == 3'd0));
     end
   end
@@ -263,9 +277,9 @@ module sre_lane_sched
       logic [3:0] ready;
       e = head + ENTRY_ID_W'(i);
       ready[0] = has_m0 & entry_shard[e][0] & entry_shard[e][1];
-      ready[1] = has_m1 & entry_shard[e][2] & entry_shard[e][3];
+      ready[1] = has_m1 & entry_shard[e][2] & entry_shard[e][3] & entry_merged[e][0];
       ready[2] = has_m2 & entry_merged[e][0] & (has_m1 ? entry_merged[e][1] : entry_shard[e][2]);
-      ready[3] = has_m3 & entry_list[e] & local_done(entry_shard[e][0], entry_merged[e][0], entry_merged[e][2], local_peers);
+      ready[3] = has_m3 & entry_list[e] & ((e == head) | chain_room) & local_done(entry_shard[e][0], entry_merged[e][0], entry_merged[e][2], local_peers);
       ready    = ready & ~entry_issued[e] & {4{entry_valid[e]}};
       for (int m = 3; m >= 0; m--) begin
         if (ready[m]) begin
@@ -301,6 +315,10 @@ module sre_lane_sched
   logic [SLOT_W-1:0]     issue_slot_b;
 
   assign issue = issue_found & (~cmd_valid | cmd_ready);
+
+  logic chain_upgrade;
+
+  assign chain_upgrade = issue & (issue_merge == 2'd3) & (issue_entry != head);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
