@@ -72,14 +72,17 @@ if {[llength $gates]} {
 # Synthesis
 # ==================================================================
 
+# Port delays count from the mean clock arrival at the registers, so the estimate puts no tree depth at the ports
+set_layout_estimate -figures {latency 0}
+
 synthesize -effort medium -stages $out/stages -removed $out/removed.tsv
 
-report_results            > $out/results.txt
+report_results                > $out/results.txt
 report_estimate -path_count 4 > $out/estimate.txt
 report_checks -path_count 20  > $out/paths.txt
-report_cell_usage         > $out/cell_usage.txt
-report_check_types        > $out/check_types.txt
-report_self_check         > $out/self_check.txt
+report_cell_usage             > $out/cell_usage.txt
+report_check_types            > $out/check_types.txt
+report_self_check             > $out/self_check.txt
 
 write_netlist $out/synth.v
 write_register_record $out/registers.tsv

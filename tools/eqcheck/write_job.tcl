@@ -19,8 +19,8 @@ foreach kind {x undriven full_case parallel_case} {
 
 set channel [open $target w]
 puts $channel "input_paths:"
-puts $channel "  - ['in/ref.v', 'in/ref.v.boxes']"
-puts $channel "  - ['in/net.v', 'in/ref.v.boxes']"
+puts $channel {  - ['in/ref.v', 'in/ref.v.boxes']}
+puts $channel {  - ['in/net.v', 'in/ref.v.boxes']}
 puts $channel "verilog_design1_top: '$top'"
 puts $channel "verilog_design2_top: '$top'"
 puts $channel "liberty_files: [quoted $libraries]"
@@ -29,11 +29,11 @@ puts $channel "golden_x: $golden_x"
 puts $channel "coarse_cells: true"
 puts $channel "clock: [quoted $clocks]"
 puts $channel "constants: {scan_en: 0}"
-puts $channel "hints: ['in/stages']"
+puts $channel {hints: ['in/stages']}
 puts $channel "threads: 4"
 puts $channel "budget_wall_s: 3600"
-puts $channel "report_json: 'report.json'"
-puts $channel "log_file: 'eqcheck.log'"
+puts $channel {report_json: 'report.json'}
+puts $channel {log_file: 'eqcheck.log'}
 
 # Glitches between clocks are not looked for where there are several
 if {[llength $clocks] > 1} {
