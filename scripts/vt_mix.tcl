@@ -68,7 +68,7 @@ foreach vt {L SL R SRAM} {
 puts [format "%-24s %.1f%% (limit %.0f%%)" slvt_share $share $limit]
 
 if {$share > $limit} {
-    puts "VT MIX FAIL: SLVT share $share% is over $limit%"
+    puts [format "VT MIX FAIL: SLVT share %.1f%% is over %.0f%%" $share $limit]
     exit 1
 }
 puts "VT MIX PASS"
