@@ -289,8 +289,11 @@ Egress (block)              8 beats                                  8 cycles (1
 At the lower widths the interval grows as 1024 / ``MERGE_W`` while the
 receive beats and the rows written stay the same, and the network passes grow
 in proportion to the interval. Every share in the table is therefore at its
-highest at ``MERGE_W`` = 16. The measured interval is a result of the
-sustained workload run of the top-level testbench (section 11).
+highest at ``MERGE_W`` = 16. The simulator gives 58 cycles per request on
+one lane at ``MERGE_W`` = 16, after the second merge of the first tree level
+was allowed to follow the first. The interval of the whole block is the
+figure of the sustained workload run of the top-level testbench
+(section 11).
 
 Bank write ports
 ----------------
@@ -695,15 +698,34 @@ The following table collects the targets against the measured results. Each
 measured figure comes from the first synthesis, the layout or sign-off, and
 the record of each run is kept in ``runs/``.
 
-=============================== ==================== ================ ================
-Target                          Limit                Base             ECO
-=============================== ==================== ================ ================
-Core clock at SS                740.7 ps             to be measured   to be measured
-Hold at SS and FF               0 ps slack           to be measured   to be measured
-Request interval at W = 16      64 cycles            to be measured
-Normalization latency ``L``     at most 20 cycles    17 in the RTL
-IR drop, top and partitions     2.0% and 1.0%        to be measured   to be measured
-SLVT share                      at most 35%          to be measured
-Channels                        at most 10 um        to be measured
-ECO changes per level           at most 3%                            to be measured
-=============================== ==================== ================ ================
++------------------------------+------------------------+----------------------------+------------------+
+| Target                       | Limit                  | Base                       | ECO              |
++==============================+========================+============================+==================+
+| Core clock at SS             | 740.7 ps               | to be measured             | to be measured   |
++------------------------------+------------------------+----------------------------+------------------+
+| Hold at SS and FF            | slack of 0 ps or more  | to be measured             | to be measured   |
++------------------------------+------------------------+----------------------------+------------------+
+| Receive and egress budgets   | 300 ps (ECO 390 and    | to be measured             | to be measured   |
+|                              | 370 ps)                |                            |                  |
++------------------------------+------------------------+----------------------------+------------------+
+| Request interval on one lane | 64 cycles              | 58 cycles (simulator)      |                  |
+| at W = 16                    |                        |                            |                  |
++------------------------------+------------------------+----------------------------+------------------+
+| Request interval of the      | 64 cycles              | to be measured             |                  |
+| block at W = 16              |                        |                            |                  |
++------------------------------+------------------------+----------------------------+------------------+
+| Normalization latency L      | at most 20 cycles      | 17 cycles in the RTL       |                  |
++------------------------------+------------------------+----------------------------+------------------+
+| IR drop, top and each        | 2.0% and 1.0%          | to be measured             | to be measured   |
+| partition                    |                        |                            |                  |
++------------------------------+------------------------+----------------------------+------------------+
+| SLVT share                   | at most 35%            | 20.4% in normalization at  |                  |
+|                              |                        | placement, others to be    |                  |
+|                              |                        | measured                   |                  |
++------------------------------+------------------------+----------------------------+------------------+
+| Channels between partitions  | at most 10 um          | 10 um in the first         |                  |
+|                              |                        | floorplan                  |                  |
++------------------------------+------------------------+----------------------------+------------------+
+| ECO changes per level        | at most 3% of its      |                            | to be measured   |
+|                              | instances              |                            |                  |
++------------------------------+------------------------+----------------------------+------------------+
