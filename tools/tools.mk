@@ -33,7 +33,7 @@ gatesyn ref --top $(1) $(addprefix --lib ,$(6)) $(addprefix --blackbox ,$(7)) \
 tclsh $(TOOLS)/eqcheck/drop_port.tcl $(3) $(1) scan_out $(5)/in/net.v
 cp -r $(4) $(5)/in/stages
 tclsh $(TOOLS)/eqcheck/write_job.tcl $(5)/job.yaml $(1) "$(8)" "$(realpath $(6))" $(5)/in/ref.findings
-cd $(realpath $(5)) && eqcheck --config job.yaml > run.log 2>&1; \
+cd $$(realpath $(5)) && eqcheck --config job.yaml > run.log 2>&1; \
     status=$$?; tail -1 run.log; exit $$status
 endef
 
