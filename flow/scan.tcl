@@ -47,11 +47,14 @@ proc replace_flop {inst master} {
   foreach pin {D CLK QN} {
     lappend nets $pin [[$inst findITerm $pin] getNet]
   }
-  set location [$inst getLocation]
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set flop [odb::dbInst_create $block $master $name]
   if {$module ne "NULL" && $module ne [$block getTopModule]} {
     $module addInst $flop
+  }
+  if {$group ne "NULL"} {
+    $group addInst $flop
   }
   foreach {pin net} $nets {
     if {$net ne "NULL"} {
