@@ -168,13 +168,20 @@ if {[info exists lane_instances]} {
   # strip is centred on the line between the middle and southern
   # thirds, and the register fence hangs from the north-east corner;
   # both are as tall as their cells need at the fence utilization.
-  proc member_cells {pattern} {
+  proc member_cells {pattern {except {}}} {
     global block dbu
     set members {}
     set area 0.0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
-      if {![$master isBlock] && [string match $pattern [$inst getName]]} {
+      set name [$inst getName]
+      set left_out 0
+      foreach skip $except {
+        if {[string match $skip $name]} {
+          set left_out 1
+        }
+      }
+      if {![$master isBlock] && !$left_out && [string match $pattern $name]} {
         lappend members $inst
         set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
       }
@@ -187,7 +194,7 @@ if {[info exists lane_instances]} {
   lassign [member_cells $egress_fence_pattern] egress_cells egress_area
   set egress_x [expr {$norm_x + $norm_w + $egress_gap}]
   set egress_h [expr {max(10.0, $egress_area / $fence_utilization / ($core_urx - $egress_x))}]
-  lassign [member_cells $axil_fence_pattern] axil_cells axil_area
+  lassign [member_cells $axil_fence_pattern $axil_fence_except] axil_cells axil_area
   set axil_h [expr {max(10.0, $axil_area / $fence_utilization / ($core_urx - $east_x))}]
   lassign [member_cells $rx_fence_pattern] rx_cells rx_area
   set fences [list \

@@ -30,6 +30,11 @@ set east_margin        1.0
 set rx_fence_pattern     {u_rx?.*}
 set egress_fence_pattern {u_egress.*}
 set axil_fence_pattern   {u_regs.*}
+
+# The register file's copies of lane and normalization control and
+# status stay out of the fence, so that each can sit by its partition.
+set axil_fence_except    {*lane_event_q* *lane_tag_q* *lane_busy_q* *cfg_enable* *cfg_drain_tag*
+                          *norm_event_q* *norm_busy_q*}
 set fence_utilization    0.50
 
 set tap_master         TAPCELL_ASAP7_75t_R
