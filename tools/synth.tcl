@@ -72,8 +72,9 @@ if {[llength $gates]} {
 # Synthesis
 # ==================================================================
 
-# Port delays count from the mean clock arrival at the registers, so the estimate puts no tree depth at the ports
-set_layout_estimate -figures {latency 0}
+# Port delays count from the mean clock arrival at the registers, so the estimate puts no tree depth at the ports.
+# A late derate 5% over that of layout leaves the room that placement and repair lose.
+set_layout_estimate -figures {latency 0 derate 0.05}
 
 synthesize -effort medium -stages $out/stages -removed $out/removed.tsv
 
