@@ -358,6 +358,9 @@ Tilcara-SRE Interface Specification.
 Clocks, resets and modes
 ========================
 
+Clocks
+------
+
 The block has two clocks on their own pins. The following table defines
 them.
 
@@ -376,6 +379,9 @@ trees to one insertion delay. The uncertainty is 22 ps for setup and 8 ps for
 hold in every mode. Setup is checked at the SS corner and hold at both the SS
 and the FF corner.
 
+Resets
+------
+
 Each domain has its own active-low reset input, ``rst_n`` for the core and
 ``axi_rst_n`` for the bus side. Each is asserted asynchronously, synchronized
 in ``sre_reset_sync``, and distributed as a synchronous reset, because ASAP7
@@ -385,13 +391,69 @@ and datapath registers are not. Both clocks must run during either reset.
 The effect of each reset alone and the minimum lengths are given in the
 Tilcara-SRE Interface Specification.
 
+Modes and scan
+--------------
+
 The ``func`` mode holds ``scan_en`` at 0 and the ``shift`` mode holds it at
 1, both by case analysis. Flip-flops are scan flip-flops (SDFH, which has
 only QN, so chains invert). Every chain stays in one clock domain, starts and
 ends at the ports of its level, and never ends on the first stage of a
-synchronizer. Each level has eight chains, so the top has 48
-(top chains 0 to 7, lanes 0 to 3 with eight each, then normalization). Clock
-gates are ICG cells with their test enable on ``scan_en``.
+synchronizer. The flip-flops of the reset synchronizers have an asynchronous
+clear and no scan twin, so they stay off the chains. Each level has eight
+chains, so the top has 48 (top chains 0 to 7, shared between ``clk`` and
+``axi_clk`` by flop count, then lanes 0 to 3 with eight each, then
+normalization). Chains are ordered by location after a first global
+placement, and ``scan_en`` reaches every scan flip-flop over a buffer tree.
+Clock gates are ICG cells with their test enable on ``scan_en``.
+
+Constraints
+-----------
+
+Each level has one constraint file per mode, and every port budget counts
+from the mean clock arrival at the port registers. The only timing exception
+is the one on the resets. The following table gives the rules that the
+constraints follow.
+
++------------------------+------------------------------------------+--------------------------------------+
+| Item                   | Rule                                     | Reason                               |
++========================+==========================================+======================================+
+| Clocks                 | Both created on their pins and timed     | A clk launch at 740.7 ps is captured |
+|                        | together, with no clock groups,          | by axi_clk at 1481.4 ps, and an      |
+|                        | multicycle or false paths between them   | axi_clk launch at 0 by clk at 740.7  |
+|                        |                                          | ps                                   |
++------------------------+------------------------------------------+--------------------------------------+
+| Propagated clocks      | Set on every clock after the clock tree  | Before the tree, clocks are ideal    |
++------------------------+------------------------------------------+--------------------------------------+
+| Derates                | 0.95 early and 1.05 late on cell and net | The 5% OCV of sign-off               |
+|                        | delay, at every level                    |                                      |
++------------------------+------------------------------------------+--------------------------------------+
+| Bank derate            | Cell delay 0.90 early and 1.10 late,     | The bank's view is typical only. An  |
+|                        | checks 1.10 on both sides                | early check derate below 1 would     |
+|                        |                                          | help the check, so it is 1.10 on     |
+|                        |                                          | both sides                           |
++------------------------+------------------------------------------+--------------------------------------+
+| Top drivers and loads  | Inputs driven by BUFx4 (LVT), outputs    | A chip-level link buffer, about 50   |
+|                        | loaded with 10 fF                        | um of wire at 0.173 fF/um and a      |
+|                        |                                          | receiving input of about 1 fF        |
++------------------------+------------------------------------------+--------------------------------------+
+| Partition drivers and  | Inputs driven by BUFx2 (LVT), outputs    | A top register or its buffer, 20 um  |
+| loads                  | loaded with 4 fF                         | of wire (3.5 fF) and a flip-flop     |
+|                        |                                          | input (0.5 fF)                       |
++------------------------+------------------------------------------+--------------------------------------+
+| Timing views           | Written without the drivers              | A view written with them counts the  |
+|                        |                                          | driver into every arc, about 25 ps   |
++------------------------+------------------------------------------+--------------------------------------+
+| Resets                 | ``rst_n`` and ``axi_rst_n`` get a        | They are asynchronous, and the       |
+|                        | maximum delay of 740.7 ps to their       | synchronizers resolve their release  |
+|                        | synchronizers and no hold check          |                                      |
++------------------------+------------------------------------------+--------------------------------------+
+| Shift mode budgets     | 2,000 ps in and out on every port        | A fifth of the 10 ns shift cycle for |
+|                        |                                          | the tester                           |
++------------------------+------------------------------------------+--------------------------------------+
+
+Synthesis of the top sees the partitions as black boxes, so the top's share
+of each partition path is checked at sign-off of the top against the
+partitions' timing views.
 
 Floorplan
 =========
@@ -564,9 +626,11 @@ to a link register of the top, or the reverse. The top has one register stage
 in each direction on every link, so no path runs from one partition into
 another. The partition constraints give every port an input and an output
 delay of 300 ps from the mean clock arrival. The partition therefore keeps
-740.7 - 300 - 22 = 418.7 ps for its side of the path, and the top has 300 ps
-for the link register and the wire across the channel. The following table
-gives the split.
+740.7 - 300 - 22 = 418.7 ps for its side of the path, and the top has
+300 ps. The top's side covers the launching register's clock-to-output (about
+60 ps for DFFHQNx2 in LVT at SS), the wire across the channel and one buffer,
+or on the way back the wire, a buffer and the capturing register's setup. The
+following table gives the split.
 
 ============================= ============== ================ ============== ==============
 Boundary                      Port delay     Partition side   Top side       Measured slack
