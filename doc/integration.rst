@@ -82,7 +82,10 @@ Scan                         97      South   0.05 to 0.95
 
 The chip must route each interface to its edge. The receive and egress
 budgets of section 7 assume that the link layer's registers sit within the
-wiring that those budgets allow.
+wiring that those budgets allow. The block's timing also assumes that every
+input is driven by a BUFx4 (LVT) and that every output drives 10 fF, which is
+about 50 um of wire and one receiving input. In shift mode every port has a
+budget of 2,000 ps.
 
 Clocks
 ======
