@@ -163,9 +163,9 @@ the banks and on the chain.
 =========== ====================================================
 Bits        Field
 =========== ====================================================
+[50]        Valid (entry only), 0 in an empty list
 [49:18]     Ordered logit
 [17:0]      Inverted token ID (bitwise complement)
-[50]        Valid (entry only), 0 in an empty list
 =========== ====================================================
 
 The ordered logit of an FP32 value ``x`` is ``x`` XOR 0x80000000 when its
@@ -250,14 +250,20 @@ Quantity                         Format
 Logit and maximum                Signed, 38 bits with 22 fraction bits, saturated at a magnitude
                                  of 2^15. The magnitude is truncated, and a negative value is
                                  its one's complement, at most one step below the exact value
-Argument logit - ``M``           Signed, 31 bits with 22 fraction bits, clamped to [-256, 256)
-Exponential                      Mantissa in [2^22, 2^23) and an integer exponent. 2^f comes
-                                 from two 64-entry tables and a linear term in the low 10 bits
-Rescaled sum ``Z``               70-bit accumulator with 40 guard bits below the largest sum
-                                 exponent, normalized to a 24-bit mantissa
-Reciprocal 1/``Z``               floor((2^47 - 1) / mantissa), 24 bits, with an exponent
-Probability                      U1.21, rounded to nearest, saturated at 1.0 (0x200000)
-Cumulative probability           Exact sum of the probabilities, saturated at 0x200000
+Argument d = logit - ``M``       Signed, 31 bits with 22 fraction bits, clamped to [-256, 256)
+t = d x log2(e)                  Signed, 32 bits with 22 fraction bits, log2(e) as U1.28,
+                                 rounded to nearest
+Exponential                      2^frac(t) as a 23-bit mantissa E in [1, 2) (22 fraction bits)
+                                 from two 64-entry tables and a linear term in the low 10 bits,
+                                 each product rounded, and the exponent k = floor(t)
+Term of a peer                   Sum mantissa x E(max - ``M``), rounded to 25 bits and aligned
+                                 with 40 guard bits below the largest sum exponent
+Rescaled sum ``Z``               70-bit exact sum of the terms, whatever the order of the peers
+``Z`` mantissa Zm                Top 24 bits of ``Z``, truncated, with an exponent e_z
+Reciprocal R                     floor((2^47 - 1) / Zm), 24 bits, so 1/``Z`` = R x 2^(-24 - e_z)
+Probability                      (E x R) shifted right by 22, then by (e_z + 3 - k) with
+                                 rounding to nearest, as U1.21 saturated at 1.0 (0x200000)
+Cumulative probability           28-bit exact sum of the probabilities, saturated at 0x200000
 ================================ ==============================================================
 
 Against a double-precision computation of the same formula, every
@@ -268,15 +274,17 @@ magnitude, ``Z`` is at least 1 and every sum that adds to ``Z`` is below
 22-bit probabilities, so before saturation cumulative(i) is within
 (i + 1) x 9 x 2^-22 of the double-precision sum, and a flag can differ from
 a double-precision comparison only where top-p lies within that distance.
+The reference model's tests measured at most 3.5e-7 over 3,000 random lists
+of 1 to 16 peers, and 2.4e-7 over 2,000 lists with one entry close to 1.0.
 
 A logit above ``M`` (a header maximum below its own shard's logits) follows
 the same formula, with its argument clamped below 256 and its probability
-saturated at 1.0. A logit or maximum of 2^15 or more in
-magnitude is saturated, and the bound above does not apply to it.
+saturated at 1.0. A logit or maximum of 2^15 or more in magnitude is
+saturated, and the bound above does not apply to it.
 
-The top-p value (register ``TOP_P``) is sampled once per list, when its
-first chain beat is accepted by normalization, and every entry of a list uses
-that one value.
+The top-p value (register ``TOP_P``) and the tag are sampled once per list,
+in the cycle of its first chain beat at normalization, and every entry and
+beat of a list uses those values.
 
 Latency
 -------
