@@ -163,22 +163,42 @@ module sre_lane_sched
   logic [SLOTS_W+1:0]   committed;
   logic [2:0]           admit_quota;
 
-  always_comb begin
-    committed = '0;
+  // Quotas are registered, and an admission or a borrowed chain slot blocks
+  // the next two decisions until the sum has caught up with it.
+  logic [2:0] quota_q [ENTRIES];
+  logic       chain_room_q;
+  logic [1:0] event_recent;
+  logic       decide_ok;
+
+  always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (entry_valid[e]) begin
-        committed = committed + (SLOTS_W+2)'(quota(entry_merged[e], entry_issued[e][3], ENTRY_ID_W'(e) == head, local_peers, has_upstream));
+        quota_q[e] <= quota(entry_merged[e], entry_issued[e][3], ENTRY_ID_W'(e) == head, local_peers, has_upstream);
+      end else begin
+        quota_q[e] <= '0;
       end
     end
   end
 
+  always_comb begin
+    committed = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      committed = committed + (SLOTS_W+2)'(quota_q[e]);
+    end
+  end
+
   assign admit_quota = quota(4'd0, 1'b0, 1'b0, local_peers, has_upstream);
+  assign decide_ok   = ~|event_recent;
 
-  // Spare room for a younger request's chain result, kept clear of an
-  // admission in the same cycle
-  logic chain_room;
-
-  assign chain_room = (committed + (SLOTS_W+2)'(admit_quota)) < (SLOTS_W+2)'(RUN_SLOTS);
+  // Spare room for a younger request's chain result, left even if a request
+  // is admitted in the same cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chain_room_q <= 1'b0;
+    end else begin
+      chain_room_q <= (committed + (SLOTS_W+2)'(admit_quota)) < (SLOTS_W+2)'(RUN_SLOTS);
+    end
+  end
 
   // Ingress takes the two lowest free slots and merges the highest
   logic [1:0][SLOT_W-1:0] pick;
@@ -211,7 +231,6 @@ module sre_lane_sched
   logic [2:0] stat_credits;
   logic       drain_open;
   logic       admit_ready_q;
-  logic [1:0] admit_recent;
   logic       admit_window;
   logic       admit;
   logic       admit_empty;
@@ -229,14 +248,27 @@ module sre_lane_sched
     end else begin
       admit_ready_q <= armed
                      & ~entry_valid[tail]
-                     & ((committed + (SLOTS_W+2)'(admit_quota) + (SLOTS_W+2)'(chain_upgrade)) <= (SLOTS_W+2)'(RUN_SLOTS))
+                     & ((committed + (SLOTS_W+2)'(admit_quota)) <= (SLOTS_W+2)'(RUN_SLOTS))
                      & ((stat_credits != 3'd0) | (local_peers == 3'd0));
     end
   end
 
   assign drain_open      = cfg_enable | (next_tag != cfg_drain_tag);
-  assign admit_window    = admit_ready_q & ~|admit_recent;
-  assign ingress_blocked = issue & ((pick_high == pick[0]) | ((pick_high == pick[1]) & (header_shard == 2'd0) & has_upstream));
+  assign admit_window    = admit_ready_q & decide_ok;
+  // With three or more free slots the merge's pick differs from both of
+  // ingress, so only a nearly full pool makes the merge go first.
+  logic [SLOT_W:0] free_count;
+  logic            pool_low;
+
+  always_comb begin
+    free_count = '0;
+    for (int i = 0; i < RUN_SLOTS; i++) begin
+      free_count = free_count + (SLOT_W+1)'(slot_free[i]);
+    end
+  end
+
+  assign pool_low        = (free_count < (SLOT_W+1)'(3));
+  assign ingress_blocked = issue & pool_low;
 
   assign admit_empty  = admit_window & drain_open & (local_peers == 3'd0);
   assign admit_shard  = admit_window & drain_open & header_valid & (header_shard == 2'd0) & ~ingress_blocked;
@@ -259,36 +291,82 @@ module sre_lane_sched
   assign header_tag = (header_shard == 2'd0) ? next_tag : entry_tag[ingest];
 
   // ==========================================================================
-  // Merge issue, oldest request first
+  // Merge issue
   // ==========================================================================
 
+  logic                  issue;
   logic                  issue_found;
   logic [ENTRY_ID_W-1:0] issue_entry;
   logic [1:0]            issue_merge;
+  logic [SLOT_W-1:0]     issue_slot_a;
+  logic [SLOT_W-1:0]     issue_slot_b;
 
-  always_comb begin
-    issue_found  = 1'b0;
-    issue_entry  = '0;
-    issue_merge  = '0;
-    issue_slot_a = '0;
-    issue_slot_b = '0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      logic [ENTRY_ID_W-1:0] e;
+  // Merges whose inputs are complete, registered per request
+  logic [3:0] ready_q [ENTRIES];
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
       logic [3:0] ready;
-      e = head + ENTRY_ID_W'(i);
       ready[0] = has_m0 & entry_shard[e][0] & entry_shard[e][1];
       ready[1] = has_m1 & entry_shard[e][2] & entry_shard[e][3] & entry_merged[e][0];
       ready[2] = has_m2 & entry_merged[e][0] & (has_m1 ? entry_merged[e][1] : entry_shard[e][2]);
-      ready[3] = has_m3 & entry_list[e] & ((e == head) | chain_room) & local_done(entry_shard[e][0], entry_merged[e][0], entry_merged[e][2], local_peers);
+      ready[3] = has_m3 & entry_list[e] & local_done(entry_shard[e][0], entry_merged[e][0], entry_merged[e][2], local_peers);
       ready    = ready & ~entry_issued[e] & {4{entry_valid[e]}};
-      for (int m = 3; m >= 0; m--) begin
-        if (ready[m]) begin
-          issue_found = 1'b1;
-          issue_entry = e;
-          issue_merge = 2'(m);
-        end
+      if (issue && (issue_entry == ENTRY_ID_W'(e))) begin
+        ready[issue_merge] = 1'b0;
+      end
+      if (!rst_n) begin
+        ready = '0;
+      end
+      ready_q[e] <= ready;
+    end
+  end
+
+  // Fixed order among requests, lowest entry and lowest merge first, with the
+  // chain merge of a younger request allowed only from spare room
+  logic [ENTRIES-1:0]      head_hot;
+  logic [ENTRIES-1:0][3:0] ready_now;
+  logic [ENTRIES-1:0]      entry_any;
+  logic [ENTRIES-1:0]      entry_pick;
+  logic [3:0]              merge_pick;
+  logic [3:0]              picked_ready;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      ready_now[e]    = ready_q[e];
+      ready_now[e][3] = ready_q[e][3] & (head_hot[e] | (chain_room_q & decide_ok));
+      entry_any[e]    = |ready_now[e];
+    end
+  end
+
+  assign entry_pick  = entry_any & ~(entry_any - 1'b1);
+  assign issue_found = |entry_any;
+
+  always_comb begin
+    issue_entry  = '0;
+    picked_ready = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (entry_pick[e]) begin
+        issue_entry  = issue_entry | ENTRY_ID_W'(e);
+        picked_ready = picked_ready | ready_now[e];
       end
     end
+  end
+
+  assign merge_pick = picked_ready & ~(picked_ready - 1'b1);
+
+  always_comb begin
+    issue_merge = '0;
+    for (int m = 0; m < 4; m++) begin
+      if (merge_pick[m]) begin
+        issue_merge = issue_merge | 2'(m);
+      end
+    end
+  end
+
+  always_comb begin
+    issue_slot_a = '0;
+    issue_slot_b = '0;
     case (issue_merge)
       2'd0: begin
         issue_slot_a = entry_slot_run[issue_entry][0];
@@ -310,9 +388,6 @@ module sre_lane_sched
   end
 
   // Command register towards the merge unit
-  logic                  issue;
-  logic [SLOT_W-1:0]     issue_slot_a;
-  logic [SLOT_W-1:0]     issue_slot_b;
 
   assign issue = issue_found & (~cmd_valid | cmd_ready);
 
@@ -477,13 +552,14 @@ module sre_lane_sched
       entry_list   <= '0;
       entry_credited <= '0;
       head         <= '0;
+      head_hot     <= ENTRIES'(1);
       tail         <= '0;
       ingest       <= '0;
       upstream_ptr <= '0;
       next_tag     <= '0;
       slot_free    <= '1;
       stat_credits <= 3'(STAT_CREDITS);
-      admit_recent <= '0;
+      event_recent <= '0;
       for (int e = 0; e < ENTRIES; e++) begin
         entry_shard[e]  <= '0;
         entry_issued[e] <= '0;
@@ -507,7 +583,7 @@ module sre_lane_sched
         end
       end
       stat_credits <= stat_credits + 3'(st_credit) - 3'(admit_shard);
-      admit_recent <= {admit_recent[0], admit};
+      event_recent <= {event_recent[0], admit | chain_upgrade};
 
       // Shards, merges and lists
       if (shard_done) begin
@@ -531,6 +607,7 @@ module sre_lane_sched
       if (send_end) begin
         entry_valid[head] <= 1'b0;
         head              <= head + 1'b1;
+        head_hot          <= {head_hot[ENTRIES-2:0], head_hot[ENTRIES-1]};
       end
     end
   end
