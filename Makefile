@@ -17,7 +17,7 @@ include tools/tools.mk
 
 all: synth
 
-# Levels that are black boxes at each level, and the clocks of each level
+# Partitions held as black boxes, and the clocks of each level
 BLACKBOXES_sre_top  := sre_lane sre_norm
 CLOCKS_sre_lane     := clk
 CLOCKS_sre_norm     := clk
@@ -134,7 +134,7 @@ signoff-quick-%:
 # Layout
 # ==================================================================
 
-LAYOUT_STAGES := floorplan pdn scan place cts route finish
+LAYOUT_STAGES := floorplan pdn scan place abstract cts route finish
 
 define layout_rule
 $(1): $(addprefix $(1)-,$(LEVELS))
@@ -142,8 +142,7 @@ $(1): $(addprefix $(1)-,$(LEVELS))
 $(1)-%: $(BUILD)/%/synth/synth.v
 	@test -f flow/$(1).tcl || { echo "flow/$(1).tcl is not written yet"; exit 1; }
 	mkdir -p $(BUILD)/$$*/layout
-	LAYOUT_DESIGN=$$* LAYOUT_DIR=$(BUILD)/$$*/layout LAYOUT_NETLIST=$$< \
-	LAYOUT_SDC=constraints/$$*_func.sdc FLOW_HOME=$(FLOW_HOME) \
+	LEVEL=$$* BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) \
 	    $$(call layout_stage,flow/$(1).tcl,$(BUILD)/$$*/layout/$(1).log)
 endef
 
