@@ -135,8 +135,8 @@ module sre_lane_banks
   logic [ENTRY_W-1:0] first_entry [RUN_SLOTS];
 
   always_ff @(posedge clk) begin
-    if (write_next[0] && (write_address_next[0][1:0] == 2'd0)) begin
-      first_entry[write_address_next[0][BANK_ADDR_W-1:2]] <= write_data_next[0];
+    if (write_q[0] && (write_address_q[0][1:0] == 2'd0)) begin
+      first_entry[write_address_q[0][BANK_ADDR_W-1:2]] <= write_data_q[0];
     end
   end
 

@@ -69,18 +69,31 @@ module sre_lane_merge
 
   logic [CTX_W-1:0]   fetch_ctx;
 
-  // Free context for a new command
+  // Free context for a new command, chosen a cycle ahead. An idle context
+  // stays idle until a command takes it, so the choice is still valid.
   logic               accept;
   logic [CTX_W-1:0]   accept_ctx;
+  logic               free_found;
+  logic [CTX_W-1:0]   free_ctx;
 
   always_comb begin
-    cmd_ready  = 1'b0;
-    accept_ctx = '0;
+    free_found = 1'b0;
+    free_ctx   = '0;
     for (int c = WHEEL - 1; c >= 0; c--) begin
-      if (ctx_state[c] == CTX_IDLE) begin
-        cmd_ready  = 1'b1;
-        accept_ctx = CTX_W'(c);
+      if ((ctx_state[c] == CTX_IDLE) && !(accept && (accept_ctx == CTX_W'(c)))) begin
+        free_found = 1'b1;
+        free_ctx   = CTX_W'(c);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_ready  <= 1'b0;
+      accept_ctx <= '0;
+    end else begin
+      cmd_ready  <= free_found;
+      accept_ctx <= free_ctx;
     end
   end
 
@@ -144,7 +157,7 @@ module sre_lane_merge
   // Bank read addresses
   // ==========================================================================
 
-  // A fetch reads entries 16i+1 to 16i+W of the chosen run (scaled by W). The
+  // A fetch of block i reads entries iW+1 to iW+W of the chosen run. The
   // block's first entry is already held as the run's lead, and the last word
   // read is the lead of the next block, so both leads stay in registers and
   // no bank is read twice in one cycle.

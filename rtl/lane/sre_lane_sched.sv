@@ -164,11 +164,11 @@ module sre_lane_sched
   logic [2:0]           admit_quota;
 
   // Quotas are registered, and an admission or a borrowed chain slot blocks
-  // the next two decisions until the sum has caught up with it.
+  // the next two decisions, which would not yet see it in the sum.
   logic [2:0] quota_q [ENTRIES];
-  logic       chain_room_q;
-  logic [1:0] event_recent;
-  logic       decide_ok;
+  logic       chain_ok_q;
+  logic       event_now;
+  logic       event_last;
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -188,15 +188,17 @@ module sre_lane_sched
   end
 
   assign admit_quota = quota(4'd0, 1'b0, 1'b0, local_peers, has_upstream);
-  assign decide_ok   = ~|event_recent;
+  assign event_now   = admit | chain_upgrade;
 
   // Spare room for a younger request's chain result, left even if a request
   // is admitted in the same cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      chain_room_q <= 1'b0;
+      chain_ok_q <= 1'b0;
+      event_last <= 1'b0;
     end else begin
-      chain_room_q <= (committed + (SLOTS_W+2)'(admit_quota)) < (SLOTS_W+2)'(RUN_SLOTS);
+      chain_ok_q <= ((committed + (SLOTS_W+2)'(admit_quota)) < (SLOTS_W+2)'(RUN_SLOTS)) & ~event_now & ~event_last;
+      event_last <= event_now;
     end
   end
 
@@ -247,6 +249,8 @@ module sre_lane_sched
       admit_ready_q <= 1'b0;
     end else begin
       admit_ready_q <= armed
+                     & ~event_now
+                     & ~event_last
                      & ~entry_valid[tail]
                      & ((committed + (SLOTS_W+2)'(admit_quota)) <= (SLOTS_W+2)'(RUN_SLOTS))
                      & ((stat_credits != 3'd0) | (local_peers == 3'd0));
@@ -254,7 +258,7 @@ module sre_lane_sched
   end
 
   assign drain_open      = cfg_enable | (next_tag != cfg_drain_tag);
-  assign admit_window    = admit_ready_q & decide_ok;
+  assign admit_window    = admit_ready_q;
   // With three or more free slots the merge's pick differs from both of
   // ingress, so only a nearly full pool makes the merge go first.
   logic [SLOT_W:0] free_count;
@@ -334,7 +338,7 @@ module sre_lane_sched
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       ready_now[e]    = ready_q[e];
-      ready_now[e][3] = ready_q[e][3] & (head_hot[e] | (chain_room_q & decide_ok));
+      ready_now[e][3] = ready_q[e][3] & (head_hot[e] | chain_ok_q);
       entry_any[e]    = |ready_now[e];
     end
   end
@@ -559,7 +563,6 @@ module sre_lane_sched
       next_tag     <= '0;
       slot_free    <= '1;
       stat_credits <= 3'(STAT_CREDITS);
-      event_recent <= '0;
       for (int e = 0; e < ENTRIES; e++) begin
         entry_shard[e]  <= '0;
         entry_issued[e] <= '0;
@@ -583,7 +586,6 @@ module sre_lane_sched
         end
       end
       stat_credits <= stat_credits + 3'(st_credit) - 3'(admit_shard);
-      event_recent <= {event_recent[0], admit | chain_upgrade};
 
       // Shards, merges and lists
       if (shard_done) begin
