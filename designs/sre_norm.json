@@ -49,7 +49,8 @@
       "+test=stall +seed=6",
       "+test=special +seed=7",
       "+test=nan_keys +seed=8",
-      "+test=top_p +seed=9"
+      "+test=top_p +seed=9",
+      "+test=reset +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

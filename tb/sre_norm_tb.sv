@@ -200,6 +200,7 @@ module sre_norm_tb;
       credits_granted <= 0;
       cin_beat <= 0;
       cin_valid <= 1'b0;
+      lists_sent <= 0;
     end else begin
       automatic int credits = cin_credits;
       if (cin_credit) begin
@@ -219,6 +220,8 @@ module sre_norm_tb;
         cin_beat <= (cin_beat + 1) % CHAIN_BEATS;
       end else if (credits > 0 && lists_sent < lists.size()) begin
         cin_current = lists[lists_sent];
+        if (sts_busy !== 1'b1)
+          fail($sformatf("not busy while the statistics of list %0d are held", lists_sent));
         cin_valid <= 1'b1;
         cin_tag <= cin_current.tag;
         cin_data <= cin_current.entries[0 +: CHAIN_W];
@@ -248,6 +251,9 @@ module sre_norm_tb;
       eg_beat <= 0;
       lists_done <= 0;
       held_valid <= 1'b0;
+      last_accept_cycle <= -1000;
+      if (eg_valid !== 1'b0 || cin_credit !== 1'b0 || st_credit !== '0)
+        fail("egress valid or a credit pulse during reset");
     end else begin
       // Data holds while valid waits for ready
       if (held_valid && (!eg_valid || {eg_last, eg_tag, eg_data} !== held_beat))
@@ -423,6 +429,31 @@ module sre_norm_tb;
     events_seen = '0;
   endtask
 
+  // Core reset in mid-traffic; every queued list is dropped
+  task automatic reset_in_traffic(int after_lists);
+    wait (lists_done >= after_lists);
+    repeat ($urandom_range(5)) @(posedge clk);
+    @(negedge clk);
+    $display("core reset at cycle %0d, %0d of %0d lists out", cycle, lists_done, lists.size());
+    rst_n = 1'b0;
+    lists.delete();
+    list_events.delete();
+    records_due.delete();
+    records_sent.delete();
+    eg_expected.delete();
+    arrival_cycle.delete();
+    first_beat_cycle.delete();
+    for (int k = 0; k < NUM_PORTS; k++) begin
+      lane_queue[k].delete();
+      lane_list[k].delete();
+      lane_not_before[k].delete();
+    end
+    wait_cycles(8);
+    @(negedge clk);
+    rst_n = 1'b1;
+    events_seen = '0;
+  endtask
+
   task automatic wait_idle(int limit, string phase);
     int waited = 0;
     while ((lists_done < lists.size() || sts_busy !== 1'b0) && waited < limit) begin
@@ -454,6 +485,7 @@ module sre_norm_tb;
       "interleave":   arrival = "interleave";
       "backpressure": begin arrival = "interleave"; eg_ready_pct = 40; end
       "stall":        eg_stall_cycles = 400;
+      "reset":        begin arrival = "interleave"; eg_ready_pct = 80; end
       "special":      begin cases = "norm_special"; serial = 1'b1; end
       "nan_keys":     begin cases = "norm_nan"; serial = 1'b1; end
       "top_p":        begin cases = "norm_top_p"; vary_top_p = 1'b1; eg_ready_pct = 70; end
@@ -466,6 +498,10 @@ module sre_norm_tb;
     wait_cycles(4);
 
     read_cases($sformatf("tests/cases/%s.txt", cases));
+    if (test == "reset") begin
+      reset_in_traffic(5);
+      read_cases($sformatf("tests/cases/%s.txt", cases));
+    end
     wait_idle(40000, test);
     wait_cycles(50);
 

@@ -3,6 +3,7 @@
 # gen_norm_cases.py   Normalization vectors from the bit-exact model
 # ----------------------------------------------------------------------------
 
+import math
 import random
 import struct
 import sys
@@ -40,6 +41,12 @@ def ordered(logit):
     return logit ^ 0x80000000
 
 
+def unordered(value):
+    if value >> 31:
+        return value ^ 0x80000000
+    return ~value & 0xFFFFFFFF
+
+
 def entry(logit, token):
     return (1 << 50) | (ordered(logit) << TOKEN_W) | (~token & ((1 << TOKEN_W) - 1))
 
@@ -57,7 +64,24 @@ def random_list(rng, top, spread):
 def random_records(rng, peers, top):
     maxima = [top] + [rng.uniform(top - 6.0, top) for _ in range(peers - 1)]
     rng.shuffle(maxima)
-    return [(bits(value), bits(rng.uniform(1.0, 500.0))) for value in maxima]
+    return [(bits(value), bits(2.0 ** rng.uniform(-10.0, 30.0))) for value in maxima]
+
+
+def full_mass(rng, peers, top):
+    """A list that carries the whole mass of its peers, so that the cumulative probability ends near 1.0."""
+    entries = random_list(rng, top, rng.choice([0.5, 3.0, 9.0]))
+    logits = [struct.unpack("<f", struct.pack("<I", unordered(entry >> TOKEN_W & 0xFFFFFFFF)))[0] for entry in entries]
+    shares = [[] for _ in range(peers)]
+    for value in logits:
+        shares[rng.randrange(peers)].append(value)
+    records = []
+    for share in shares:
+        if not share:
+            records.append((bits(top), 0))
+            continue
+        maximum = max(share)
+        records.append((bits(maximum), bits(sum(math.exp(value - maximum) for value in share))))
+    return records, entries
 
 
 class Writer:
@@ -157,6 +181,11 @@ def special(rng):
     entries = sorted(random_list(rng, 60.0, 2.0)[:32] + random_list(rng, -60.0, 10.0)[:32], reverse=True)
     out.add("wide_range", records, entries, 0x1CCCCD)
 
+    # Differences past the exponential's clamp
+    records, _ = base(40.0)
+    entries = sorted(random_list(rng, 40.0, 1.0)[:40] + random_list(rng, -300.0, 20.0)[:12] + random_list(rng, -1000.0, 500.0)[:12], reverse=True)
+    out.add("far_below", records, entries, 0x1CCCCD)
+
     records, entries = base()
     out.add("clean_after", records, entries, 0x1CCCCD)
     return out
@@ -181,6 +210,10 @@ def top_p(rng):
     for number, value in enumerate(values):
         top = rng.uniform(-3.0, 3.0)
         out.add(f"top_p{number}", random_records(rng, peers, top), random_list(rng, top, rng.choice([1.0, 4.0, 10.0])), value)
+    for number in range(8):
+        top = rng.uniform(-8.0, 8.0)
+        records, entries = full_mass(rng, peers, top)
+        out.add(f"full_mass{number}", records, entries, rng.choice([PROB_ONE, PROB_ONE - 3, 0x1FFF00]))
     return out
 
 
