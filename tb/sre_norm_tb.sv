@@ -132,6 +132,7 @@ module sre_norm_tb;
   int credits_granted = 0;
   int lane_credits[NUM_PORTS];
   int records_sent[$];
+  int first_record_cycle[$];
   int lane_tag_open[NUM_PORTS];
   int all_lanes_blocked = 0;
   logic [STS_NORM_W-1:0] events_seen = '0;
@@ -164,6 +165,8 @@ module sre_norm_tb;
             st_data[k*STAT_W +: STAT_W] <= lane_queue[k].pop_front();
             void'(lane_list[k].pop_front());
             void'(lane_not_before[k].pop_front());
+            if (records_sent[list] == 0)
+              first_record_cycle[list] = cycle;
             records_sent[list]++;
             if (opens) begin
               credits--;
@@ -220,8 +223,6 @@ module sre_norm_tb;
         cin_beat <= (cin_beat + 1) % CHAIN_BEATS;
       end else if (credits > 0 && lists_sent < lists.size()) begin
         cin_current = lists[lists_sent];
-        if (sts_busy !== 1'b1)
-          fail($sformatf("not busy while the statistics of list %0d are held", lists_sent));
         cin_valid <= 1'b1;
         cin_tag <= cin_current.tag;
         cin_data <= cin_current.entries[0 +: CHAIN_W];
@@ -317,6 +318,12 @@ module sre_norm_tb;
   // Status monitor
   // --------------------------------------------------------------------------
 
+  // Busy from shortly after a list's first record until the list has left
+  always @(posedge clk)
+    if (rst_n && lists_done < records_sent.size() && records_sent[lists_done] != 0
+        && first_record_cycle[lists_done] + 3 <= cycle && sts_busy !== 1'b1)
+      fail($sformatf("not busy while list %0d is held", lists_done));
+
   always @(posedge clk)
     if (rst_n)
       events_seen = events_seen | sts_event;
@@ -396,6 +403,7 @@ module sre_norm_tb;
         end
         records_due.push_back(records);
         records_sent.push_back(0);
+        first_record_cycle.push_back(0);
         list_events.push_back(int'(events));
         schedule_records(lists.size(), pending);
         lists.push_back(item);
@@ -431,8 +439,8 @@ module sre_norm_tb;
 
   // Core reset in mid-traffic; every queued list is dropped
   task automatic reset_in_traffic(int after_lists);
-    wait (lists_done >= after_lists);
-    repeat ($urandom_range(5)) @(posedge clk);
+    wait (lists_sent >= after_lists);
+    repeat (2 + $urandom_range(10)) @(posedge clk);
     @(negedge clk);
     $display("core reset at cycle %0d, %0d of %0d lists out", cycle, lists_done, lists.size());
     rst_n = 1'b0;
@@ -440,6 +448,7 @@ module sre_norm_tb;
     list_events.delete();
     records_due.delete();
     records_sent.delete();
+    first_record_cycle.delete();
     eg_expected.delete();
     arrival_cycle.delete();
     first_beat_cycle.delete();

@@ -181,6 +181,11 @@ def special(rng):
     entries = sorted(random_list(rng, 60.0, 2.0)[:32] + random_list(rng, -60.0, 10.0)[:32], reverse=True)
     out.add("wide_range", records, entries, 0x1CCCCD)
 
+    # A list whose logits lie above every reported maximum
+    records, _ = base(3.0)
+    entries = random_list(rng, 5.0, 4.0)
+    out.add("above_max", records, entries, 0x1CCCCD)
+
     # Differences past the exponential's clamp
     records, _ = base(40.0)
     entries = sorted(random_list(rng, 40.0, 1.0)[:40] + random_list(rng, -300.0, 20.0)[:12] + random_list(rng, -1000.0, 500.0)[:12], reverse=True)
