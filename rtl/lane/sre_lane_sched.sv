@@ -65,6 +65,7 @@ module sre_lane_sched
 
   localparam int SLOTS_W = $clog2(RUN_SLOTS + 1);
   localparam int READ_LATENCY = 3;
+  localparam int LIST_WAIT_MAX = 3;
 
   // ==========================================================================
   // Request table
@@ -244,6 +245,23 @@ module sre_lane_sched
   // Room for the next request is judged a cycle ahead, from state that can
   // only gain room until the next admission. Only the enable and drain tag
   // ports arrive late, so they join at the end.
+  // A lane holds at most three requests that still wait for their upstream
+  // list, so it stops returning credits when it runs that far ahead.
+  logic [ENTRY_ID_W:0] list_pending;
+  logic [ENTRIES-1:0]  list_missing;
+  logic                list_room;
+
+  assign list_missing = entry_valid & ~entry_list;
+
+  always_comb begin
+    list_pending = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      list_pending = list_pending + (ENTRY_ID_W+1)'(list_missing[e]);
+    end
+  end
+
+  assign list_room = ~has_upstream | (list_pending < (ENTRY_ID_W+1)'(LIST_WAIT_MAX));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       admit_ready_q <= 1'b0;
@@ -252,6 +270,7 @@ module sre_lane_sched
                      & ~event_now
                      & ~event_last
                      & ~entry_valid[tail]
+                     & list_room
                      & ((committed + (SLOTS_W+2)'(admit_quota)) <= (SLOTS_W+2)'(RUN_SLOTS))
                      & ((stat_credits != 3'd0) | (local_peers == 3'd0));
     end
