@@ -1,0 +1,911 @@
+// ----------------------------------------------------------------------------
+// sre_lane_tb.sv      Self-checking testbench of the merge lane
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module sre_lane_tb;
+
+  import sre_pkg::*;
+
+  typedef logic [ENTRY_W-1:0] entry_t;
+  typedef logic [STAT_W-1:0]  record_t;
+
+  typedef struct packed {
+    logic              sop;
+    logic [BEAT_W-1:0] data;
+  } rx_beat_t;
+
+  class chain_list;
+    logic [TAG_W-1:0] tag;
+    bit               check;
+    entry_t           entries[LIST_LEN];
+  endclass
+
+  // --------------------------------------------------------------------------
+  // Clock, reset and design
+  // --------------------------------------------------------------------------
+
+  real period_ns;
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.7407;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  logic                   scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  logic [1:0]             cfg_lane = 2'd0;
+  logic                   cfg_enable = 1'b0;
+  logic [TAG_W-1:0]       cfg_drain_tag = '0;
+  logic [PEERS_W-1:0]     cfg_peers = 5'd16;
+  logic [4*TOKEN_W-1:0]   cfg_base = '0;
+
+  logic [BEAT_W-1:0]      rx_data = '0;
+  logic                   rx_valid = 1'b0;
+  logic                   rx_sop = 1'b0;
+  logic                   rx_credit;
+
+  logic                   cin_valid = 1'b0;
+  logic [TAG_W-1:0]       cin_tag = '0;
+  logic [CHAIN_W-1:0]     cin_data = '0;
+  logic                   cin_credit;
+
+  logic                   cout_valid;
+  logic [TAG_W-1:0]       cout_tag;
+  logic [CHAIN_W-1:0]     cout_data;
+  logic                   cout_credit = 1'b0;
+
+  logic                   st_valid;
+  logic [STAT_W-1:0]      st_data;
+  logic                   st_credit = 1'b0;
+
+  logic [STS_LANE_W-1:0]  sts_event;
+  logic [TAG_W-1:0]       sts_next_tag;
+  logic                   sts_busy;
+
+  sre_lane dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .cfg_lane      (cfg_lane),
+    .cfg_enable    (cfg_enable),
+    .cfg_drain_tag (cfg_drain_tag),
+    .cfg_peers     (cfg_peers),
+    .cfg_base      (cfg_base),
+    .rx_data       (rx_data),
+    .rx_valid      (rx_valid),
+    .rx_sop        (rx_sop),
+    .rx_credit     (rx_credit),
+    .cin_valid     (cin_valid),
+    .cin_tag       (cin_tag),
+    .cin_data      (cin_data),
+    .cin_credit    (cin_credit),
+    .cout_valid    (cout_valid),
+    .cout_tag      (cout_tag),
+    .cout_data     (cout_data),
+    .cout_credit   (cout_credit),
+    .st_valid      (st_valid),
+    .st_data       (st_data),
+    .st_credit     (st_credit),
+    .sts_event     (sts_event),
+    .sts_next_tag  (sts_next_tag),
+    .sts_busy      (sts_busy)
+  );
+
+  // --------------------------------------------------------------------------
+  // Checking state
+  // --------------------------------------------------------------------------
+
+  string test;
+  int    errors = 0;
+  int    cycle = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  task automatic fail(string text);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, text);
+    if (errors >= 10) begin
+      $display("BENCH FAIL after %0d errors", errors);
+      $finish;
+    end
+  endtask
+
+  // Traffic queues, filled by the planner and drained by the agents
+  rx_beat_t       rx_queue[$];
+  chain_list      cin_queue[$];
+  chain_list      cout_expected[$];
+  record_t        st_expected[$];
+
+  // Agent settings, changed by the tests between and during phases
+  int  rx_gap_pct = 0;
+  int  cin_gap_pct = 0;
+  bit  cin_hold = 1'b0;
+  int  cout_window = 2;
+  int  cout_credit_pct = 100;
+  bit  cout_hold = 1'b0;
+  int  st_delay = 0;
+  bit  st_hold = 1'b0;
+
+  // Agent counters, cleared with the core reset
+  int  rx_credits = 0;
+  int  cin_credits = 0;
+  int  cout_outstanding = 0;
+  int  lane_st_credits = STAT_CREDITS;
+  int  lists_received = 0;
+  int  rx_starved_cycles = 0;
+  int  list_start_cycle[$];
+  logic [STS_LANE_W-1:0] events_seen = '0;
+
+  // --------------------------------------------------------------------------
+  // Receive port sender
+  // --------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rx_credits <= 0;
+      rx_valid <= 1'b0;
+      rx_starved_cycles <= 0;
+    end else begin
+      automatic int credits = rx_credits + (rx_credit ? 1 : 0);
+      if (credits > RX_CREDITS)
+        fail($sformatf("receive credits reach %0d, above %0d", credits, RX_CREDITS));
+      rx_valid <= 1'b0;
+      if (rx_queue.size() != 0 && credits == 0)
+        rx_starved_cycles <= rx_starved_cycles + 1;
+      if (rx_queue.size() != 0 && credits > 0 && $urandom_range(99) >= rx_gap_pct) begin
+        automatic rx_beat_t beat = rx_queue.pop_front();
+        rx_valid <= 1'b1;
+        rx_sop <= beat.sop;
+        rx_data <= beat.data;
+        credits--;
+      end
+      rx_credits <= credits;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Upstream chain source
+  // --------------------------------------------------------------------------
+
+  int        cin_beat = 0;
+  chain_list cin_current;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cin_credits <= 0;
+      cin_beat <= 0;
+      cin_valid <= 1'b0;
+    end else begin
+      automatic int credits = cin_credits + (cin_credit ? 1 : 0);
+      cin_valid <= 1'b0;
+      if (cin_beat != 0) begin
+        cin_valid <= 1'b1;
+        cin_tag <= cin_current.tag;
+        for (int i = 0; i < CHAIN_ENTRIES; i++)
+          cin_data[i*ENTRY_W +: ENTRY_W] <= cin_current.entries[cin_beat*CHAIN_ENTRIES + i];
+        cin_beat <= (cin_beat + 1) % CHAIN_BEATS;
+      end else if (!cin_hold && credits > 0 && cin_queue.size() != 0 && $urandom_range(99) >= cin_gap_pct) begin
+        cin_current = cin_queue.pop_front();
+        cin_valid <= 1'b1;
+        cin_tag <= cin_current.tag;
+        for (int i = 0; i < CHAIN_ENTRIES; i++)
+          cin_data[i*ENTRY_W +: ENTRY_W] <= cin_current.entries[i];
+        cin_beat <= 1;
+        credits--;
+      end
+      cin_credits <= credits;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Downstream chain receiver
+  // --------------------------------------------------------------------------
+
+  int        cout_beat = 0;
+  chain_list cout_current = new;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cout_outstanding <= 0;
+      cout_beat <= 0;
+      cout_credit <= 1'b0;
+      lists_received <= 0;
+      list_start_cycle.delete();
+    end else begin
+      automatic int outstanding = cout_outstanding;
+
+      if (cout_beat != 0 && !cout_valid)
+        fail($sformatf("chain list of tag %0d stops after beat %0d", cout_current.tag, cout_beat - 1));
+      if (cout_valid) begin
+        if (cout_beat == 0) begin
+          if (outstanding == 0)
+            fail("chain list sent without a credit");
+          outstanding--;
+          list_start_cycle.push_back(cycle);
+          if (cout_expected.size() == 0) begin
+            fail($sformatf("unexpected chain list with tag %0d", cout_tag));
+            cout_current = new;
+          end else begin
+            cout_current = cout_expected.pop_front();
+          end
+        end
+        if (cout_tag !== cout_current.tag)
+          fail($sformatf("chain beat %0d has tag %0d, expected %0d", cout_beat, cout_tag, cout_current.tag));
+        if (cout_current.check) begin
+          for (int i = 0; i < CHAIN_ENTRIES; i++) begin
+            automatic int index = cout_beat * CHAIN_ENTRIES + i;
+            automatic entry_t got = cout_data[i*ENTRY_W +: ENTRY_W];
+            automatic entry_t want = cout_current.entries[index];
+            if (got !== want) begin
+              fail($sformatf("tag %0d entry %0d is %h, expected %h", cout_current.tag, index, got, want));
+              break;
+            end
+          end
+        end
+        if (cout_beat == CHAIN_BEATS - 1)
+          lists_received <= lists_received + 1;
+        cout_beat <= (cout_beat + 1) % CHAIN_BEATS;
+      end
+
+      cout_credit <= 1'b0;
+      if (!cout_hold && outstanding < cout_window && $urandom_range(99) < cout_credit_pct) begin
+        cout_credit <= 1'b1;
+        outstanding++;
+      end
+      cout_outstanding <= outstanding;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Statistics receiver
+  // --------------------------------------------------------------------------
+
+  int st_return_cycle[$];
+  logic [TAG_W-1:0] st_open[$];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      lane_st_credits <= STAT_CREDITS;
+      st_credit <= 1'b0;
+      st_return_cycle.delete();
+      st_open.delete();
+    end else begin
+      automatic int credits = lane_st_credits;
+
+      if (st_valid) begin
+        automatic int found = -1;
+        if (st_expected.size() == 0) begin
+          fail($sformatf("unexpected statistics record %h", st_data));
+        end else begin
+          for (int i = 0; i < st_expected.size() && st_expected[i][75:68] == st_expected[0][75:68]; i++)
+            if (st_expected[i] == st_data) begin
+              found = i;
+              break;
+            end
+          if (found < 0)
+            fail($sformatf("statistics record %h, expected one of tag %0d such as %h", st_data, st_expected[0][75:68], st_expected[0]));
+          else begin
+            automatic logic [TAG_W-1:0] tag = st_expected[found][75:68];
+            automatic bit last = 1'b1;
+            st_expected.delete(found);
+            foreach (st_expected[i])
+              if (st_expected[i][75:68] == tag)
+                last = 1'b0;
+            if (!st_seen_tag(tag)) begin
+              if (credits == 0)
+                fail($sformatf("statistics of tag %0d sent without a credit", tag));
+              credits--;
+              st_open.push_back(tag);
+            end
+            if (last) begin
+              st_return_cycle.push_back(cycle + st_delay);
+              st_close_tag(tag);
+            end
+          end
+        end
+      end
+
+      st_credit <= 1'b0;
+      if (!st_hold && st_return_cycle.size() != 0 && st_return_cycle[0] <= cycle) begin
+        void'(st_return_cycle.pop_front());
+        st_credit <= 1'b1;
+        credits++;
+      end
+      lane_st_credits <= credits;
+    end
+  end
+
+  // Tags whose records have started arriving and not yet finished
+  function automatic bit st_seen_tag(logic [TAG_W-1:0] tag);
+    foreach (st_open[i])
+      if (st_open[i] == tag)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void st_close_tag(logic [TAG_W-1:0] tag);
+    foreach (st_open[i])
+      if (st_open[i] == tag) begin
+        st_open.delete(i);
+        return;
+      end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Status monitor
+  // --------------------------------------------------------------------------
+
+  always @(posedge clk)
+    if (rst_n)
+      events_seen = events_seen | sts_event;
+
+  // --------------------------------------------------------------------------
+  // Key model
+  // --------------------------------------------------------------------------
+
+  function automatic logic [KEY_W-1:0] make_key(logic [31:0] logit, logic [TOKEN_W-1:0] token);
+    logic [31:0] value = logit;
+    logic [31:0] ordered;
+    if (value == 32'h8000_0000)
+      value = 32'h0000_0000;
+    if (value == 32'h7F80_0000)
+      value = 32'h7F7F_FFFF;
+    if (value == 32'hFF80_0000)
+      value = 32'hFF7F_FFFF;
+    if (value[30:23] == 8'hFF && value[22:0] != 0)
+      ordered = 32'h0000_0000;
+    else if (value[31])
+      ordered = ~value;
+    else
+      ordered = value ^ 32'h8000_0000;
+    return {ordered, ~token};
+  endfunction
+
+  function automatic logic [STS_LANE_W-1:0] logit_events(logic [31:0] logit);
+    logic [STS_LANE_W-1:0] events = '0;
+    if (logit[30:23] == 8'hFF && logit[22:0] != 0)
+      events[EV_NAN_LOGIT] = 1'b1;
+    if (logit[30:0] == 31'h7F80_0000)
+      events[EV_INF_LOGIT] = 1'b1;
+    return events;
+  endfunction
+
+  function automatic logic [TOKEN_W-1:0] base_of(int peer);
+    return cfg_base[(peer / NUM_PORTS)*TOKEN_W +: TOKEN_W];
+  endfunction
+
+  // Top 64 of the union, highest first
+  function automatic chain_list top_list(entry_t pool[$]);
+    chain_list result = new;
+    pool.rsort();
+    foreach (result.entries[i])
+      result.entries[i] = i < pool.size() ? pool[i] : '0;
+    return result;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Request builder
+  // --------------------------------------------------------------------------
+
+  // One request of the lane as the planner sees it
+  logic [31:0]      shard_logit[$];
+  logic [31:0]      shard_index[$];
+  logic [31:0]      shard_header_tag[$];
+  logic [31:0]      shard_header_peer[$];
+  logic [31:0]      shard_max[$];
+  logic [31:0]      shard_sum[$];
+
+  function automatic int peers_of_lane();
+    int count = 0;
+    for (int peer = cfg_lane; peer < cfg_peers; peer += NUM_PORTS)
+      count++;
+    return count;
+  endfunction
+
+  // Queue one request's shards, upstream list, expected list and records, and return its expected events
+  function automatic logic [STS_LANE_W-1:0] queue_request(logic [TAG_W-1:0] tag, bit has_upstream, logic [TAG_W-1:0] upstream_tag,
+                                                          chain_list upstream, bit check);
+    entry_t pool[$];
+    logic [STS_LANE_W-1:0] events = '0;
+    int shards = shard_max.size();
+    if (has_upstream) begin
+      upstream.tag = upstream_tag;
+      cin_queue.push_back(upstream);
+      foreach (upstream.entries[i])
+        pool.push_back(upstream.entries[i]);
+      if (upstream_tag != tag)
+        events[EV_CHAIN_TAG] = 1'b1;
+    end
+    for (int s = 0; s < shards; s++) begin
+      int peer = cfg_lane + NUM_PORTS * s;
+      rx_beat_t header;
+      logic [KEY_W-1:0] previous = '1;
+      header.sop = 1'b1;
+      header.data = '0;
+      header.data[7:0] = shard_header_tag[s][7:0];
+      header.data[11:8] = shard_header_peer[s][3:0];
+      header.data[63:32] = shard_max[s];
+      header.data[95:64] = shard_sum[s];
+      rx_queue.push_back(header);
+      if (shard_header_tag[s][7:0] != tag || shard_header_peer[s][3:0] != peer[3:0])
+        events[EV_HEADER] = 1'b1;
+      for (int b = 0; b < LIST_LEN / BEAT_ENTRIES; b++) begin
+        rx_beat_t beat;
+        beat.sop = 1'b0;
+        beat.data = '0;
+        for (int e = 0; e < BEAT_ENTRIES; e++) begin
+          int j = s * LIST_LEN + b * BEAT_ENTRIES + e;
+          logic [32:0] sum = {15'd0, base_of(peer)} + {1'b0, shard_index[j]};
+          logic [KEY_W-1:0] key = make_key(shard_logit[j], sum[TOKEN_W-1:0]);
+          beat.data[64*e +: 32] = shard_logit[j];
+          beat.data[64*e+32 +: 32] = shard_index[j];
+          events |= logit_events(shard_logit[j]);
+          if (sum >= 33'(1 << TOKEN_W))
+            events[EV_ID_OVERFLOW] = 1'b1;
+          if (key > previous)
+            events[EV_UNSORTED] = 1'b1;
+          previous = key;
+          pool.push_back({1'b1, key});
+        end
+        rx_queue.push_back(beat);
+      end
+      st_expected.push_back({tag, peer[3:0], shard_max[s], shard_sum[s]});
+    end
+    begin
+      chain_list item = top_list(pool);
+      item.tag = tag;
+      item.check = check && !events[EV_UNSORTED];
+      cout_expected.push_back(item);
+    end
+    shard_logit.delete();
+    shard_index.delete();
+    shard_header_tag.delete();
+    shard_header_peer.delete();
+    shard_max.delete();
+    shard_sum.delete();
+    return events;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Random traffic
+  // --------------------------------------------------------------------------
+
+  logic [31:0] logit_pool[$];
+
+  function automatic void fill_logit_pool(int size);
+    logit_pool.delete();
+    for (int i = 0; i < size; i++)
+      logit_pool.push_back({1'($urandom_range(1)), 8'($urandom_range(133, 118)), 23'($urandom)});
+  endfunction
+
+  function automatic void random_shard(logic [TAG_W-1:0] tag, int peer);
+    logic [KEY_W+63:0] sorted[$];
+    for (int i = 0; i < LIST_LEN; i++) begin
+      logic [31:0] logit = logit_pool[$urandom_range(logit_pool.size() - 1)];
+      logic [31:0] index = 32'(i * 64 + $urandom_range(63));
+      logic [TOKEN_W-1:0] token = TOKEN_W'(base_of(peer) + index);
+      sorted.push_back({make_key(logit, token), logit, index});
+    end
+    sorted.rsort();
+    foreach (sorted[i]) begin
+      shard_logit.push_back(sorted[i][63:32]);
+      shard_index.push_back(sorted[i][31:0]);
+    end
+    shard_header_tag.push_back(32'(tag));
+    shard_header_peer.push_back(32'(peer));
+    shard_max.push_back($urandom);
+    shard_sum.push_back($urandom);
+  endfunction
+
+  function automatic chain_list random_upstream();
+    entry_t pool[$];
+    for (int i = 0; i < LIST_LEN; i++) begin
+      logic [31:0] logit = logit_pool[$urandom_range(logit_pool.size() - 1)];
+      logic [TOKEN_W-1:0] token = TOKEN_W'(200000 + i * 512 + $urandom_range(511));
+      pool.push_back({1'b1, make_key(logit, token)});
+    end
+    return top_list(pool);
+  endfunction
+
+  // Queue one random request for the present configuration
+  int next_tag = 0;
+
+  function automatic void random_request();
+    logic [TAG_W-1:0] tag = TAG_W'(next_tag);
+    fill_logit_pool(96);
+    for (int peer = cfg_lane; peer < cfg_peers; peer += NUM_PORTS)
+      random_shard(tag, peer);
+    void'(queue_request(tag, cfg_lane != 0, tag, random_upstream(), 1'b1));
+    next_tag++;
+    if (peers_of_lane() == 0)
+      cfg_drain_tag = TAG_W'(next_tag);
+  endfunction
+
+  function automatic void random_bases();
+    cfg_base = '0;
+    for (int i = 0; i < NUM_PORTS; i++)
+      cfg_base[i*TOKEN_W +: TOKEN_W] = TOKEN_W'((cfg_lane + NUM_PORTS * i) * 8192 + $urandom_range(4095));
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Sequencing
+  // --------------------------------------------------------------------------
+
+  task automatic core_reset();
+    rst_n = 1'b0;
+    rx_queue.delete();
+    cin_queue.delete();
+    cout_expected.delete();
+    st_expected.delete();
+    repeat (8) begin
+      @(posedge clk);
+      if (cycle > 4 && (rx_credit !== 1'b0 || cin_credit !== 1'b0 || cout_valid !== 1'b0 || st_valid !== 1'b0))
+        fail("credit or valid output during reset");
+    end
+    next_tag = 0;
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Wait until every queued list and record has been seen
+  task automatic wait_done(int limit, string phase);
+    int waited = 0;
+    while ((cout_expected.size() != 0 || st_expected.size() != 0 || cout_beat != 0 || rx_queue.size() != 0) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("%s: %0d lists and %0d records still due after %0d cycles", phase, cout_expected.size(), st_expected.size(), limit));
+    wait_cycles(40);
+    if (sts_busy !== 1'b0)
+      fail($sformatf("%s: busy after every list was sent", phase));
+    if (sts_next_tag !== TAG_W'(next_tag))
+      fail($sformatf("%s: next tag %0d, expected %0d", phase, sts_next_tag, TAG_W'(next_tag)));
+  endtask
+
+  task automatic expect_events(logic [STS_LANE_W-1:0] expected, string phase);
+    if (events_seen !== expected)
+      fail($sformatf("%s: events %b, expected %b", phase, events_seen, expected));
+    events_seen = '0;
+  endtask
+
+  // A lane without a peer is never enabled, and the drain tag lets it admit exactly the requests that exist
+  task automatic configure(int lane, int peers);
+    cfg_lane = 2'(lane);
+    cfg_peers = PEERS_W'(peers);
+    cfg_drain_tag = TAG_W'(next_tag);
+    random_bases();
+  endtask
+
+  task automatic enable();
+    cfg_enable = peers_of_lane() != 0;
+  endtask
+
+  task automatic set_agents(int rx_gap, int cin_gap, int window, int credit_pct, int delay);
+    rx_gap_pct = rx_gap;
+    cin_gap_pct = cin_gap;
+    cout_window = window;
+    cout_credit_pct = credit_pct;
+    st_delay = delay;
+    cin_hold = 1'b0;
+    cout_hold = 1'b0;
+    st_hold = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Vector files of directed cases
+  // --------------------------------------------------------------------------
+
+  // Each request is run alone, so that its events can be checked
+  task automatic run_case_file(string path);
+    int    fd;
+    string word;
+    string line;
+    int    lane, peers, count;
+    logic [TOKEN_W-1:0] base [NUM_PORTS];
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot read %s", path));
+      return;
+    end
+    void'($fgets(line, fd));
+    while ($fscanf(fd, "%s", word) == 1) begin
+      if (word == "config") begin
+        count = $fscanf(fd, "%d %d %h %h %h %h", lane, peers, base[0], base[1], base[2], base[3]);
+        core_reset();
+        cfg_lane = 2'(lane);
+        cfg_peers = PEERS_W'(peers);
+        for (int i = 0; i < NUM_PORTS; i++)
+          cfg_base[i*TOKEN_W +: TOKEN_W] = base[i];
+        cfg_drain_tag = '0;
+        enable();
+        wait_cycles(20);
+        events_seen = '0;
+      end else if (word == "request") begin
+        string name;
+        int tag, shards, has_upstream, upstream_tag, check;
+        logic [STS_LANE_W-1:0] file_events, model_events;
+        chain_list upstream = new;
+        entry_t file_list[LIST_LEN];
+        count = $fscanf(fd, "%s %d %d %d %d %h %d", name, tag, shards, has_upstream, upstream_tag, file_events, check);
+        for (int s = 0; s < shards; s++) begin
+          int header_tag, header_peer;
+          logic [31:0] max, sum;
+          count = $fscanf(fd, "%s %d %d %h %h", word, header_tag, header_peer, max, sum);
+          shard_header_tag.push_back(32'(header_tag));
+          shard_header_peer.push_back(32'(header_peer));
+          shard_max.push_back(max);
+          shard_sum.push_back(sum);
+          for (int i = 0; i < LIST_LEN; i++) begin
+            logic [31:0] logit, index;
+            count = $fscanf(fd, "%h %h", logit, index);
+            shard_logit.push_back(logit);
+            shard_index.push_back(index);
+          end
+        end
+        if (has_upstream != 0) begin
+          count = $fscanf(fd, "%s", word);
+          for (int i = 0; i < LIST_LEN; i++) begin
+            entry_t entry;
+            count = $fscanf(fd, "%h", entry);
+            upstream.entries[i] = entry;
+          end
+        end
+        count = $fscanf(fd, "%s", word);
+        for (int i = 0; i < LIST_LEN; i++) begin
+          entry_t entry;
+          count = $fscanf(fd, "%h", entry);
+          file_list[i] = entry;
+        end
+
+        // The vectors and the bench's own key model must agree before the design is judged
+        model_events = queue_request(TAG_W'(tag), has_upstream != 0, TAG_W'(upstream_tag), upstream, check != 0);
+        if (model_events !== file_events)
+          fail($sformatf("case %s: model events %b, vectors say %b", name, model_events, file_events));
+        if (cout_expected[$].check)
+          foreach (file_list[i])
+            if (cout_expected[$].entries[i] !== file_list[i]) begin
+              fail($sformatf("case %s: the bench's model and the vectors disagree at entry %0d", name, i));
+              break;
+            end
+        next_tag = tag + 1;
+        if (peers_of_lane() == 0)
+          cfg_drain_tag = TAG_W'(next_tag);
+        wait_done(3000, name);
+        expect_events(file_events, name);
+      end
+    end
+    $fclose(fd);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Tests
+  // --------------------------------------------------------------------------
+
+  task automatic stream(int requests, int limit, string phase);
+    for (int i = 0; i < requests; i++)
+      random_request();
+    wait_done(limit, phase);
+    expect_events('0, phase);
+  endtask
+
+  // Every peer count with every lane number, each from reset
+  task automatic test_peers(int first, int last);
+    for (int peers = first; peers <= last; peers++)
+      for (int lane = 0; lane < NUM_PORTS; lane++) begin
+        core_reset();
+        configure(lane, peers);
+        enable();
+        set_agents($urandom_range(30), $urandom_range(30), 1 + $urandom_range(2), 60, $urandom_range(20));
+        stream(2, 2000, $sformatf("lane %0d with %0d peers", lane, peers));
+      end
+  endtask
+
+  // Upstream lists land while write-backs of earlier requests run
+  task automatic test_conflicts();
+    core_reset();
+    configure(2, 16);
+    enable();
+    set_agents(0, 0, 3, 100, 0);
+    stream(12, 3000, "upstream at once");
+    set_agents(10, 50, 2, 50, 5);
+    stream(12, 4000, "upstream with gaps");
+  endtask
+
+  // The receive port runs several requests ahead of the upstream lane
+  task automatic test_skew();
+    int lists_before;
+    core_reset();
+    configure(3, 16);
+    enable();
+    set_agents(0, 0, 2, 100, 0);
+    cin_hold = 1'b1;
+    for (int i = 0; i < 12; i++)
+      random_request();
+    wait_cycles(1500);
+    if (lists_received != 0)
+      fail("lists sent before their upstream lists arrived");
+    if (rx_queue.size() == 0)
+      fail("the receive port took every shard while its upstream was held");
+    if (rx_starved_cycles == 0)
+      fail("receive credits never ran out while the upstream was held");
+    cin_hold = 1'b0;
+    wait_done(4000, "upstream released");
+    expect_events('0, "skew");
+  endtask
+
+  // Downstream credits held back, then given one at a time
+  task automatic test_chain_credit();
+    core_reset();
+    configure(1, 14);
+    enable();
+    set_agents(0, 0, 1, 100, 0);
+    cout_hold = 1'b1;
+    for (int i = 0; i < 8; i++)
+      random_request();
+    wait_cycles(1200);
+    if (lists_received != 0)
+      fail("lists sent while downstream credits were held");
+    cout_hold = 1'b0;
+    cout_credit_pct = 3;
+    wait_done(8000, "credits released");
+    expect_events('0, "chain credit");
+  endtask
+
+  // The lane must stop at four requests without a statistics credit
+  task automatic test_stat_credit();
+    core_reset();
+    configure(2, 16);
+    enable();
+    set_agents(0, 0, 2, 100, 0);
+    st_hold = 1'b1;
+    for (int i = 0; i < 9; i++)
+      random_request();
+    wait_cycles(1500);
+    if (lists_received != STAT_CREDITS)
+      fail($sformatf("%0d lists sent with statistics credits held, expected %0d", lists_received, STAT_CREDITS));
+    if (sts_next_tag !== TAG_W'(STAT_CREDITS))
+      fail($sformatf("next tag %0d with statistics credits held, expected %0d", sts_next_tag, STAT_CREDITS));
+    st_hold = 1'b0;
+    st_delay = 30;
+    wait_done(6000, "statistics credits released");
+    expect_events('0, "statistics credit");
+  endtask
+
+  // Enable cleared with a drain tag, then the peer count changed while idle
+  task automatic test_drain();
+    logic [TAG_W-1:0] drain;
+    core_reset();
+    configure(1, 16);
+    enable();
+    set_agents(0, 0, 2, 100, 0);
+    for (int i = 0; i < 10; i++)
+      random_request();
+    wait (lists_received >= 2);
+    @(negedge clk);
+    drain = sts_next_tag + 3;
+    cfg_drain_tag = drain;
+    cfg_enable = 1'b0;
+    wait_cycles(1500);
+    if (lists_received != int'(drain))
+      fail($sformatf("%0d lists sent after draining to tag %0d", lists_received, drain));
+    if (sts_next_tag !== drain)
+      fail($sformatf("next tag %0d after draining to tag %0d", sts_next_tag, drain));
+    if (sts_busy !== 1'b0)
+      fail("busy after draining");
+    cfg_enable = 1'b1;
+    wait_done(3000, "enable set again");
+
+    // Drain to the end, then change the peer count and go on
+    cfg_drain_tag = TAG_W'(next_tag);
+    cfg_enable = 1'b0;
+    wait_cycles(100);
+    configure(1, 5);
+    cfg_enable = 1'b1;
+    stream(4, 2000, "five peers");
+    cfg_drain_tag = TAG_W'(next_tag + 1);
+    cfg_enable = 1'b0;
+    stream(1, 2000, "drain to the next tag");
+    expect_events('0, "drain");
+  endtask
+
+  // Back-to-back requests at full rate
+  task automatic test_workload();
+    int requests = 24;
+    int interval;
+    core_reset();
+    configure(1, 16);
+    enable();
+    set_agents(0, 0, 3, 100, 0);
+    stream(requests, 6000, "workload");
+    if (list_start_cycle.size() == requests) begin
+      interval = (list_start_cycle[requests - 1] - list_start_cycle[8] + (requests - 9) / 2) / (requests - 9);
+      $display("FIGURE lane_request_interval_cycles %0d", interval);
+      if (interval > REQ_INTERVAL)
+        fail($sformatf("request interval %0d cycles, above %0d", interval, REQ_INTERVAL));
+    end
+  endtask
+
+  // Random configurations and agents
+  task automatic test_random();
+    for (int phase = 0; phase < 6; phase++) begin
+      core_reset();
+      configure($urandom_range(3), 1 + $urandom_range(15));
+      enable();
+      set_agents($urandom_range(60), $urandom_range(80), 1 + $urandom_range(3), 5 + $urandom_range(95), $urandom_range(60));
+
+      // Every other phase starts with a core reset in mid-traffic
+      if (phase % 2 == 1) begin
+        int waited = 0;
+        for (int i = 0; i < 4; i++)
+          random_request();
+        while (lists_received == 0 && waited < 3000) begin
+          @(posedge clk);
+          waited++;
+        end
+        repeat ($urandom_range(40)) @(posedge clk);
+        core_reset();
+        configure(cfg_lane, cfg_peers);
+        enable();
+        events_seen = '0;
+      end
+      stream(3 + $urandom_range(4), 6000, $sformatf("random phase %0d", phase));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Main
+  // --------------------------------------------------------------------------
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    wait_cycles(4);
+
+    case (test)
+      "corners":     run_case_file("tests/cases/lane_corners.txt");
+      "errors":      run_case_file("tests/cases/lane_errors.txt");
+      "peers_low":   test_peers(1, 8);
+      "peers_high":  test_peers(9, 16);
+      "conflicts":   test_conflicts();
+      "skew":        test_skew();
+      "chain":       test_chain_credit();
+      "stats":       test_stat_credit();
+      "drain":       test_drain();
+      "workload":    test_workload();
+      "random":      test_random();
+      default:       fail($sformatf("unknown test %s", test));
+    endcase
+
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL with %0d errors", errors);
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #(200_000.0 * period_ns);
+    $display("BENCH FAIL watchdog at cycle %0d", cycle);
+    $finish;
+  end
+
+endmodule
