@@ -157,6 +157,7 @@ module sre_norm_tb;
         if (credits > STAT_CREDITS)
           fail($sformatf("lane %0d holds %0d statistics credits, above %0d", k, credits, STAT_CREDITS));
         st_valid[k] <= 1'b0;
+        st_data[k*STAT_W +: STAT_W] <= {$urandom, $urandom, $urandom};
         if (lane_queue[k].size() != 0 && lane_not_before[k][0] <= cycle) begin
           automatic int list = lane_list[k][0];
           automatic bit opens = list != lane_tag_open[k];
@@ -214,6 +215,9 @@ module sre_norm_tb;
         credits_granted <= credits_granted + 1;
       end
       cin_valid <= 1'b0;
+      cin_tag <= TAG_W'($urandom);
+      for (int i = 0; i < CHAIN_ENTRIES; i++)
+        cin_data[i*ENTRY_W +: ENTRY_W] <= {$urandom, $urandom};
       if (vary_top_p && cin_beat == 1)
         cfg_top_p <= top_p_after;
       if (cin_beat != 0) begin
@@ -438,9 +442,9 @@ module sre_norm_tb;
   endtask
 
   // Core reset in mid-traffic; every queued list is dropped
-  task automatic reset_in_traffic(int after_lists);
+  task automatic reset_in_traffic(int after_lists, int delay);
     wait (lists_sent >= after_lists);
-    repeat (2 + $urandom_range(10)) @(posedge clk);
+    repeat (delay) @(posedge clk);
     @(negedge clk);
     $display("core reset at cycle %0d, %0d of %0d lists out", cycle, lists_done, lists.size());
     rst_n = 1'b0;
@@ -508,7 +512,9 @@ module sre_norm_tb;
 
     read_cases($sformatf("tests/cases/%s.txt", cases));
     if (test == "reset") begin
-      reset_in_traffic(5);
+      reset_in_traffic(5, 2 + $urandom_range(4));
+      read_cases($sformatf("tests/cases/%s.txt", cases));
+      reset_in_traffic(7, 10 + $urandom_range(6));
       read_cases($sformatf("tests/cases/%s.txt", cases));
     end
     wait_idle(40000, test);
