@@ -160,6 +160,8 @@ module sre_lane_tb;
       if (credits > RX_CREDITS)
         fail($sformatf("receive credits reach %0d, above %0d", credits, RX_CREDITS));
       rx_valid <= 1'b0;
+      rx_sop <= 1'($urandom);
+      rx_data <= {16{$urandom}};
       if (rx_queue.size() != 0 && credits == 0)
         rx_starved_cycles <= rx_starved_cycles + 1;
       if (rx_queue.size() != 0 && credits > 0 && $urandom_range(99) >= rx_gap_pct) begin
@@ -188,6 +190,9 @@ module sre_lane_tb;
     end else begin
       automatic int credits = cin_credits + (cin_credit ? 1 : 0);
       cin_valid <= 1'b0;
+      cin_tag <= TAG_W'($urandom);
+      for (int i = 0; i < CHAIN_ENTRIES; i++)
+        cin_data[i*ENTRY_W +: ENTRY_W] <= {$urandom, $urandom};
       if (cin_beat != 0) begin
         cin_valid <= 1'b1;
         cin_tag <= cin_current.tag;
