@@ -24,24 +24,26 @@ each.
 | R1   | With P = 16, one late peer on port 1, or a   | High     | Each port delivers requests in order,    | Top bench test=skew (one     |
 |      | port twelve requests ahead of its upstream,  |          | which the ingress checks. A lane admits  | port ahead, one late peer),  |
 |      | lets later requests open partial lists until |          | a request's first shard only when slots  | test=errors (tag order       |
-|      | all 16 slots of a lane are held. The next    |          | for the whole request are free, and      | violated), lane bench runs   |
-|      | header finds no slot, credits stop, and the  |          | reserves the upstream slot at admission. |                              |
+|      | all 16 slots of a lane are held. The next    |          | for the whole request are free, and      | violated), lane bench        |
+|      | header finds no slot, credits stop, and the  |          | reserves the upstream slot at admission. | test=skew                    |
 |      | late shard waits behind it, so no request    |          |                                          |                              |
 |      | completes.                                   |          |                                          |                              |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
 | R2   | Port 1 finishes tag 6 before the last shard  | High     | The tag rides on every chain list and    | Top bench test=skew (tag and |
 |      | of tag 5 arrives. Lane 1 pairs lane 0's      |          | statistics record, a lane merges only    | contents of each list),      |
-|      | tag-5 list with its own tag-6 list by order, |          | lists of its own tag, and a mismatch     | test=errors                  |
-|      | the statistics records carry no tag, and     |          | sets ``chain_tag``.                      |                              |
+|      | tag-5 list with its own tag-6 list by order, |          | lists of its own tag, and a mismatch     | test=errors, lane bench      |
+|      | the statistics records carry no tag, and     |          | sets ``chain_tag``.                      | test=chain                   |
 |      | ``eg_tag`` has no source.                    |          |                                          |                              |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
 | R3   | Lane 3's chain merge sends its blocks one    | High     | Every lane writes its chain result back  | Normalization bench latency  |
-|      | network pass apart, and at MERGE_W = 4       |          | and sends it as four consecutive beats   | assertion (every arrival     |
-|      | sixteen blocks two or more cycles apart, so  |          | at every width. Normalization grants its | order, egress backpressure), |
-|      | egress beat 7 is due before its entries      |          | chain credit only when M, 1/Z and egress | top bench test=backpressure, |
-|      | exist. A last peer on lane 3 makes the       |          | room are ready, so every list runs at    | make sim-widths (MERGE_W = 8 |
-|      | statistics finish after the list arrives, so |          | the fixed latency L from its first beat. | and 4)                       |
-|      | the latency moves with the arrival order.    |          |                                          |                              |
+|      | network pass apart, and at MERGE_W = 4       |          | and sends it as four consecutive beats   | check in every run           |
+|      | sixteen blocks two or more cycles apart, so  |          | at every width. Normalization grants its | (test=late, test=interleave, |
+|      | egress beat 7 is due before its entries      |          | chain credit only when M, 1/Z and egress | test=backpressure,           |
+|      | exist. A last peer on lane 3 makes the       |          | room are ready, so every list runs at    | test=stall), top bench       |
+|      | statistics finish after the list arrives, so |          | the fixed latency L from its first beat. | test=backpressure, whole-    |
+|      | the latency moves with the arrival order.    |          |                                          | block runs at MERGE_W = 8    |
+|      |                                              |          |                                          | and 4                        |
+|      |                                              |          |                                          | (scripts/sim_widths.sh)      |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
 | R4   | The core reset reaches the register file one | High     | Either reset clears the handshake state  | Top bench test=reset_mid     |
 |      | clk edge before the front end's registered   |          | on both sides. The core reset reaches    | (each reset alone in         |
@@ -60,9 +62,9 @@ each.
 |      | mW and the top's 2% IR share cannot hold.    |          | mW.                                      | runs/                        |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
 | R6   | A shard with (-0.0, index 5) before (+0.0,   | Medium   | Key formation maps -0.0 to +0.0, clamps  | Top bench test=errors, lane  |
-|      | index 9) is a legal tie, but the keys rise   |          | infinities to the largest finite value   | bench runs (corners, errors) |
-|      | there. A +inf logit makes M infinite and     |          | of their sign, gives NaN the lowest key  |                              |
-|      | exp(inf - inf) undefined. NaN has no place   |          | and flags a token ID of 2^18 or more,    |                              |
+|      | index 9) is a legal tie, but the keys rise   |          | infinities to the largest finite value   | bench test=corners and       |
+|      | there. A +inf logit makes M infinite and     |          | of their sign, gives NaN the lowest key  | test=errors, normalization   |
+|      | exp(inf - inf) undefined. NaN has no place   |          | and flags a token ID of 2^18 or more,    | bench test=nan_keys          |
 |      | in the sort, and an index past the shard     |          | each with a sticky bit.                  |                              |
 |      | wraps onto another token.                    |          |                                          |                              |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
@@ -91,33 +93,33 @@ each.
 |      | 110,000 cells that sign-off fits in one      |          | larger level is revisited.               |                              |
 |      | level.                                       |          |                                          |                              |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
-| R11  | With P below 4, the lanes without a peer     | High     | A lane with no peer admits requests in   | Top bench test=peers (every  |
-|      | never reserve an upstream slot or grant a    |          | tag order without shards, reserves the   | P from 1 to 16), lane bench  |
-|      | chain credit, so the list of lane 0 is never |          | upstream slots, and passes each list and | runs (peers_low)             |
+| R11  | With P below 4, the lanes without a peer     | High     | A lane with no peer admits requests in   | Top bench test=peers, lane   |
+|      | never reserve an upstream slot or grant a    |          | tag order without shards, reserves the   | bench test=peers_low         |
+|      | chain credit, so the list of lane 0 is never |          | upstream slots, and passes each list and |                              |
 |      | taken and the block hangs.                   |          | its tag on unchanged.                    |                              |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
 | R12  | When one port lags, the lanes that run ahead | High     | Four statistics credits per lane, one    | Top bench test=skew, lane    |
-|      | keep sending statistics records, and         |          | per request, are needed to admit a       | bench runs (stats)           |
-|      | normalization, which must hold them until    |          | request. Normalization stores four tags  |                              |
-|      | the tag is complete, overruns, because the   |          | per lane and returns the credit when it  |                              |
+|      | keep sending statistics records, and         |          | per request, are needed to admit a       | bench test=stats,            |
+|      | normalization, which must hold them until    |          | request. Normalization stores four tags  | normalization bench          |
+|      | the tag is complete, overruns, because the   |          | per lane and returns the credit when it  | test=interleave              |
 |      | statistics link has no flow control.         |          | has reduced that lane's records of the   |                              |
 |      |                                              |          | tag.                                     |                              |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
-| R13  | An upstream list arrives as four consecutive | High     | A four-row upstream buffer takes the     | Lane bench runs (conflicts,  |
-|      | beats. A write-back that holds the bank      |          | list and drains into the reserved slot   | chain), top bench            |
+| R13  | An upstream list arrives as four consecutive | High     | A four-row upstream buffer takes the     | Lane bench test=conflicts    |
+|      | beats. A write-back that holds the bank      |          | list and drains into the reserved slot   | and test=chain, top bench    |
 |      | write ports during those cycles wins the     |          | on free write cycles. The chain credit   | test=workload                |
 |      | ports, and the list's beats are lost.        |          | is granted only when the buffer and the  |                              |
 |      |                                              |          | reserved slot are both free.             |                              |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
 | R14  | When enable clears, a lane can stop with a   | Medium   | When enable clears, every lane finishes  | Top bench test=drain, lane   |
-|      | request that other lanes have admitted still |          | up to the newest request that any lane   | bench runs (drain)           |
+|      | request that other lanes have admitted still |          | up to the newest request that any lane   | bench test=drain             |
 |      | unmerged, so requests stay in flight for     |          | has admitted, then stops. Shards that    |                              |
 |      | ever and the block never becomes idle for    |          | wait in the ingress buffers are not in   |                              |
 |      | PEERS or BASE to be written.                 |          | flight.                                  |                              |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
 | R15  | Infinite logits are handled in the keys but  | Medium   | The header maximum is clamped as logits  | Top bench test=errors,       |
-|      | not in M and Z. A header maximum of +inf     |          | are, a shard whose maximum is -inf adds  | normalization bench runs     |
-|      | makes M infinite, and when every shard       |          | zero to Z, and a Z of 0 gives zero       |                              |
+|      | not in M and Z. A header maximum of +inf     |          | are, a shard whose maximum is -inf adds  | normalization bench          |
+|      | makes M infinite, and when every shard       |          | zero to Z, and a Z of 0 gives zero       | test=special                 |
 |      | maximum is -inf so is M. In both cases       |          | outputs and sets ``zero_sum``.           |                              |
 |      | exp(max - M) is NaN for some peer, and so is |          |                                          |                              |
 |      | every probability of the list.               |          |                                          |                              |
@@ -130,10 +132,12 @@ each.
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------+
 
 Test and run names are those of the top-level testbench (``test=NAME``),
-the lane and normalization testbenches, the make target ``sim-widths`` and
-the run records in ``runs/``.
+the lane and normalization testbenches, the script that runs the top-level
+testbench at merge widths 8 and 4 (``scripts/sim_widths.sh``) and the run
+records in ``runs/``.
 
-The first synthesis settled R9 and R10 with figures. The lane has 84,713
-cells and normalization 101,515, both within their cell settings, and the
-die grew to about 390 x 467 um. Normalization is near the 100,000 cells that
-sign-off fits in one level, so its architecture is revisited if it grows.
+The first syntheses settled R9 and R10 with figures. The lane has 84,329
+cells and normalization 85,021, both within their cell settings and below the
+100,000 cells that sign-off fits in one level, and the die grew to about
+390 x 467 um. An earlier normalization netlist of 108,603 cells was brought
+down by splitting its products into 8-bit partial products.
