@@ -22,7 +22,7 @@ endpoint.
 
 The block is built in ASAP7 with a core clock of 740.7 ps (1.35 GHz at the
 SS corner, 0.63 V, 100 C). It was planned at about 280,000 cells, and the
-first synthesis gives 457,750 with the lane placed four times (section 9.1).
+latest synthesis gives 439,760 with the lane placed four times (section 9.1).
 It holds 64 SRAM macros. The sustained rate is one request of 16 peers every
 64 cycles.
 
@@ -582,22 +582,27 @@ The core area of a lane is its cell area plus 3,745 um2 of banks, divided by
 the starting utilization of 0.56. The core area of normalization is its cell
 area divided by 0.68. The plan assumed an average cell area of 0.128 um2,
 which is the density that a 221 x 80 um lane implies. The following table
-compares the plan with the first synthesis, whose cells average 0.147 um2 in
-the lane and 0.145 um2 in normalization.
+compares the plan with the latest synthesis, whose cells average 0.150 um2
+in the lane and 0.158 um2 in normalization. The lane's core height is held
+at 105.3 um and normalization's at 304.0 um, so the widths follow from the
+areas.
 
-============== ========== ========== ============ ============ ============ ============= =====================
-Level          Cells      Cells      Cell area    Macro area   Utilization  Core area     Core
-               (plan)     (synth.)   (synth.)
-============== ========== ========== ============ ============ ============ ============= =====================
-Lane           48,000     84,713     12,492 um2   3,745 um2    0.56         28,995 um2    275.4 x 105.3 um
-Normalization  65,000     101,515    14,742 um2   none         0.68         21,679 um2    71.3 x 304.0 um
-Top (own)      25,000     17,383     2,780 um2    5 partitions by outline   by outline    389.3 x 465.8 um
-============== ========== ========== ============ ============ ============ ============= =====================
+============== ========== ========== ============= ============ ============= ================
+Level          Cells      Cells      Area with     Utilization  Core area     Core
+               (plan)     (synth.)   macros
+============== ========== ========== ============= ============ ============= ================
+Lane           48,000     84,329     16,412 um2    0.56         29,307 um2    278.3 x 105.3 um
+Normalization  65,000     85,021     13,463 um2    0.68         19,799 um2    65.1 x 304.0 um
+Top (own)      25,000     17,423     2,783 um2     by outline   by outline    by outline
+============== ========== ========== ============= ============ ============= ================
 
-The lane's 84,713 cells stay within its cell setting of 96,000 and below the
-100,000 cells that sign-off fits in one level. Normalization's 101,515 cells
-are near that figure, so any growth of normalization reopens its
-architecture, as the Tilcara-SRE Design Review (finding R10) requires.
+The first floorplan (section 8.1) rests on earlier netlists of 84,713 lane
+cells (12,492 um2 of cells) and 101,515 normalization cells (14,742 um2),
+which gave cores of 275.4 x 105.3 um and 71.3 x 304.0 um. Normalization came
+down to 85,021 cells when its products were split into 8-bit partial
+products, so its column narrows when the floorplan is next built. Both levels
+stay within their cell settings and below the 100,000 cells that sign-off
+fits in one level, as the Tilcara-SRE Design Review (finding R10) requires.
 
 Port budgets
 ------------
@@ -706,18 +711,28 @@ Vt mix and cell counts
 ----------------------
 
 SLVT cells may make up at most 35% of the cells at every level, and LVT cells
-are unrestricted. The merge network and the run-select loop are planned in
-LVT. The following table gives the figures of the first placement. Timing is
-at SS with ideal clocks, the 5% derates, 10% on the bank view and the setup
-uncertainty of 22 ps.
+are unrestricted. Every flip-flop is LVT. The following table gives the
+figures of the latest synthesis, with the layout estimate of its worst
+slack, and of the first placement. Placement timing is at SS with ideal
+clocks, the 5% derates, 10% on the bank view and the setup uncertainty of
+22 ps.
 
-============== ================== =============== =============== =============== ==========
-Level          Synthesized cells  SLVT share      Utilization     WNS             TNS
-============== ================== =============== =============== =============== ==========
-Lane           84,713             to be measured  to be measured  to be measured  to be measured
-Normalization  101,515            20.4%           77.4%           +18.3 ps        0
-Top (own)      17,383             to be measured  to be measured  to be measured  to be measured
-============== ================== =============== =============== =============== ==========
+============== ============ ========= =========== ============ ========== ========
+Level          Synthesized  SLVT      Estimated   Placed       Placed     Placed
+               cells        share     slack       utilization  SLVT       WNS
+============== ============ ========= =========== ============ ========== ========
+Lane           84,329       7.8%      +10 ps      to be        to be      to be
+                                                  measured     measured   measured
+Normalization  85,021       24.7%     +6 ps       77.4% (a)    20.4% (a)  +18.3 ps (a)
+Top (own)      17,423       0.2%      +2 ps       to be        to be      to be
+                                                  measured     measured   measured
+============== ============ ========= =========== ============ ========== ========
+
+The figures marked (a) are those of the earlier normalization netlist of
+101,515 cells. The worst estimated paths are the lane's ingress overflow flag
+and the first stages of its network, normalization's partial products, and
+the top's ``eg_ready``, which fans out to the enables of all 523 egress
+register bits.
 
 ECO
 ===
@@ -783,9 +798,12 @@ the record of each run is kept in ``runs/``.
 | IR drop, top and each        | 2.0% and 1.0%          | to be measured             | to be measured   |
 | partition                    |                        |                            |                  |
 +------------------------------+------------------------+----------------------------+------------------+
-| SLVT share                   | at most 35%            | 20.4% in normalization at  |                  |
-|                              |                        | placement, others to be    |                  |
-|                              |                        | measured                   |                  |
+| SLVT share                   | at most 35%            | 7.8% lane, 24.7%           |                  |
+|                              |                        | normalization, 0.2% top at |                  |
+|                              |                        | synthesis                  |                  |
++------------------------------+------------------------+----------------------------+------------------+
+| Synthesized cells per level  | near 100,000 or fewer  | 84,329 lane, 85,021        |                  |
+|                              |                        | normalization, 17,423 top  |                  |
 +------------------------------+------------------------+----------------------------+------------------+
 | Channels between partitions  | at most 10 um          | 10 um in the first         |                  |
 |                              |                        | floorplan                  |                  |
