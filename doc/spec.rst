@@ -717,22 +717,24 @@ slack, and of the first placement. Placement timing is at SS with ideal
 clocks, the 5% derates, 10% on the bank view and the setup uncertainty of
 22 ps.
 
-============== ============ ========= =========== ============ ========== ========
-Level          Synthesized  SLVT      Estimated   Placed       Placed     Placed
-               cells        share     slack       utilization  SLVT       WNS
-============== ============ ========= =========== ============ ========== ========
-Lane           84,329       7.8%      +10 ps      to be        to be      to be
-                                                  measured     measured   measured
-Normalization  85,021       24.7%     +6 ps       77.4% (a)    20.4% (a)  +18.3 ps (a)
-Top (own)      17,423       0.2%      +2 ps       to be        to be      to be
-                                                  measured     measured   measured
-============== ============ ========= =========== ============ ========== ========
+============== ============ ========= =========== =============== ======== ================= ===========
+Level          Synthesized  SLVT      Estimated   Placed          Placed   Placed WNS        Placed TNS
+               cells        share     slack       utilization     SLVT
+============== ============ ========= =========== =============== ======== ================= ===========
+Lane           84,329       7.8%      +10 ps      66% (60.7%      13.9%    -21.1 ps          -134 ps
+                                                  outside banks)
+Normalization  85,021       24.7%     +6 ps       78%             20.8%    +7.5 ps           0
+Top (own)      17,423       0.2%      +2 ps       10.6% outside   6.1%     -57.1 ps between  -5,746 ps
+                                                  the partitions           registers
+============== ============ ========= =========== =============== ======== ================= ===========
 
-The figures marked (a) are those of the earlier normalization netlist of
-101,515 cells. The worst estimated paths are the lane's ingress overflow flag
-and the first stages of its network, normalization's partial products, and
-the top's ``eg_ready``, which fans out to the enables of all 523 egress
-register bits.
+The worst placed paths of the lane run from ``cfg_drain_tag`` into the
+ingress under the 300 ps port budget (-21.1 ps) and through one
+compare-exchange stage of the network into its feedback register (-15.0 ps,
+35 paths). At the top a single copy of the drain tag serves all four lanes
+over 400 um (-57.1 ps), and the scan ports on the south edge miss their
+functional-mode budget of 300 ps by up to 270.3 ps across the die. These
+misses stand open until the clock tree and routing stages are run.
 
 ECO
 ===
@@ -793,7 +795,11 @@ the record of each run is kept in ``runs/``.
 | Request interval of the      | 64 cycles              | to be measured             |                  |
 | block at W = 16              |                        |                            |                  |
 +------------------------------+------------------------+----------------------------+------------------+
-| Normalization latency L      | at most 20 cycles      | 17 cycles in the RTL       |                  |
+| Request interval times width | at most 1024           | 568 (71 cycles) and 456    |                  |
+| at W = 8 and 4               |                        | (114 cycles), simulator    |                  |
++------------------------------+------------------------+----------------------------+------------------+
+| Normalization latency L      | at most 20 cycles      | 17 cycles for every list   |                  |
+|                              |                        | at W = 8 and 4             |                  |
 +------------------------------+------------------------+----------------------------+------------------+
 | IR drop, top and each        | 2.0% and 1.0%          | to be measured             | to be measured   |
 | partition                    |                        |                            |                  |
