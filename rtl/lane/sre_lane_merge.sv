@@ -117,9 +117,48 @@ module sre_lane_merge
   logic [ENTRY_W-1:0] select_lead;
   logic               select_more;
 
-  assign fetch_state  = ctx_state[fetch_ctx];
-  assign a_exhausted  = (ctx_ptr_a[fetch_ctx] == PTR_W'(BLOCKS));
-  assign b_exhausted  = (ctx_ptr_b[fetch_ctx] == PTR_W'(BLOCKS));
+  // Fields of the context at the fetch position, selected by a one-hot ring
+  // so that no index can pass the end of the table
+  logic [WHEEL-1:0]   fetch_hot;
+  logic [PTR_W-1:0]   fetch_ptr_a;
+  logic [PTR_W-1:0]   fetch_ptr_b;
+  logic [PTR_W-1:0]   fetch_out_count;
+  logic [SLOT_W-1:0]  fetch_slot_a;
+  logic [SLOT_W-1:0]  fetch_slot_b;
+  logic [SLOT_W-1:0]  fetch_slot_out;
+  logic [ID_W-1:0]    fetch_id;
+  logic [ENTRY_W-1:0] fetch_lead_a;
+  logic [ENTRY_W-1:0] fetch_lead_b;
+
+  always_comb begin
+    fetch_state     = '0;
+    fetch_ptr_a     = '0;
+    fetch_ptr_b     = '0;
+    fetch_out_count = '0;
+    fetch_slot_a    = '0;
+    fetch_slot_b    = '0;
+    fetch_slot_out  = '0;
+    fetch_id        = '0;
+    fetch_lead_a    = '0;
+    fetch_lead_b    = '0;
+    for (int c = 0; c < WHEEL; c++) begin
+      if (fetch_hot[c]) begin
+        fetch_state     = fetch_state | ctx_state[c];
+        fetch_ptr_a     = fetch_ptr_a | ctx_ptr_a[c];
+        fetch_ptr_b     = fetch_ptr_b | ctx_ptr_b[c];
+        fetch_out_count = fetch_out_count | ctx_out_count[c];
+        fetch_slot_a    = fetch_slot_a | ctx_slot_a[c];
+        fetch_slot_b    = fetch_slot_b | ctx_slot_b[c];
+        fetch_slot_out  = fetch_slot_out | ctx_slot_out[c];
+        fetch_id        = fetch_id | ctx_id[c];
+        fetch_lead_a    = fetch_lead_a | ctx_lead_a[c];
+        fetch_lead_b    = fetch_lead_b | ctx_lead_b[c];
+      end
+    end
+  end
+
+  assign a_exhausted  = (fetch_ptr_a == PTR_W'(BLOCKS));
+  assign b_exhausted  = (fetch_ptr_b == PTR_W'(BLOCKS));
 
   // One lead compare per context, so the fetch position selects one bit
   logic [WHEEL-1:0] lead_a_wins;
@@ -138,7 +177,7 @@ module sre_lane_merge
     end else if (a_exhausted) begin
       take_a = 1'b0;
     end else begin
-      take_a = lead_a_wins[fetch_ctx];
+      take_a = |(lead_a_wins & fetch_hot);
     end
   end
 
@@ -146,11 +185,11 @@ module sre_lane_merge
   assign issue_output = (fetch_state == CTX_ACTIVE) & ~chain_read;
   assign issue_bubble = (fetch_state == CTX_ACTIVE) & chain_read;
   assign issue_read   = issue_load | issue_output;
-  assign issue_last   = issue_output & (ctx_out_count[fetch_ctx] == PTR_W'(BLOCKS - 1));
+  assign issue_last   = issue_output & (fetch_out_count == PTR_W'(BLOCKS - 1));
 
-  assign select_slot  = take_a ? ctx_slot_a[fetch_ctx] : ctx_slot_b[fetch_ctx];
-  assign select_ptr   = take_a ? ctx_ptr_a[fetch_ctx]  : ctx_ptr_b[fetch_ctx];
-  assign select_lead  = take_a ? ctx_lead_a[fetch_ctx] : ctx_lead_b[fetch_ctx];
+  assign select_slot  = take_a ? fetch_slot_a : fetch_slot_b;
+  assign select_ptr   = take_a ? fetch_ptr_a  : fetch_ptr_b;
+  assign select_lead  = take_a ? fetch_lead_a : fetch_lead_b;
   assign select_more  = ((select_ptr + 1'b1) != PTR_W'(BLOCKS)) & ~issue_last;
 
   // ==========================================================================
@@ -217,9 +256,9 @@ module sre_lane_merge
     fetch_now.ctx         = fetch_ctx;
     fetch_now.group       = GROUP_W'(select_ptr % GROUPS);
     fetch_now.lead        = select_lead;
-    fetch_now.slot_out    = ctx_slot_out[fetch_ctx];
-    fetch_now.out_index   = ctx_out_count[fetch_ctx];
-    fetch_now.id          = ctx_id[fetch_ctx];
+    fetch_now.slot_out    = fetch_slot_out;
+    fetch_now.out_index   = fetch_out_count;
+    fetch_now.id          = fetch_id;
   end
 
   always_ff @(posedge clk) begin
@@ -262,7 +301,7 @@ module sre_lane_merge
   always_comb begin
     net_block[0] = arrive.block_valid ? arrive.lead : '0;
     for (int j = 1; j < WIDTH; j++) begin
-      net_block[j] = arrive.block_valid ? read_data[int'(arrive.group) * WIDTH + j] : '0;
+      net_block[j] = arrive.block_valid ? read_data[(int'(arrive.group) % GROUPS) * WIDTH + j] : '0;
     end
     next_lead = read_data[((int'(arrive.group) + 1) % GROUPS) * WIDTH];
   end
@@ -324,6 +363,7 @@ module sre_lane_merge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_ctx <= '0;
+      fetch_hot <= WHEEL'(1);
       for (int c = 0; c < WHEEL; c++) begin
         ctx_state[c] <= CTX_IDLE;
       end
@@ -333,11 +373,14 @@ module sre_lane_merge
       end else begin
         fetch_ctx <= fetch_ctx + 1'b1;
       end
-      if (issue_load) begin
-        ctx_state[fetch_ctx] <= CTX_ACTIVE;
-      end
-      if (issue_last) begin
-        ctx_state[fetch_ctx] <= CTX_IDLE;
+      fetch_hot <= {fetch_hot[WHEEL-2:0], fetch_hot[WHEEL-1]};
+      for (int c = 0; c < WHEEL; c++) begin
+        if (fetch_hot[c] && issue_load) begin
+          ctx_state[c] <= CTX_ACTIVE;
+        end
+        if (fetch_hot[c] && issue_last) begin
+          ctx_state[c] <= CTX_IDLE;
+        end
       end
       if (accept) begin
         ctx_state[accept_ctx] <= CTX_LOADED;
@@ -346,15 +389,16 @@ module sre_lane_merge
   end
 
   always_ff @(posedge clk) begin
-    if (issue_read) begin
-      if (take_a) begin
-        ctx_ptr_a[fetch_ctx] <= ctx_ptr_a[fetch_ctx] + 1'b1;
-      end else begin
-        ctx_ptr_b[fetch_ctx] <= ctx_ptr_b[fetch_ctx] + 1'b1;
+    for (int c = 0; c < WHEEL; c++) begin
+      if (fetch_hot[c] && issue_read && take_a) begin
+        ctx_ptr_a[c] <= fetch_ptr_a + 1'b1;
       end
-    end
-    if (issue_output) begin
-      ctx_out_count[fetch_ctx] <= ctx_out_count[fetch_ctx] + 1'b1;
+      if (fetch_hot[c] && issue_read && !take_a) begin
+        ctx_ptr_b[c] <= fetch_ptr_b + 1'b1;
+      end
+      if (fetch_hot[c] && issue_output) begin
+        ctx_out_count[c] <= fetch_out_count + 1'b1;
+      end
     end
     if (arrive.update) begin
       if (arrive.update_a) begin

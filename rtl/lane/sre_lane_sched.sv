@@ -88,6 +88,11 @@ module sre_lane_sched
   logic [ENTRY_ID_W-1:0]  upstream_ptr;
   logic [TAG_W-1:0]       next_tag;
 
+  // Decisions of this cycle
+  logic                   admit;
+  logic                   issue;
+  logic                   chain_upgrade;
+
   // ==========================================================================
   // Merge plan of one request
   // ==========================================================================
@@ -235,7 +240,6 @@ module sre_lane_sched
   logic       drain_open;
   logic       admit_ready_q;
   logic       admit_window;
-  logic       admit;
   logic       admit_empty;
   logic       admit_shard;
   logic       header_more;
@@ -317,7 +321,6 @@ module sre_lane_sched
   // Merge issue
   // ==========================================================================
 
-  logic                  issue;
   logic                  issue_found;
   logic [ENTRY_ID_W-1:0] issue_entry;
   logic [1:0]            issue_merge;
@@ -413,8 +416,6 @@ module sre_lane_sched
   // Command register towards the merge unit
 
   assign issue = issue_found & (~cmd_valid | cmd_ready);
-
-  logic chain_upgrade;
 
   assign chain_upgrade = issue & (issue_merge == 2'd3) & (issue_entry != head);
 
