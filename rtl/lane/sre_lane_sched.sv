@@ -294,7 +294,16 @@ module sre_lane_sched
     end
   end
 
-  assign pool_low        = (free_count < (SLOT_W+1)'(3));
+  // Registered against six free slots, because at most three are taken in
+  // one cycle and the flag is a cycle late.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pool_low <= 1'b1;
+    end else begin
+      pool_low <= (free_count < (SLOT_W+1)'(6));
+    end
+  end
+
   assign ingress_blocked = issue & pool_low;
 
   assign admit_empty  = admit_window & drain_open & (local_peers == 3'd0);
