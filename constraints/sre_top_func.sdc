@@ -73,6 +73,16 @@ set_port_budget $bus 590 {s_axi_*}
 set_port_budget $core 300 {scan_in* scan_out*}
 
 # ==================================================================
+# Scan
+# ==================================================================
+
+# Paths from the scan inputs are false here, because the held scan enable keeps every chain from capturing them
+set_false_path -from [get_ports scan_in*]
+
+# Paths to the scan outputs are false here, because with the scan enable held they carry no functional data
+set_false_path -to [get_ports scan_out*]
+
+# ==================================================================
 # Resets
 # ==================================================================
 
