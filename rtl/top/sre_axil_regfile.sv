@@ -33,7 +33,7 @@ module sre_axil_regfile
 
   // Configuration
   output logic [NUM_PORTS-1:0]                 cfg_enable,
-  output logic [TAG_W-1:0]                     cfg_drain_tag,
+  output logic [NUM_PORTS-1:0][TAG_W-1:0]      cfg_drain_tag,
   output logic [PEERS_W-1:0]                   cfg_peers,
   output logic [NUM_PORTS-1:0][4*TOKEN_W-1:0]  cfg_base,
   output logic [PROB_W-1:0]                    cfg_top_p
@@ -160,11 +160,14 @@ module sre_axil_regfile
     end
   end
 
+  // One copy per lane, all loaded on the same edge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_drain_tag <= '0;
     end else if (track_delay2) begin
-      cfg_drain_tag <= furthest_tag;
+      for (int k = 0; k < NUM_PORTS; k++) begin
+        cfg_drain_tag[k] <= furthest_tag;
+      end
     end
   end
 
@@ -174,7 +177,7 @@ module sre_axil_regfile
 
   always_comb begin
     for (int k = 0; k < NUM_PORTS; k++) begin
-      at_drain[k] = (lane_tag_q[k] == cfg_drain_tag);
+      at_drain[k] = (lane_tag_q[k] == cfg_drain_tag[k]);
     end
   end
 

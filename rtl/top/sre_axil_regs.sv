@@ -41,7 +41,7 @@ module sre_axil_regs
 
   // Configuration
   output logic [NUM_PORTS-1:0]                 cfg_enable,
-  output logic [TAG_W-1:0]                     cfg_drain_tag,
+  output logic [NUM_PORTS-1:0][TAG_W-1:0]      cfg_drain_tag,
   output logic [PEERS_W-1:0]                   cfg_peers,
   output logic [NUM_PORTS-1:0][4*TOKEN_W-1:0]  cfg_base,
   output logic [PROB_W-1:0]                    cfg_top_p

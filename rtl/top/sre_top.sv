@@ -128,7 +128,7 @@ module sre_top
   logic                                  norm_busy;
   logic                                  links_busy;
   logic [NUM_PORTS-1:0]                  cfg_enable;
-  logic [TAG_W-1:0]                      cfg_drain_tag;
+  logic [NUM_PORTS-1:0][TAG_W-1:0]       cfg_drain_tag;
   logic [PEERS_W-1:0]                    cfg_peers;
   logic [NUM_PORTS-1:0][4*TOKEN_W-1:0]   cfg_base;
   logic [PROB_W-1:0]                     cfg_top_p;
@@ -221,7 +221,7 @@ module sre_top
     .scan_out      (scan_out[LANE_SCAN+0*SCAN_CHAINS +: SCAN_CHAINS]),
     .cfg_lane      (2'd0),
     .cfg_enable    (cfg_enable[0]),
-    .cfg_drain_tag (cfg_drain_tag),
+    .cfg_drain_tag (cfg_drain_tag[0]),
     .cfg_peers     (cfg_peers),
     .cfg_base      (cfg_base[0]),
     .rx_data       (rx_data[0]),
@@ -252,7 +252,7 @@ module sre_top
     .scan_out      (scan_out[LANE_SCAN+1*SCAN_CHAINS +: SCAN_CHAINS]),
     .cfg_lane      (2'd1),
     .cfg_enable    (cfg_enable[1]),
-    .cfg_drain_tag (cfg_drain_tag),
+    .cfg_drain_tag (cfg_drain_tag[1]),
     .cfg_peers     (cfg_peers),
     .cfg_base      (cfg_base[1]),
     .rx_data       (rx_data[1]),
@@ -283,7 +283,7 @@ module sre_top
     .scan_out      (scan_out[LANE_SCAN+2*SCAN_CHAINS +: SCAN_CHAINS]),
     .cfg_lane      (2'd2),
     .cfg_enable    (cfg_enable[2]),
-    .cfg_drain_tag (cfg_drain_tag),
+    .cfg_drain_tag (cfg_drain_tag[2]),
     .cfg_peers     (cfg_peers),
     .cfg_base      (cfg_base[2]),
     .rx_data       (rx_data[2]),
@@ -314,7 +314,7 @@ module sre_top
     .scan_out      (scan_out[LANE_SCAN+3*SCAN_CHAINS +: SCAN_CHAINS]),
     .cfg_lane      (2'd3),
     .cfg_enable    (cfg_enable[3]),
-    .cfg_drain_tag (cfg_drain_tag),
+    .cfg_drain_tag (cfg_drain_tag[3]),
     .cfg_peers     (cfg_peers),
     .cfg_base      (cfg_base[3]),
     .rx_data       (rx_data[3]),
