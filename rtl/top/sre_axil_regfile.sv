@@ -56,6 +56,9 @@ module sre_axil_regfile
   logic [PEERS_W-1:0]                    peers;
   logic [PROB_W-1:0]                     top_p;
   logic [31:0]                           lists;
+  logic [15:0]                           lists_low;
+  logic [15:0]                           lists_high;
+  logic                                  lists_low_full;
   logic [MAX_PEERS-1:0][TOKEN_W-1:0]     base;
 
   logic [NUM_PORTS-1:0][STS_LANE_W-1:0]  lane_event_q;
@@ -332,14 +335,23 @@ module sre_axil_regfile
     end
   end
 
-  // List count
+  // List count, in two halves. The flag marks a full low half, so the
+  // high half steps on the same edge as the low half wraps.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lists <= '0;
+      lists_low      <= '0;
+      lists_high     <= '0;
+      lists_low_full <= 1'b0;
     end else if (list_sent) begin
-      lists <= lists + 32'd1;
+      lists_low      <= lists_low + 16'd1;
+      lists_low_full <= (lists_low == 16'hFFFE);
+      if (lists_low_full) begin
+        lists_high <= lists_high + 16'd1;
+      end
     end
   end
+
+  assign lists = {lists_high, lists_low};
 
   // ---------------------------------------------------------------------------
   // Configuration outputs
