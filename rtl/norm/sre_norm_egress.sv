@@ -179,11 +179,22 @@ module sre_norm_egress
   logic [BEAT_W-1:0]   head_next;
   logic                head_clk;
 
-  assign from_slot = (read_ptr != 3'd0) && slot_full[read_ptr];
+  // Read views over all eight pointer values, entry 0 empty
+  logic [BEAT_W-1:0]   slot_read [EG_BEATS];
+  logic [EG_BEATS-1:0] full_read;
+
+  assign slot_read[0] = '0;
+  assign full_read    = {slot_full, 1'b0};
+
+  for (genvar b = 1; b < EG_BEATS; b++) begin : g_slot_read
+    assign slot_read[b] = slot[b];
+  end
+
+  assign from_slot = full_read[read_ptr];
   assign bypass    = write_valid && (write_beat == read_ptr);
   assign load      = (!head_valid || eg_ready) && (from_slot || bypass);
   assign handshake = head_valid && eg_ready;
-  assign head_next = from_slot ? slot[read_ptr] : write_data;
+  assign head_next = from_slot ? slot_read[read_ptr] : write_data;
 
   for (genvar b = 1; b < EG_BEATS; b++) begin : g_slot
     logic              slot_clk;
