@@ -42,7 +42,7 @@ endef
 # ==================================================================
 
 # $(call layout_stage,SCRIPT,LOG)
-layout_stage = laypnr -exit $(1) > $(2) 2>&1
+layout_stage = LAYOUT_HOOKS=$(TOOLS)/laypnr_hooks.tcl laypnr -exit $(1) > $(2) 2>&1
 
 # ==================================================================
 # Simulation
