@@ -72,3 +72,18 @@ set place_density      0.62
 set max_fanout         24
 set place_seed         1
 set placed_density_limit 0.80
+
+# ------------------------------------------------------------------
+# Clock tree, routing and finish
+# ------------------------------------------------------------------
+
+set timing_corners     {SS FF}
+set bank_clock_pins    {rclk wclk}
+set bank_gate_master   ICGx4_ASAP7_75t_R
+set cts_max_skew       30
+set cts_wire_layer     M5
+set cts_buffers        {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set hold_margin        6
+set route_adjustments  {M1 0.0 M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2}
+set fill_masters       {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+set route_wns_share    0.05
