@@ -161,6 +161,7 @@ module sre_lane
     .rst_n            (rst_n),
     .cfg_lane         (lane_q),
     .local_peers      (local_peers),
+    .next_tag         (sts_next_tag),
     .cfg_base         (base_q),
     .rx_data          (rx_data),
     .rx_valid         (rx_valid),

@@ -11,6 +11,7 @@ module sre_lane_ingress
   // Configuration
   input  logic [1:0]                           cfg_lane,
   input  logic [2:0]                           local_peers,
+  input  logic [TAG_W-1:0]                     next_tag,
   input  logic [4*TOKEN_W-1:0]                 cfg_base,
 
   // Receive port
@@ -92,6 +93,9 @@ module sre_lane_ingress
       arrive_beat  <= '0;
       arrive_shard <= '0;
       arrive_tag   <= '0;
+    end else if (local_peers == 3'd0) begin
+      // A lane without a peer sees no headers, so it follows the tags it passes on to stay in step when P grows
+      arrive_tag   <= next_tag;
     end else if (beat_valid_q) begin
       if (arrive_beat == 4'(SHARD_BEATS - 1)) begin
         arrive_beat <= '0;
