@@ -5,7 +5,7 @@
 package sre_pkg;
 
   // Sizing parameter
-  localparam int MERGE_W        = 16;
+  localparam int MERGE_W        = 4;
   localparam int REQ_INTERVAL   = 1024 / MERGE_W;
 
   // Peers and requests
