@@ -989,6 +989,7 @@ module sre_top_tb;
         check_reg(REG_ERRORS, expected);
         write_reg(REG_ERRORS, lowest);
         check_reg(REG_ERRORS, expected & ~lowest);
+        expected     = expected & ~lowest;
         partial_done = 1'b1;
       end
       check_errors(expected);
