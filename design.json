@@ -83,7 +83,11 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/sre_model/block.py",
-  "macros": [],
+  "macros": [
+    "sre_lane",
+    "sre_norm",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/config/sre_top.tcl",
