@@ -7,7 +7,7 @@ set -euo pipefail
 repo=$(cd "$(dirname "$0")/.." && pwd)
 cd "$repo"
 
-widths=${SIM_WIDTHS:-"8 4"}
+widths=${SIM_WIDTHS:-"16 8"}
 bound=${SIM_WIDTHS_BOUND:-1024}
 cases=$(realpath -m "${SIM_WIDTHS_CASES:-tests/cases}")
 extra=${SIM_WIDTHS_PLUSARGS:-}
