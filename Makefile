@@ -13,7 +13,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
-.PHONY: all synth equiv early vt-mix ci signoff-quick versions FORCE
+.PHONY: all synth equiv early vt-mix ci signoff-quick versions model-test sim-widths FORCE
 
 all: synth
 
@@ -28,7 +28,7 @@ update_if_changed = if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new 
 
 # The last netlist and the last design of a level
 last_netlist = $(firstword $(wildcard $(BUILD)/$(1)/layout/final.v) $(BUILD)/$(1)/synth/synth.v)
-last_design  = $(firstword $(wildcard $(BUILD)/$(1)/layout/4_place.def) $(BUILD)/$(1)/synth/synth.v)
+last_design  = $(firstword $(wildcard $(BUILD)/$(1)/layout/place.def) $(BUILD)/$(1)/synth/synth.v)
 
 # ==================================================================
 # Kit
@@ -134,27 +134,107 @@ signoff-quick-%:
 # Layout
 # ==================================================================
 
-LAYOUT_STAGES := floorplan pdn scan place abstract cts route finish
+# Each stage reads the previous stage's database and writes its own.
+# A stage reruns when the hash of its inputs changes: its script, the
+# level's settings and constraints, and the hash of the stage before.
+LAYOUT_STAGES   := floorplan pdn scan place cts route
+PARTITIONS      := sre_lane sre_norm
+VIEW_CORNERS    := SS TT FF
+LAYOUT_COMMON   := flow/setup.tcl $(wildcard tools/laypnr_hooks.tcl)
 
-define layout_rule
-$(1): $(addprefix $(1)-,$(LEVELS))
+previous_floorplan := synth
+previous_pdn       := floorplan
+previous_scan      := pdn
+previous_place     := scan
+previous_cts       := place
+previous_route     := cts
 
-$(1)-%: $(BUILD)/%/synth/synth.v
-	@test -f flow/$(1).tcl || { echo "flow/$(1).tcl is not written yet"; exit 1; }
-	mkdir -p $(BUILD)/$$*/layout
-	LEVEL=$$* BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) \
-	    $$(call layout_stage,flow/$(1).tcl,$(BUILD)/$$*/layout/$(1).log)
+# The top starts from the abstracts of the placed partitions
+views_sre_top := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/layout/abstract.inputs)
+
+stage_hash = $(BUILD)/$(1)/$(if $(filter synth,$(2)),synth/inputs.sha256,layout/$(2).inputs)
+stage_odb  = $(BUILD)/$(1)/$(if $(filter synth,$(2)),synth/synth.v,layout/$(2).odb)
+
+define stage_rule
+$(BUILD)/$(1)/layout/$(2).inputs: $(call stage_odb,$(1),$(previous_$(2))) $(call stage_hash,$(1),$(previous_$(2))) flow/$(2).tcl flow/config/$(1).tcl constraints/$(1)_func.sdc $(LAYOUT_COMMON) $(if $(filter floorplan,$(2)),$(views_$(1))) FORCE
+	mkdir -p $$(@D)
+	sha256sum $$(filter-out %.odb %.v FORCE,$$^) > $$@.new
+	@$$(call update_if_changed,$$@)
+
+$(BUILD)/$(1)/layout/$(2).odb: $(BUILD)/$(1)/layout/$(2).inputs
+	LEVEL=$(1) BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) \
+	    $$(call layout_stage,flow/$(2).tcl,$(BUILD)/$(1)/layout/$(2).log)
+
+$(2)-$(1): $(BUILD)/$(1)/layout/$(2).odb
+.PHONY: $(2)-$(1)
 endef
 
-$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_rule,$(stage))))
+$(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_rule,$(level),$(stage)))))
 
-.PHONY: kit $(LAYOUT_STAGES)
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(stage): $(addprefix $(stage)-,$(LEVELS))))
+
+# Partition views, one corner a session
+define abstract_rule
+$(BUILD)/$(1)/layout/abstract.inputs: $(BUILD)/$(1)/layout/place.odb $(BUILD)/$(1)/layout/place.inputs flow/abstract.tcl $(LAYOUT_COMMON) FORCE
+	mkdir -p $$(@D)
+	sha256sum $$(filter-out %.odb FORCE,$$^) > $$@.new
+	@$$(call update_if_changed,$$@)
+
+$(BUILD)/$(1)/layout/$(1).lef: $(BUILD)/$(1)/layout/abstract.inputs
+	$$(foreach corner,$(VIEW_CORNERS),LEVEL=$(1) BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) LAYOUT_CORNER=$$(corner) \
+	    $$(call layout_stage,flow/abstract.tcl,$(BUILD)/$(1)/layout/abstract_$$(corner).log) &&) true
+
+abstract-$(1): $(BUILD)/$(1)/layout/$(1).lef
+.PHONY: abstract-$(1)
+endef
+
+$(foreach p,$(PARTITIONS),$(eval $(call abstract_rule,$(p))))
+
+$(BUILD)/sre_top/layout/floorplan.inputs: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/layout/$(p).lef)
+
+abstract: $(addprefix abstract-,$(PARTITIONS))
+
+# Placed design of every level, as far as CI takes the flow
+placed: $(addprefix place-,$(LEVELS))
+
+# Floorplan and scan targets of the placed design
+check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
+
+check-floorplan-%: $(BUILD)/%/layout/place.odb
+	LEVEL=$* BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) \
+	    $(call layout_stage,scripts/check_floorplan.tcl,$(BUILD)/$*/layout/check_floorplan.log)
+	@tail -3 $(BUILD)/$*/layout/check_floorplan.log
+
+# The top's bump feed points, committed for sign-off
+power-sources: $(BUILD)/sre_top/layout/pdn.odb
+	cp $(BUILD)/sre_top/layout/power_sources.toml signoff/sre_top.power.toml
+
+# Layout pictures of each level
+pictures: $(addprefix picture-,$(LEVELS))
+
+picture_lefs_sre_top := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/layout/$(p).lef)
+
+picture-%: $(BUILD)/%/layout/place.odb
+	PICTURE_DEF=$(BUILD)/$*/layout/place.def PICTURE_PNG=$(BUILD)/$*/layout/$*.png \
+	    PICTURE_LEFS="$(picture_lefs_$*)" PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
+	    klayout -zz -r flow/picture.py
+
+.PHONY: placed check-floorplan power-sources pictures abstract $(LAYOUT_STAGES)
 
 # ==================================================================
 # Integration
 # ==================================================================
 
-ci: synth equiv vt-mix early signoff-quick
+# Reference model tests
+model-test:
+	python3 -m unittest discover -s model/tests -t model
+
+# Whole-block simulation at merge widths 8 and 4
+sim-widths:
+	scripts/sim_widths.sh
+
+# The test command of the README, also run by CI
+ci: model-test synth equiv vt-mix signoff-quick placed check-floorplan early
 
 versions:
 	@$(tool_versions)
