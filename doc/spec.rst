@@ -22,9 +22,9 @@ endpoint.
 
 The block is built in ASAP7 with a core clock of 740.7 ps (1.35 GHz at the
 SS corner, 0.63 V, 100 C). It was planned at about 280,000 cells, and the
-latest synthesis gives 439,760 with the lane placed four times (section 9.1).
-It holds 64 SRAM macros. The sustained rate is one request of 16 peers every
-64 cycles.
+first synthesis gives 343,509 with the lane placed four times (section 9.1).
+It holds 64 SRAM macros. The merge width is 4 (section 1.3), so the
+sustained rate is one request of 16 peers every 256 cycles at most.
 
 The peers arrive over four receive ports, each a 512-bit credit-based
 stream. Peer ``p`` always uses port ``p mod 4``, and port ``k`` feeds merge
@@ -64,11 +64,12 @@ Sizing parameter
 ----------------
 
 The merge width ``MERGE_W`` is the number of entries that the merge network
-takes from one run per cycle. It is planned at 16 and accepted at 4, 8 and
-16 (a power of two), and it is set in the shared package. The request
-interval is 1024 / ``MERGE_W`` cycles. The number of banks stays 16 per lane
-at every width, and the chain and egress formats do not change. The
-following table gives the quantities that follow from the width.
+takes from one run per cycle. It is set in the shared package
+(``rtl/common/sre_pkg.sv``) and accepted at 4, 8 and 16 (a power of two).
+The request interval is at most 1024 / ``MERGE_W`` cycles. The number of
+banks stays 16 per lane at every width, and the chain and egress formats do
+not change. The following table gives the quantities that follow from the
+width, with the lane's cells in the first synthesis at each width.
 
 ============================= ======== ======== ========
 Quantity                      W = 4    W = 8    W = 16
@@ -79,7 +80,19 @@ Compare-exchange stages       3        4        5
 Blocks per 64-entry list      16       8        4
 Block mux width (bits)        200      400      800
 Banks read per block          4        8        16
+Lane cells, first synthesis   60,440   66,616   85,106
 ============================= ======== ======== ========
+
+The width is chosen within 4 to 16 after trial synthesis, as the one whose
+lane comes nearest the planned 48,000 cells, and no logic is added to reach
+a size. The plan took 16, and the design point is 4. The committed build at
+``MERGE_W`` = 4 gives 60,245 lane cells
+(``runs/2026-12-23-first-synthesis.rst`` and
+``runs/2026-12-23-merge-width-4.rst``). The request interval limit at 4 is
+256 cycles. The top-level testbench's sustained workload measures 114 cycles
+(``bench_request_interval_cycles`` = 114 at ``bench_merge_width`` = 4, a
+product of 456 against the limit of 1024), and the lane testbench measures
+113 cycles.
 
 Units
 =====
@@ -94,7 +107,7 @@ following table lists the units of each level, the hardest first.
 Level          Unit                     Function
 ============== ======================== =========================================================================
 Lane           ``sre_lane_merge``       Run-select decision, block fetch, network feedback, stop after 64 entries
-Lane           ``sre_lane_bitonic``     Bitonic merge network of 2 x ``MERGE_W`` inputs, one stage per cycle
+Lane           ``sre_lane_bitonic``     Bitonic merge of 2 x ``MERGE_W`` inputs (8 at 4), one stage per cycle
 Lane           ``sre_lane_banks``       16 bank wrappers, write-port arbitration, run slot table
 Lane           ``sre_lane_ingress``     Ingress buffer sized by the credits, header checks, key formation
 Lane           ``sre_lane_sched``       Merge schedule of each request, admission, statistics credits
@@ -157,7 +170,9 @@ own request sets a status event and merges the list anyway.
 A lane whose number is ``P`` or more has no peer. It admits requests in tag
 order without shards, reserves an upstream slot for each, and passes each
 upstream list on unchanged with its tag. Without this rule a lane with no
-peer would never grant a chain credit, and the chain would stop.
+peer would never grant a chain credit, and the chain would stop. Such a lane
+takes its expected header tag from the tags it passes on, so a lane that
+gains a peer when ``P`` grows expects the current tag.
 
 Each lane also sends one statistics record (tag, peer, maximum, sum) per
 shard to normalization on a narrow link of its own. The link has four
@@ -233,10 +248,15 @@ issues its chain merge. Lane 0 has no upstream, so a request of four shards
 needs at most six slots there, and requests with fewer shards need fewer.
 
 Admission also stops when the block is disabled. When ``enable`` clears, the
-newest tag that any lane has admitted sets the drain point. Every lane keeps
-admitting until it has admitted that tag, then stops, so that no request is
-left in flight. Shards still waiting in the ingress buffers are not in
-flight, and they are admitted when the block is enabled again.
+newest tag that any lane with a peer has admitted sets the drain point. Every
+lane keeps admitting until it has admitted that tag, then stops, so that no
+request is left in flight. Shards still waiting in the ingress buffers are
+not in flight, and they are admitted when the block is enabled again.
+
+Lanes without a peer never get the enable. They admit up to the drain tag,
+which follows the furthest lane with a peer, so they never reserve a tag that
+no sender has started. Each lane has its own copy of the drain tag, and all
+copies are loaded on the same edge.
 
 Pipeline and schedule
 =====================
@@ -244,19 +264,22 @@ Pipeline and schedule
 Merge pipeline
 --------------
 
-A merge of two runs that keeps the top 64 produces four blocks at
-``MERGE_W`` = 16 and reads up to six, because the next block of both runs is
-held. The run-select unit makes one decision per cycle. It compares the
-registered leading keys of the next blocks of the two runs, advances the
-chosen run, and steers an 800-bit block mux into the network's input queue.
+A merge of two runs that keeps the top 64 produces 64 / ``MERGE_W`` blocks
+and reads up to two more, because the next block of both runs is held. At
+``MERGE_W`` = 4 that is 16 blocks and up to 18 reads. The run-select unit
+makes one decision per cycle. It compares the registered leading keys of the
+next blocks of the two runs, advances the chosen run, and steers a block mux
+of 50 x ``MERGE_W`` bits (200 bits at 4) into the network's input queue.
 This sequence depends on the runs alone, not on the network's output.
 
 The network merges each selected block with the feedback block, which is the
 lower half of the previous pass of the same merge. It is pipelined with one
-compare-exchange stage per cycle (five stages and five cycles at
-``MERGE_W`` = 16), because one stage takes about 400 ps in LVT at the SS
-corner. A merge therefore issues one pass every five cycles, and the network
-serves up to five merges in rotation. The two local merges of the first tree
+compare-exchange stage per cycle, because one stage takes about 400 ps in LVT
+at the SS corner. At ``MERGE_W`` = 4 the network is an 8-input merge of three
+stages followed by one delay register, so a merge issues one pass every four
+cycles and the network serves up to four merges in rotation. At
+``MERGE_W`` = 16 it has five stages, a merge issues one pass every five
+cycles, and up to five merges rotate. The two local merges of the first tree
 level are independent, and consecutive requests overlap.
 
 Two loops bound the lane's clock. The run-select loop holds one 50-bit
@@ -269,8 +292,9 @@ Budget per request
 ------------------
 
 The following table gives the work of one lane per request at
-``MERGE_W`` = 16 against the interval of 64 cycles. Port use is counted per
-bank port, with a half-row write taking the write ports of eight banks.
+``MERGE_W`` = 16, the planned width, against its interval of 64 cycles. Port
+use is counted per bank port, with a half-row write taking the write ports of
+eight banks.
 
 =========================== ======================================== ==========================
 Item                        Count per request                        Use of 64 cycles
@@ -289,11 +313,12 @@ Egress (block)              8 beats                                  8 cycles (1
 At the lower widths the interval grows as 1024 / ``MERGE_W`` while the
 receive beats and the rows written stay the same, and the network passes grow
 in proportion to the interval. Every share in the table is therefore at its
-highest at ``MERGE_W`` = 16. The simulator gives 58 cycles per request on
-one lane at ``MERGE_W`` = 16, after the second merge of the first tree level
-was allowed to follow the first. The interval of the whole block is the
-figure of the sustained workload run of the top-level testbench
-(section 11).
+highest at ``MERGE_W`` = 16, and the design point of 4 has more margin. The
+simulator gave 58 cycles per request on one lane at ``MERGE_W`` = 16, after
+the second merge of the first tree level was allowed to follow the first. At
+the design point of 4 the limit is 256 cycles, the lane testbench measures
+113 cycles and the sustained workload run of the top-level testbench
+measures 114 (section 11).
 
 Bank write ports
 ----------------
@@ -323,7 +348,9 @@ chain beat at normalization's input to the first egress beat at its output
 the latency is fixed at ``L`` cycles, whatever the data, the arrival order of
 the peers, the merge width and the later state of ``eg_ready``. ``L`` must be
 at most 20, because the request tracker of the accelerator schedules egress
-by it, and it is set at 17 as ``NORM_LATENCY`` in ``sre_norm``.
+by it, and it is set at 17 as ``NORM_LATENCY`` in ``sre_norm``. The latency
+is 17 cycles at normalization's ports and 18 cycles at the egress pins,
+because the top's egress register adds one.
 
 The following table gives the pipeline of normalization, counted from the
 cycle of the first chain beat.
@@ -345,7 +372,8 @@ The credit rule spaces lists at least 27 cycles apart when ``eg_ready``
 stays high. The statistics unit needs 2P + 17 cycles per tag (49 at
 ``P`` = 16) once every record of the tag is present, and a further 27 cycles
 for the reciprocal, which overlap the next tag. A request of 16 peers
-therefore fits the 64-cycle interval. The simulator measured 48 cycles per
+therefore fits the interval at every width, 256 cycles at the design point
+of 4 and 64 cycles at 16. The simulator measured 48 cycles per
 list at ``P`` = 16 with records and lists sent as fast as the credits allow.
 
 Each entry gets its probability exp(logit - ``M``) / ``Z``, its cumulative
