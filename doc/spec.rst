@@ -438,9 +438,10 @@ Constraints
 -----------
 
 Each level has one constraint file per mode, and every port budget counts
-from the mean clock arrival at the port registers. The only timing exception
-is the one on the resets. The following table gives the rules that the
-constraints follow.
+from the mean clock arrival at the port registers. The timing exceptions are
+the one on the resets and, at the top in ``func`` mode, the false paths on
+the scan ports. The following table gives the rules that the constraints
+follow.
 
 +------------------------+------------------------------------------+--------------------------------------+
 | Item                   | Rule                                     | Reason                               |
@@ -478,6 +479,10 @@ constraints follow.
 | Shift mode budgets     | 2,000 ps in and out on every port        | A fifth of the 10 ns shift cycle for |
 |                        |                                          | the tester                           |
 +------------------------+------------------------------------------+--------------------------------------+
+| Scan ports of the top  | False paths from ``scan_in`` and to      | ``scan_en`` is held at 0, so scan    |
+| in ``func`` mode       | ``scan_out``                             | inputs are never captured and scan   |
+|                        |                                          | outputs carry no data                |
++------------------------+------------------------------------------+--------------------------------------+
 
 Synthesis of the top sees the partitions as black boxes, so the top's share
 of each partition path is checked at sign-off of the top against the
@@ -499,7 +504,9 @@ southern and middle thirds of the height. The chain and statistics link
 registers of the top are placed in the channels, between the lanes' chain
 pins and at the west edge of normalization. The following table gives the
 regions of the first floorplan, which rests on the first synthesis of each
-level. The planned column gives the figure before that synthesis.
+level at ``MERGE_W`` = 16. The planned column gives the figure before that
+synthesis. The die is that of the first floorplan, in which the top is still
+placed, and it follows the lane at the next floorplan of the top.
 
 ================================== ============================================ ================ ==================
 Region                             Position                                     Planned          First floorplan
@@ -523,9 +530,16 @@ column, the gap, the egress strip and 2 um of margin, which gives 389.3 um of
 core. The lane height of 105.3 um is the one that solves height over width =
 1.2 for the synthesized areas, and the normalization column then ends at
 66.6% of the height. The plan's die of 307 x 372 um rested on 48,000 cells a
-lane, and the first synthesis gave 1.8 times that. The heights are settings
+lane. The first synthesis gave 1.8 times that at ``MERGE_W`` = 16 and 1.26
+times at the design point of 4. The heights are settings
 of the partitions' layout and are recomputed whenever a synthesis moves a
 level's area by more than a few percent.
+
+The lane at ``MERGE_W`` = 4 has a core of 215.73 x 105.30 um and a die of
+216.81 x 106.38 um, with a starting utilization of 56% and 64% after
+placement (``runs/2026-12-23-first-placement.rst``). The die of the top is
+recomputed from this lane at the next floorplan of the top, and the lanes
+narrow by about 60 um.
 
 The egress strip and the register fence are inclusive regions, each as tall
 as its cells need at 50% density.
@@ -610,27 +624,33 @@ The core area of a lane is its cell area plus 3,745 um2 of banks, divided by
 the starting utilization of 0.56. The core area of normalization is its cell
 area divided by 0.68. The plan assumed an average cell area of 0.128 um2,
 which is the density that a 221 x 80 um lane implies. The following table
-compares the plan with the latest synthesis, whose cells average 0.150 um2
-in the lane and 0.158 um2 in normalization. The lane's core height is held
-at 105.3 um and normalization's at 304.0 um, so the widths follow from the
-areas.
+compares the plan with the first synthesis at ``MERGE_W`` = 4, at SS with
+LVT and SLVT cells (``runs/2026-12-23-first-synthesis.rst``). Its cells
+average 0.149 um2 in the lane and 0.158 um2 in normalization. The synthesis
+area of the lane counts each bank at the 229 um2 of its Liberty view, and
+the layout counts the 234 um2 of its LEF footprint. The lane's core height is
+held at 105.3 um and normalization's at 304.0 um, so the widths follow from
+the areas.
 
-============== ========== ========== ============= ============ ============= ================
-Level          Cells      Cells      Area with     Utilization  Core area     Core
-               (plan)     (synth.)   macros
-============== ========== ========== ============= ============ ============= ================
-Lane           48,000     84,329     16,412 um2    0.56         29,307 um2    278.3 x 105.3 um
-Normalization  65,000     85,021     13,463 um2    0.68         19,799 um2    65.1 x 304.0 um
-Top (own)      25,000     17,423     2,783 um2     by outline   by outline    by outline
-============== ========== ========== ============= ============ ============= ================
+============== ========== ========== ========== ============= ============ ==================
+Level          Cells      Cells      Registers  Synthesis     Utilization  Core
+               (plan)     (synth.)              area
+============== ========== ========== ========== ============= ============ ==================
+Lane           48,000     60,245     16,722     12,642.6 um2  0.56         215.73 x 105.30 um
+Normalization  65,000     85,021     20,198     13,462.8 um2  0.68         65.1 x 304.0 um
+Top (own)      25,000     17,508     7,378      2,795.2 um2   by outline   by outline
+============== ========== ========== ========== ============= ============ ==================
 
-The first floorplan (section 8.1) rests on earlier netlists of 84,713 lane
-cells (12,492 um2 of cells) and 101,515 normalization cells (14,742 um2),
-which gave cores of 275.4 x 105.3 um and 71.3 x 304.0 um. Normalization came
-down to 85,021 cells when its products were split into 8-bit partial
-products, so its column narrows when the floorplan is next built. Both levels
-stay within their cell settings and below the 100,000 cells that sign-off
-fits in one level, as the Tilcara-SRE Design Review (finding R10) requires.
+The block totals 4 x 60,245 + 85,021 + 17,508 = 343,509 cells against the
+planned 282,000. The first floorplan (section 8.1) rests on earlier netlists
+at ``MERGE_W`` = 16 of 84,713 lane cells (12,492 um2 of cells) and 101,515
+normalization cells (14,742 um2), which gave cores of 275.4 x 105.3 um and
+71.3 x 304.0 um. Normalization came down to 85,021 cells when its products
+were split into 8-bit partial products, and the lane came down to 60,245
+cells at the merge width of 4, so both narrow when the floorplan of the top
+is next built. Every level stays within its cell setting and below the
+100,000 cells that sign-off fits in one level, as the Tilcara-SRE Design
+Review (finding R10) requires.
 
 Port budgets
 ------------
@@ -740,29 +760,46 @@ Vt mix and cell counts
 
 SLVT cells may make up at most 35% of the cells at every level, and LVT cells
 are unrestricted. Every flip-flop is LVT. The following table gives the
-figures of the latest synthesis, with the layout estimate of its worst
-slack, and of the first placement. Placement timing is at SS with ideal
-clocks, the 5% derates, 10% on the bank view and the setup uncertainty of
-22 ps.
+figures of the first placement of each level at ``MERGE_W`` = 4
+(``runs/2026-12-23-first-placement.rst``). Placement timing is at SS with
+ideal clocks, scan flip-flops and clock gates in place, the 5% derates, 10%
+on the bank view and the setup uncertainty of 22 ps.
 
-============== ============ ========= =========== =============== ======== ================= ===========
-Level          Synthesized  SLVT      Estimated   Placed          Placed   Placed WNS        Placed TNS
-               cells        share     slack       utilization     SLVT
-============== ============ ========= =========== =============== ======== ================= ===========
-Lane           84,329       7.8%      +10 ps      66% (60.7%      13.9%    -21.1 ps          -134 ps
-                                                  outside banks)
-Normalization  85,021       24.7%     +6 ps       78%             20.8%    +7.5 ps           0
-Top (own)      17,423       0.2%      +2 ps       10.6% outside   6.1%     -57.1 ps between  -5,746 ps
-                                                  the partitions           registers
-============== ============ ========= =========== =============== ======== ================= ===========
+============== ============ ================= ======== ========== ===========================
+Level          Synthesized  Placed            Placed   Placed     Worst path
+               cells        utilization       SLVT     WNS
+============== ============ ================= ======== ========== ===========================
+Lane           60,245       64%               5.3%     0          +37 ps, a bitonic stage
+Normalization  85,021       78%               20.8%    0          +7.5 ps
+Top (own)      17,508       10.7% outside     1.8%     0          +55.2 ps, drain tag into
+                            the partitions                        lane 3
+============== ============ ================= ======== ========== ===========================
 
-The worst placed paths of the lane run from ``cfg_drain_tag`` into the
-ingress under the 300 ps port budget (-21.1 ps) and through one
-compare-exchange stage of the network into its feedback register (-15.0 ps,
-35 paths). At the top a single copy of the drain tag serves all four lanes
-over 400 um (-57.1 ps), and the scan ports on the south edge miss their
-functional-mode budget of 300 ps by up to 270.3 ps across the die. These
-misses stand open until the clock tree and routing stages are run.
+The top meets timing after three changes. The scan ports have false paths in
+``func`` mode (section 7.4), each lane has its own copy of the drain tag, and
+the list counter is split into two halves, the high half stepping on a
+registered full flag of the low half. The earlier placement, with one copy of
+the drain tag for all four lanes, missed by 57.1 ps at the top.
+
+Clock tree of the lane
+----------------------
+
+The clock tree of the lane was built at ``MERGE_W`` = 16, before the change
+of width. It uses LVT buffers, with clock wires priced on M5 and a skew bound
+of 30 ps. The bank clock gates are sized so that the clock pins of the banks
+are level with the registers, where they were 200 ps behind. The following
+table gives the result.
+
+============================== ========== ==========
+Figure                         Before     After
+============================== ========== ==========
+Insertion delay                440 ps     300 ps
+Setup slack at SS                         +1.6 ps
+Hold slack at FF                          +5 ps
+============================== ========== ==========
+
+Routing of the lane is under way, and its figures are given when it is
+complete.
 
 ECO
 ===
@@ -810,34 +847,42 @@ the record of each run is kept in ``runs/``.
 +------------------------------+------------------------+----------------------------+------------------+
 | Target                       | Limit                  | Base                       | ECO              |
 +==============================+========================+============================+==================+
-| Core clock at SS             | 740.7 ps               | to be measured             | to be measured   |
+| Core clock at SS             | 740.7 ps               | WNS 0 at placement on      | to be measured   |
+|                              |                        | every level, ideal clocks. |                  |
+|                              |                        | Routed to be measured      |                  |
 +------------------------------+------------------------+----------------------------+------------------+
 | Hold at SS and FF            | slack of 0 ps or more  | to be measured             | to be measured   |
 +------------------------------+------------------------+----------------------------+------------------+
 | Receive and egress budgets   | 300 ps (ECO 390 and    | to be measured             | to be measured   |
 |                              | 370 ps)                |                            |                  |
 +------------------------------+------------------------+----------------------------+------------------+
-| Request interval on one lane | 64 cycles              | 58 cycles (simulator)      |                  |
-| at W = 16                    |                        |                            |                  |
+| Request interval on one lane | 256 cycles             | 113 cycles (simulator)     |                  |
+| at W = 4                     |                        |                            |                  |
 +------------------------------+------------------------+----------------------------+------------------+
-| Request interval of the      | 64 cycles              | to be measured             |                  |
-| block at W = 16              |                        |                            |                  |
+| Request interval of the      | 256 cycles             | 114 cycles (simulator)     |                  |
+| block at W = 4               |                        |                            |                  |
 +------------------------------+------------------------+----------------------------+------------------+
-| Request interval times width | at most 1024           | 568 (71 cycles) and 456    |                  |
-| at W = 8 and 4               |                        | (114 cycles), simulator    |                  |
+| Request interval times width | at most 1024           | 456 at 4 (114 cycles) and  |                  |
+|                              |                        | 928 at 16 (58 cycles),     |                  |
+|                              |                        | simulator. Width 8 is run  |                  |
+|                              |                        | by ``make sim-widths``     |                  |
 +------------------------------+------------------------+----------------------------+------------------+
 | Normalization latency L      | at most 20 cycles      | 17 cycles for every list   |                  |
-|                              |                        | at W = 8 and 4             |                  |
+|                              |                        | at its ports, 18 at the    |                  |
+|                              |                        | egress pins                |                  |
 +------------------------------+------------------------+----------------------------+------------------+
 | IR drop, top and each        | 2.0% and 1.0%          | to be measured             | to be measured   |
 | partition                    |                        |                            |                  |
 +------------------------------+------------------------+----------------------------+------------------+
-| SLVT share                   | at most 35%            | 7.8% lane, 24.7%           |                  |
-|                              |                        | normalization, 0.2% top at |                  |
-|                              |                        | synthesis                  |                  |
+| SLVT share                   | at most 35%            | 5.3% lane, 20.8%           |                  |
+|                              |                        | normalization, 1.8% top at |                  |
+|                              |                        | placement                  |                  |
 +------------------------------+------------------------+----------------------------+------------------+
-| Synthesized cells per level  | near 100,000 or fewer  | 84,329 lane, 85,021        |                  |
-|                              |                        | normalization, 17,423 top  |                  |
+| Synthesized cells per level  | near 100,000 or fewer  | 60,245 lane, 85,021        |                  |
+|                              |                        | normalization, 17,508 top  |                  |
++------------------------------+------------------------+----------------------------+------------------+
+| Cells of the lane            | nearest 48,000 within  | 60,245 at W = 4            |                  |
+|                              | W = 4 to 16            |                            |                  |
 +------------------------------+------------------------+----------------------------+------------------+
 | Channels between partitions  | at most 10 um          | 10 um in the first         |                  |
 |                              |                        | floorplan                  |                  |
