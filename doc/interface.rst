@@ -148,7 +148,9 @@ of another. Lists leave the egress in tag order, one list per request.
 
 The ingress checks the tag and the peer number of every header against the
 expected values. A mismatch sets the header error, and the shard is processed
-as if its header held the expected tag and peer.
+as if its header held the expected tag and peer. A lane without a peer takes
+its expected tag from the tags it passes on down the chain, so a port that
+gains a peer when ``P`` grows is expected to start at the current tag.
 
 Keys
 ====
@@ -691,7 +693,7 @@ Port                  Direction Width  Description
 ``scan_in``           in        8      Scan chain inputs
 ``scan_out``          out       8      Scan chain outputs
 ``cfg_lane``          in        2      Lane number, tied per instance
-``cfg_enable``        in        1      ``CTRL.enable``
+``cfg_enable``        in        1      ``CTRL.enable``, held at 0 for a lane without a peer
 ``cfg_drain_tag``     in        8      First tag not to admit while ``cfg_enable`` is 0
 ``cfg_peers``         in        5      Peer count ``P``, 1 to 16
 ``cfg_base``          in        72     Bases of peers lane, lane + 4, lane + 8, lane + 12,
@@ -719,7 +721,10 @@ Port                  Direction Width  Description
 A lane admits a new request only when ``cfg_enable`` is 1 or
 ``sts_next_tag`` differs from ``cfg_drain_tag``, only when slots for the whole
 request and its upstream list are free, and, if the request has shards, only
-with a statistics credit.
+with a statistics credit. The top gives ``cfg_enable`` only to the lanes with
+a peer, and a lane without a peer admits up to ``cfg_drain_tag``
+(section 6.3). Each lane has its own copy of ``cfg_drain_tag``, and all four
+copies are loaded on the same edge.
 
 Normalization
 -------------
