@@ -15,6 +15,11 @@ merge lane (``sre_lane``) and one of normalization (``sre_norm``). Its ports,
 formats and registers are given in the Tilcara-SRE Interface Specification
 and its design in the Tilcara-SRE Specification.
 
+The merge width is 4, so the block accepts one request of 16 peers every
+256 cycles at most, and the sustained workload measures 114 cycles. The first
+egress beat of a list reaches the pins 18 cycles after its first chain beat
+reaches normalization, unless earlier beats are still held at the egress. The first synthesis gives 343,509 cells.
+
 Two revisions ship, because the chip floorplan revision that the ECO answers
 has not yet been decided. The base revision places the egress port on the
 middle third of the east edge. The ECO revision places it on the southern
@@ -64,9 +69,12 @@ Pins
 Every top-level port is registered next to its pin. Pins on the west and east
 edges alternate between M4 and M6, and pins on the north and south edges
 between M5 and M3. The following table gives the positions, as shares of
-each edge's length measured from its south or west end. The first floorplan
-gives a die of 390.4 um wide and 466.9 um tall, which is recomputed with
-every synthesis that moves a level's area.
+each edge's length measured from its south or west end. The top is placed in
+the die of its first floorplan, 390.4 um wide and 466.9 um tall. The die
+follows the lane and is recomputed at the next floorplan of the top, because
+the lane at the merge width of 4 has a core of 215.73 x 105.30 um, about
+60 um narrower than the lane of that floorplan. The pin stretches are shares
+of the edges and stay the same.
 
 ============================ ======= ======= ============================================
 Interface                    Pins    Edge    Position
@@ -106,7 +114,8 @@ timed as single-cycle synchronous paths. Both clocks must also run during
 either reset, because every reset inside the block is applied synchronously.
 The block's clock tree balances
 both clocks to one insertion delay, which is to be measured and is given in
-the Liberty view. The uncertainty assumed is 22 ps for setup and 8 ps for
+the Liberty view. The clock tree of the lane, built at a merge width of 16
+before the change to 4, has an insertion delay of 300 ps. The uncertainty assumed is 22 ps for setup and 8 ps for
 hold. The AXI4-Lite budgets are timed against ``axi_clk``.
 
 Resets
