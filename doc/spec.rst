@@ -23,8 +23,8 @@ endpoint.
 The block is built in ASAP7 with a core clock of 740.7 ps (1.35 GHz at the
 SS corner, 0.63 V, 100 C). It was planned at about 280,000 cells, and the
 first synthesis gives 343,509 with the lane placed four times (section 9.1).
-It holds 64 SRAM macros. The merge width is 4 (section 1.3), so the
-sustained rate is one request of 16 peers every 256 cycles at most.
+It holds 64 SRAM macros. The merge width is 4 (section 1.3), so a request
+of 16 peers may take up to 256 cycles, and the sustained workload takes 114.
 
 The peers arrive over four receive ports, each a 512-bit credit-based
 stream. Peer ``p`` always uses port ``p mod 4``, and port ``k`` feeds merge
