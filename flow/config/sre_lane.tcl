@@ -84,6 +84,12 @@ set cts_max_skew       30
 set cts_wire_layer     M5
 set cts_buffers        {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set hold_margin        6
-set route_adjustments  {M1 0.0 M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2}
-set fill_masters       {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+set route_adjustments  {M1 0.5 M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.1}
+# Fill of each threshold voltage, as rows carry the implants of their cells
+set fill_masters       {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_masters ${cell}_ASAP7_75t_$vt
+  }
+}
 set route_wns_share    0.05
