@@ -137,7 +137,7 @@ signoff-quick-%:
 # Each stage reads the previous stage's database and writes its own.
 # A stage reruns when the hash of its inputs changes: its script, the
 # level's settings and constraints, and the hash of the stage before.
-LAYOUT_STAGES   := floorplan pdn scan place cts route
+LAYOUT_STAGES   := floorplan pdn scan place cts route finish
 PARTITIONS      := sre_lane sre_norm
 VIEW_CORNERS    := SS TT FF
 LAYOUT_COMMON   := flow/setup.tcl $(wildcard tools/laypnr_hooks.tcl)
@@ -148,6 +148,7 @@ previous_scan      := pdn
 previous_place     := scan
 previous_cts       := place
 previous_route     := cts
+previous_finish    := route
 
 # The top starts from the abstracts of the placed partitions
 views_sre_top := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/layout/abstract.inputs)
