@@ -115,20 +115,20 @@ $(BUILD)/%/equiv/passed: $(BUILD)/%/equiv/inputs.sha256
 # SLVT share of the last design against the specification's 35%
 vt-mix: $(addprefix vt-mix-,$(LEVELS))
 
-vt-mix-%: $$(call last_design,$$*)
-	tclsh scripts/vt_mix.tcl $<
+vt-mix-%: $(BUILD)/%/layout/place.odb
+	tclsh scripts/vt_mix.tcl $(BUILD)/$*/layout/place.def
 
 # Constraints and taps of each level before routing
 early: $(addprefix early-,$(LEVELS))
 
-early-%: $$(call last_design,$$*)
-	$(SIGNOFF) run signoff/$*.toml --early $<
+early-%: $(BUILD)/%/layout/place.odb
+	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/layout/place.def --out $(BUILD)/signoff/$*.early
 
 # Lock, design description and testbench of each level
 signoff-quick: $(addprefix signoff-quick-,$(LEVELS))
 
 signoff-quick-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,goals --out $(BUILD)/signoff/$*.quick
 
 # ==================================================================
 # Layout
