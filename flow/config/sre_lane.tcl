@@ -9,7 +9,7 @@ set block_views {}
 # ------------------------------------------------------------------
 
 set core_utilization   0.56
-set core_height        105.3
+set core_height        94.5
 set core_margin        0.54
 set site_name          asap7sc7p5t
 
