@@ -28,6 +28,16 @@ table.
 +-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
 | merge-width-4                 | ec97af5 | lane  | placement, W 4  | +37.0   | 0      |        |          |     | 14,575     | 67,922  |
 +-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| lane-global-route             | b268584 | lane  | global route    | -25.3   |        | +16.3  | 200 edg. |     | 15,125     |         |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| lane-global-route             | 922a207 | lane  | global route    |         |        |        | 4,720 e. |     |            |         |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| final-placement               | 922a207 | lane  | placement, W 4  | +37.3   | 0      |        |          |     | 14,612     | 68,530  |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| final-placement               | 922a207 | norm  | placement       | +17.5   | 0      |        |          |     | 15,466     | 90,716  |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| final-placement               | 922a207 | top   | placement       | +57.2   | 0      |        |          |     |            | 25,320  |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
 
 Notes on the columns: WNS is the worst path's slack (a positive figure
 means every endpoint meets, and the placer reports WNS 0). Hold at

@@ -13,8 +13,9 @@ times), `sre_norm` and the top `sre_top`.
 ![Top level after placement](doc/images/sre_top.png)
 
 The design is **not signed off**. Every level is synthesized and placed at
-full size on its designed floorplan, the clock tree and routing are under way
-on the lane, and no whole sign-off run has been made yet.
+full size on its designed floorplan. The lane has been taken through its clock
+tree, but its global routing overflows, so no level is routed, and no whole
+sign-off run has been made yet.
 
 ## Targets and results
 
@@ -26,10 +27,12 @@ commit and run that gave each figure (records in `runs/`).
 | Merge width | 4 to 16 | 4 (nearest the planned 48,000 cells a lane) | ec97af5, merge-width-4 |
 | Request interval x width | at most 1024 | 114 x 4 = 456 | e1de84e, top bench workload |
 | Normalization latency | at most 20 cycles | 17 cycles in every run | 5640e87, norm bench |
-| Cells per level (sign-off fit) | near 100,000 at most | lane 60,245, norm 85,021, top 17,508 | ec97af5, 14e581a, ad26464, first-synthesis |
-| Placed WNS at SS (trial target) | no worse than -37 ps | lane +37.0, norm +7.5, top +55.2 ps | ec97af5, aee98b7, ad26464, first-placement |
-| SLVT share | at most 35% of cells | lane 5.3%, norm 20.8%, top 6.1% | same placements |
-| Starting utilization | lane 56%, norm 68% | 56%, 68% (placed 64%, 78%) | same placements |
+| Cells per level (sign-off fit) | near 100,000 at most | lane 60,245, norm 86,072, top 17,508 | 922a207, final-placement |
+| Placed WNS at SS (trial target) | no worse than -37 ps | 0 at every level (worst paths lane +37.3, norm +17.5, top +57.2 ps) | 922a207, final-placement |
+| SLVT share | at most 35% of cells | lane 5.6%, norm 12.8%, top 1.2% | 922a207, final-placement |
+| Starting utilization | lane 56%, norm 68% | 56%, 68% (placed 64%, 78%) | 922a207, final-placement |
+| Outline | about 1.2 tall to 1 wide | 348.1 x 423.6 um, 1.22 to 1 | 922a207, final-placement |
+| Lane global route | no overflow | 4,720 edges overflow (200 on the taller lane) | 922a207, lane-global-route |
 | Core clock and hold at SS and FF, routed | 740.7 ps, no negative slack | not yet measured | |
 | Port budgets (rx 300 ps, eg 300 ps, AXI 590 ps) | constraints held | early check passes at every level | a162b0d, early runs |
 | Static IR drop | 3% (top 2.0%, partitions 1.0%) | top 1.8% by line estimate only | first-placement |
@@ -46,12 +49,12 @@ and scan shift constraints (the early constraint check passes at every
 level), and the floorplan, power grid, scan stitching and placement of every
 level.
 
-Open: the clock tree and routing of every level, the partition views from
+Open: a lane floorplan that routes (the bank read data crowds the band east of
+the bank rows), the clock tree and routing of every level, the partition views from
 routed layouts, a whole sign-off run at each level (its expected misses are
 in `signoff/pending`), coverage, the mutant runs of the lane and the top,
 flat timing across the hierarchy, the scan shift simulation, measured IR
-drop, and the ECO revision. The top has not yet been placed with the views
-of the lane at merge width 4.
+drop, and the ECO revision.
 
 ## Building and testing
 
