@@ -70,7 +70,13 @@ set_port_budget $core 300 {eg_*}
 set_port_budget $bus 590 {s_axi_*}
 
 # Scan ports, idle in this mode
-set_port_budget $core 300 {scan_in* scan_out*}
+# Chain 0 holds the bus clock's flops, the other chains the core clock's
+set_port_budget $bus  300 {scan_in[0] scan_out[0]}
+set core_chains {}
+for {set chain 1} {$chain < 48} {incr chain} {
+    lappend core_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set_port_budget $core 300 $core_chains
 
 # ==================================================================
 # Scan

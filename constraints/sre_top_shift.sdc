@@ -66,7 +66,13 @@ set_port_budget $core 2000 {rx* eg_*}
 set_port_budget $bus  2000 {s_axi_*}
 
 # Scan chains
-set_port_budget $core 2000 {scan_in* scan_out*}
+# Chain 0 holds the bus clock's flops, the other chains the core clock's
+set_port_budget $bus  2000 {scan_in[0] scan_out[0]}
+set core_chains {}
+for {set chain 1} {$chain < 48} {incr chain} {
+    lappend core_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set_port_budget $core 2000 $core_chains
 
 # ==================================================================
 # Resets
