@@ -25,7 +25,7 @@ commit and run that gave each figure (records in `runs/`).
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
 | Merge width | 4 to 16 | 4 (nearest the planned 48,000 cells a lane) | ec97af5, merge-width-4 |
-| Request interval x width | at most 1024 | 114 x 4 = 456 (58 x 16 = 928 and 71 x 8 = 568 in the width runs) | e1de84e, top bench workload; 8a00251, make sim-widths |
+| Request interval x width | at most 1024 | 114 x 4 = 456 (58 x 16 = 928 and 71 x 8 = 568 in the width runs) | e1de84e, top bench workload; 77250aa, make sim-widths |
 | Normalization latency | at most 20 cycles | 17 cycles in every run | 5640e87, norm bench |
 | Cells per level (sign-off fit) | near 100,000 at most | lane 60,245, norm 86,072, top 17,508 | 922a207, final-placement |
 | Placed WNS at SS (trial target) | no worse than -37 ps | 0 at every level (worst paths lane +37.3, norm +17.5, top +57.2 ps) | 922a207, final-placement |
