@@ -42,7 +42,8 @@ endef
 # ==================================================================
 
 # $(call layout_stage,SCRIPT,LOG)
-layout_stage = LAYOUT_HOOKS=$(TOOLS)/laypnr_hooks.tcl laypnr -exit $(1) > $(2) 2>&1
+layout_hooks = $(TOOLS)/laypnr_hooks.tcl
+layout_stage = LAYOUT_HOOKS=$(layout_hooks) laypnr -exit $(1) > $(2) 2>&1
 
 # ==================================================================
 # Simulation
