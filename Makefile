@@ -140,7 +140,7 @@ signoff-quick-%:
 LAYOUT_STAGES   := floorplan pdn scan place cts route finish
 PARTITIONS      := sre_lane sre_norm
 VIEW_CORNERS    := SS TT FF
-LAYOUT_COMMON   := flow/setup.tcl $(wildcard tools/laypnr_hooks.tcl)
+LAYOUT_COMMON   := flow/setup.tcl $(layout_hooks)
 
 previous_floorplan := synth
 previous_pdn       := floorplan
