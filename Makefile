@@ -228,7 +228,7 @@ picture-%: $(BUILD)/%/layout/place.odb
 
 # Reference model tests
 model-test:
-	python3 -m unittest discover -s model/tests -t model
+	python3 -m unittest discover model/tests
 
 # Whole-block simulation at merge widths 8 and 4
 sim-widths:
