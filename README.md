@@ -34,7 +34,7 @@ commit and run that gave each figure (records in `runs/`).
 | Outline | about 1.2 tall to 1 wide | 348.1 x 423.6 um, 1.22 to 1 | 922a207, final-placement |
 | Lane global route | no overflow | 4,720 edges overflow (200 on the taller lane) | 922a207, lane-global-route |
 | Core clock and hold at SS and FF, routed | 740.7 ps, no negative slack | not yet measured | |
-| Port budgets (rx 300 ps, eg 300 ps, AXI 590 ps) | constraints held | early check passes at every level | a162b0d, early runs |
+| Port budgets (rx 300 ps, eg 300 ps, AXI 590 ps) | constraints held | early constraint check passes on the placed design of every level, both modes | 0ee43d3, early runs on final-placement |
 | Static IR drop | 3% (top 2.0%, partitions 1.0%) | top 1.8% by line estimate only | first-placement |
 | DRC and LVS | no error beyond a stock block's | not yet run | |
 | ECO (390 ps in, 370 ps out, egress south) | 3% changes a level | not started | |
