@@ -10,10 +10,13 @@ SIGNOFF   ?= signoff
 
 include tools/tools.mk
 
+# Checks of the project's own, each in its own include
+include $(sort $(wildcard mk/*.mk))
+
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
-.PHONY: all synth equiv early vt-mix ci signoff-quick versions model-test sim-widths FORCE
+.PHONY: all synth equiv early vt-mix ci signoff-quick versions model-test sim-widths views signoff FORCE
 
 all: synth
 
@@ -28,7 +31,7 @@ update_if_changed = if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new 
 
 # The last netlist and the last design of a level
 last_netlist = $(firstword $(wildcard $(BUILD)/$(1)/layout/final.v) $(BUILD)/$(1)/synth/synth.v)
-last_design  = $(firstword $(wildcard $(BUILD)/$(1)/layout/place.def) $(BUILD)/$(1)/synth/synth.v)
+last_design  = $(firstword $(wildcard $(BUILD)/$(1)/layout/final.def $(BUILD)/$(1)/layout/place.def) $(BUILD)/$(1)/synth/synth.v)
 
 # ==================================================================
 # Kit
@@ -128,7 +131,7 @@ early-%: $(BUILD)/%/layout/place.odb
 signoff-quick: $(addprefix signoff-quick-,$(LEVELS))
 
 signoff-quick-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,goals --out $(BUILD)/signoff/$*.quick
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants,goals --out $(BUILD)/signoff/$*.quick
 
 # ==================================================================
 # Layout
@@ -137,7 +140,7 @@ signoff-quick-%:
 # Each stage reads the previous stage's database and writes its own.
 # A stage reruns when the hash of its inputs changes: its script, the
 # level's settings and constraints, and the hash of the stage before.
-LAYOUT_STAGES   := floorplan pdn scan place cts route finish
+LAYOUT_STAGES   := floorplan pdn scan place cts route repair final
 PARTITIONS      := sre_lane sre_norm
 VIEW_CORNERS    := SS TT FF
 LAYOUT_COMMON   := flow/setup.tcl $(layout_hooks)
@@ -148,7 +151,13 @@ previous_scan      := pdn
 previous_place     := scan
 previous_cts       := place
 previous_route     := cts
-previous_finish    := route
+previous_repair    := route
+previous_final     := repair
+
+# Scripts that a stage sources beside its own
+sources_repair     := flow/detailed_route.tcl
+sources_route      := flow/detailed_route.tcl
+sources_cts        := flow/clock_balance.tcl
 
 # The top starts from the abstracts of the placed partitions
 views_sre_top := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/layout/abstract.inputs)
@@ -157,7 +166,7 @@ stage_hash = $(BUILD)/$(1)/$(if $(filter synth,$(2)),synth/inputs.sha256,layout/
 stage_odb  = $(BUILD)/$(1)/$(if $(filter synth,$(2)),synth/synth.v,layout/$(2).odb)
 
 define stage_rule
-$(BUILD)/$(1)/layout/$(2).inputs: $(call stage_odb,$(1),$(previous_$(2))) $(call stage_hash,$(1),$(previous_$(2))) flow/$(2).tcl flow/config/$(1).tcl constraints/$(1)_func.sdc $(LAYOUT_COMMON) $(if $(filter floorplan,$(2)),$(views_$(1))) FORCE
+$(BUILD)/$(1)/layout/$(2).inputs: $(call stage_odb,$(1),$(previous_$(2))) $(call stage_hash,$(1),$(previous_$(2))) flow/$(2).tcl $(sources_$(2)) flow/config/$(1).tcl constraints/$(1)_func.sdc $(LAYOUT_COMMON) $(if $(filter floorplan,$(2)),$(views_$(1))) FORCE
 	mkdir -p $$(@D)
 	sha256sum $$(filter-out %.odb %.v FORCE,$$^) > $$@.new
 	@$$(call update_if_changed,$$@)
@@ -174,9 +183,11 @@ $(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_r
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(stage): $(addprefix $(stage)-,$(LEVELS))))
 
-# Partition views, one corner a session
+# Partition views from the routed and extracted partition, one corner
+# a session, since with several corners loaded the fast view takes
+# the slow corner's clock-to-output
 define abstract_rule
-$(BUILD)/$(1)/layout/abstract.inputs: $(BUILD)/$(1)/layout/place.odb $(BUILD)/$(1)/layout/place.inputs flow/abstract.tcl $(LAYOUT_COMMON) FORCE
+$(BUILD)/$(1)/layout/abstract.inputs: $(BUILD)/$(1)/layout/final.odb $(BUILD)/$(1)/layout/final.inputs flow/abstract.tcl flow/abstract_cuts.py constraints/$(1)_func.sdc $(LAYOUT_COMMON) FORCE
 	mkdir -p $$(@D)
 	sha256sum $$(filter-out %.odb FORCE,$$^) > $$@.new
 	@$$(call update_if_changed,$$@)
@@ -195,8 +206,31 @@ $(BUILD)/sre_top/layout/floorplan.inputs: $(foreach p,$(PARTITIONS),$(BUILD)/$(p
 
 abstract: $(addprefix abstract-,$(PARTITIONS))
 
-# Placed design of every level, as far as CI takes the flow
+# GDS of each level: the kit's cell layouts, the partitions' own GDS
+# at the top, and the banks as empty cells, since the kit has no
+# layout of them
+GDS_TECH   := $(PLATFORM)/KLayout/asap7.lyt
+GDS_LEFS   := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(PLATFORM)/lef/fakeregfile_64x64.lef
+GDS_CELLS  := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds_parts_sre_top := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/layout/final.gds)
+gds_lefs_sre_top  := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/layout/$(p).lef)
+
+$(BUILD)/%/layout/final.gds: $(BUILD)/%/layout/final.odb flow/gds.py $$(gds_parts_$$*) $$(gds_lefs_$$*)
+	GDS_DEF=$(BUILD)/$*/layout/final.def GDS_OUT=$@ GDS_TECH=$(GDS_TECH) \
+	    GDS_LEFS="$(GDS_LEFS) $(gds_lefs_$*)" GDS_CELLS="$(GDS_CELLS) $(gds_parts_$*)" \
+	    GDS_EMPTY=fakeregfile_64x64 klayout -zz -r flow/gds.py > $(BUILD)/$*/layout/gds.log 2>&1 \
+	    || { tail -5 $(BUILD)/$*/layout/gds.log; rm -f $@; exit 1; }
+
+gds-%: $(BUILD)/%/layout/final.gds ;
+gds: $(addprefix gds-,$(LEVELS))
+
+# Placed design of every level
 placed: $(addprefix place-,$(LEVELS))
+
+# Routed and extracted design of every level, as far as CI takes the flow
+routed: $(addprefix final-,$(LEVELS))
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
@@ -214,13 +248,16 @@ power-sources: $(BUILD)/sre_top/layout/pdn.odb
 pictures: $(addprefix picture-,$(LEVELS))
 
 picture_lefs_sre_top := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/layout/$(p).lef)
+# A partition's lowest layers, its M6 and the vias fill its picture at this scale
+picture_hide_sre_lane := M1 V1 M2 V2 V3 V4 V5 M6
+picture_hide_sre_norm := M1 V1 M2 V2 V3 V4 V5 M6
 
 picture-%: $(BUILD)/%/layout/place.odb
-	PICTURE_DEF=$(BUILD)/$*/layout/place.def PICTURE_PNG=$(BUILD)/$*/layout/$*.png \
-	    PICTURE_LEFS="$(picture_lefs_$*)" PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(call last_design,$*) PICTURE_PNG=$(BUILD)/$*/layout/$*.png \
+	    PICTURE_LEFS="$(picture_lefs_$*)" PICTURE_HIDE="$(picture_hide_$*)" PICTURE_WIDTH=720 QT_QPA_PLATFORM=offscreen \
 	    klayout -zz -r flow/picture.py
 
-.PHONY: placed check-floorplan power-sources pictures abstract $(LAYOUT_STAGES)
+.PHONY: placed routed check-floorplan power-sources pictures abstract gds $(LAYOUT_STAGES)
 
 # ==================================================================
 # Integration
@@ -230,12 +267,38 @@ picture-%: $(BUILD)/%/layout/place.odb
 model-test:
 	python3 -m unittest discover model/tests
 
-# Whole-block simulation at merge widths 8 and 4
+# Whole-block simulation at merge widths 16 and 8
 sim-widths:
-	scripts/sim_widths.sh
+	SIM_WIDTHS_COMMAND='$(SIM_WIDTHS_COMMAND)' scripts/sim_widths.sh
 
-# The test command of the README, also run by CI
-ci: model-test synth equiv vt-mix signoff-quick placed check-floorplan early
+# The test command of the README, also run by CI. Equivalence and the
+# flow gate run in a second make once the flow has written each level's
+# final netlist and reports, which the first could not yet see.
+ci: model-test synth vt-mix signoff-quick routed check-floorplan early
+	$(MAKE) --no-print-directory equiv flow-gate
+
+# ==================================================================
+# Hand-off and sign-off
+# ==================================================================
+
+# GDS, netlist, SPEF and SDC of every level, and the LEF and the
+# Liberty of each corner of the partitions
+views: gds abstract
+
+# Every level rebuilt to GDS, a whole sign-off run of each, one at a
+# time, then the project's own checks; each part runs whatever an
+# earlier one gave, and the target fails if any failed
+OWN_CHECKS := flat-timing scan-shift reset-x utilization vt-mix eco-port-slack ir-total
+
+signoff: views
+	@status=0; \
+	for level in $(LEVELS); do \
+	    $(SIGNOFF) run signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 
 versions:
 	@$(tool_versions)

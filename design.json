@@ -78,7 +78,8 @@
       "+test=reset_mid +seed=8",
       "+test=reset_min +seed=9 +verilator+rand+reset+2",
       "+test=reset_axi +seed=10",
-      "+test=short +seed=11"
+      "+test=short +seed=11",
+      "+test=bands +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -48,8 +48,8 @@
       "+test=chain +seed=7",
       "+test=stats +seed=8",
       "+test=drain +seed=9",
-      "+test=random +seed=10",
-      "+test=random +seed=11"
+      "+test=random +seed=11 +phases=12",
+      "+test=directed +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -36,7 +36,8 @@
       "tests/cases/norm_peers.txt",
       "tests/cases/norm_special.txt",
       "tests/cases/norm_nan.txt",
-      "tests/cases/norm_top_p.txt"
+      "tests/cases/norm_top_p.txt",
+      "tests/cases/norm_tiny.txt"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -50,7 +51,8 @@
       "+test=special +seed=7",
       "+test=nan_keys +seed=8",
       "+test=top_p +seed=9",
-      "+test=reset +seed=10"
+      "+test=reset +seed=10",
+      "+test=tiny +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,14 +1,32 @@
 # ------------------------------------------------------------------
-# abstract.tcl     Block views of a placed partition
+# abstract.tcl     Block views of a partition
 # ------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
 
-set abstract_stage [setting ABSTRACT_STAGE place]
+# Views are timed without input drivers, since a view would count
+# the driver into every arc.
+set ::sdc_timing_views 1
+set abstract_stage [setting ABSTRACT_STAGE final]
+if {$abstract_stage eq "final"} {
+  set ::clock_tree_built 1
+}
 load_stage $abstract_stage
-estimate_parasitics -placement
+if {$abstract_stage eq "final"} {
+  read_spef $layout_dir/final.spef
+} else {
+  estimate_parasitics -placement
+}
 
-write_abstract_lef $layout_dir/$design.lef
+# Obstructions are the routed shapes as they are. The growth factor
+# counts in pitches of each layer, so one pitch merged the lane's
+# shapes beside its chain pins into obstructions five tracks wide, and
+# the top's wires on 36 chain pins broke the wide-metal spacing against
+# them; the default merged the west edge's M6 shapes, 12 nm from each
+# pin.
+write_abstract_lef -bloat_factor 0 $layout_dir/$design.lef
+exec python3 $flow_dir/abstract_cuts.py $layout_dir/final.def \
+  $platform/lef/asap7_tech_1x_201209.lef $layout_dir/$design.lef 0.3 M1,M2 >@ stdout
 write_timing_model -library_name ${design}_$corner $layout_dir/${design}_$corner.lib
 
 run_hook abstract

@@ -4,15 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 
-define_corners {*}$timing_corners
-foreach lef $lef_files {
-  read_lef $lef
-}
-foreach timing_corner $timing_corners {
-  foreach lib [liberty_files $timing_corner] {
-    read_liberty -corner $timing_corner $lib
-  }
-}
+read_corner_libraries
 read_db $layout_dir/place.odb
 setup_timing
 set_routing_layers -signal $signal_layers
@@ -49,14 +41,25 @@ puts "bank clock gates sized up: $bank_gates"
 
 set_wire_rc -clock -layer $cts_wire_layer
 clock_tree_synthesis -max_skew $cts_max_skew -apply_ndr none -buf_list $cts_buffers
+join_fences
+detailed_placement
+repair_clock_tree
 
 # ------------------------------------------------------------------
 # Constraints behind the tree
 # ------------------------------------------------------------------
 
+# Port delays count from the mean clock arrival, taken when the
+# constraints are read, so they are read on the tree's estimated wires,
+# and again once the trees are balanced.
 set ::clock_tree_built 1
-read_sdc $sdc_file
 estimate_parasitics -placement
+read_sdc $sdc_file
+
+if {[info exists balanced_clocks]} {
+  source $flow_dir/clock_balance.tcl
+  read_sdc $sdc_file
+}
 
 puts "tree before repair:"
 report_clock_skew
@@ -72,13 +75,14 @@ run_hook cts
 # ------------------------------------------------------------------
 
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 run_hook cts_repair
 
 # ------------------------------------------------------------------
 # Legalization
 # ------------------------------------------------------------------
 
+join_fences
 detailed_placement
 optimize_mirroring
 check_placement -verbose

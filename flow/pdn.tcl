@@ -58,11 +58,37 @@ if {[info exists bank_masters]} {
 
 if {[info exists lane_instances]} {
   define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {sre_lane sre_norm} \
-    -halo {0.5 0.5 0.5 0.5}
+    -halo $partition_grid_halo
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 }
 
+# The top's M5 and M6 straps stop at each partition's halo. pdngen
+# cuts them at obstructions, not at the instance, so with the
+# partitions' exact obstructions they ran up to 1.2 um into
+# normalization's gaps, and their vias to M7 broke cut spacing there;
+# obstructions over each partition and its halo stand in while the
+# grid is built.
+set grid_keepouts {}
+if {[info exists lane_instances]} {
+  set tech [ord::get_db_tech]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $partition_grid_halo halo_w halo_s halo_e halo_n
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni {sre_lane sre_norm}} continue
+    set box [$inst getBBox]
+    foreach layer {M5 M6} {
+      lappend grid_keepouts [odb::dbObstruction_create [ord::get_db_block] [$tech findLayer $layer] \
+        [expr {[$box xMin] - round($halo_w * $dbu)}] [expr {[$box yMin] - round($halo_s * $dbu)}] \
+        [expr {[$box xMax] + round($halo_e * $dbu)}] [expr {[$box yMax] + round($halo_n * $dbu)}]]
+    }
+  }
+}
+
 pdngen
+
+foreach obstruction $grid_keepouts {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # ------------------------------------------------------------------
 # Power sources

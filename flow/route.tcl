@@ -4,15 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 
-define_corners {*}$timing_corners
-foreach lef $lef_files {
-  read_lef $lef
-}
-foreach timing_corner $timing_corners {
-  foreach lib [liberty_files $timing_corner] {
-    read_liberty -corner $timing_corner $lib
-  }
-}
+read_corner_libraries
 read_db $layout_dir/cts.odb
 set ::clock_tree_built 1
 setup_timing
@@ -46,7 +38,10 @@ if {[file exists $congestion_report]} {
 }
 puts "global routing: $overflow gcell edges over capacity"
 
+# Port delays count from the mean clock arrival, so the constraints
+# are read again on the routed clock wires.
 estimate_parasitics -global_routing
+read_sdc $sdc_file
 puts "global routes before repair:"
 foreach timing_corner $timing_corners {
   report_checks -path_delay min_max -corner $timing_corner -format slack_only
@@ -59,7 +54,8 @@ foreach timing_corner $timing_corners {
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
+join_fences
 detailed_placement
 global_route -end_incremental
 
@@ -76,8 +72,11 @@ save_stage groute
 # Timing gate
 # ------------------------------------------------------------------
 
-if {$overflow > 0} {
-  puts "global routing overflows on $overflow gcell edges (see $congestion_report): detailed routing not started"
+# The overflow counts against the adjusted capacity, which keeps part
+# of every layer back for the detailed router; a level may start with
+# a few edges over it by one track, where real tracks are free.
+if {$overflow > $route_overflow_edges} {
+  puts "global routing overflows on $overflow gcell edges, over the $route_overflow_edges allowed (see $congestion_report): detailed routing not started"
   exit 1
 }
 set period [get_property [get_clocks clk] period]
@@ -89,12 +88,22 @@ if {$setup_slack < -$route_wns_share * $period} {
 }
 
 # ------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------
+
+# Fill and decap go in before the router, which then keeps its wires
+# clear of their metal. Rows carry the implant of their cells, so each
+# threshold voltage has its own fill.
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------
 # Detailed routing
 # ------------------------------------------------------------------
 
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $layout_dir/route_drc.rpt -verbose 1
+source $flow_dir/detailed_route.tcl
+route_in_detail $layout_dir/route_drc.rpt
 run_hook detailed_route
 
 save_stage route

@@ -263,48 +263,66 @@ puts "scan: $chain chains stitched"
 
 # scan_en is held by case analysis in the functional mode, where the
 # repair steps leave it alone, so its tree is built here by location.
+# Leaf buffers drive the flops; the levels above drive buffers spread
+# over the whole level, so they take a stronger buffer and a smaller
+# fanout. Groups come from halving the sinks across their longer side,
+# since the serpentine's bands strung a top leaf over 272 um of the
+# die's separate fences (0.5 ns of slew at its flops).
+proc sink_point {iterm} {
+  set box [expr {[[[$iterm getInst] getMaster] isBlock] ? [$iterm getBBox] : [[$iterm getInst] getBBox]}]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc split_sinks {points fanout} {
+  set count [llength $points]
+  if {$count <= $fanout} {
+    return [list $points]
+  }
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $points]
+  set groups [expr {int(ceil(double($count) / $fanout))}]
+  set low [expr {round(double($count) * ($groups / 2) / $groups)}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$low - 1}]] $fanout] \
+                 [split_sinks [lrange $sorted $low end] $fanout]]
+}
+
+proc tree_buffer {name master x y sinks} {
+  global block
+  set buffer [odb::dbInst_create $block [find_master $master] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${name}_net"]
+  lappend ::tree_nets $net
+  lappend ::tree_buffers $buffer
+  [$buffer findITerm Y] connect $net
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return [$buffer findITerm A]
+}
+
 proc build_tree {source_net sinks level} {
-  global block scan_buffer max_fanout
-  if {[llength $sinks] <= $max_fanout} {
+  global scan_buffer max_fanout scan_trunk_buffer scan_trunk_fanout
+  set fanout [expr {$level == 0 ? $max_fanout : $scan_trunk_fanout}]
+  set master [expr {$level == 0 ? $scan_buffer : $scan_trunk_buffer}]
+  if {[llength $sinks] <= $fanout} {
     foreach iterm $sinks {
       $iterm connect $source_net
     }
     return
   }
-  set by_inst [dict create]
-  set insts {}
-  foreach iterm $sinks {
-    set inst [$iterm getInst]
-    dict set by_inst $inst $iterm
-    lappend insts $inst
-  }
-  set groups [expr {int(ceil(double([llength $sinks]) / $max_fanout))}]
-  set ordered [serpentine $insts [expr {max(1, int(sqrt($groups)))}]]
-  set count [llength $ordered]
+  set points [lmap iterm $sinks { list $iterm {*}[sink_point $iterm] }]
   set buffer_inputs {}
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $ordered [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
-    set sum_x 0
-    set sum_y 0
-    foreach inst $members {
-      lassign [$inst getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set name "scan_en_l${level}_$group"
-    set buffer [odb::dbInst_create $block [find_master $scan_buffer] $name]
-    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "${name}_net"]
-    lappend ::tree_nets $net
-    lappend ::tree_buffers $buffer
-    [$buffer findITerm Y] connect $net
-    foreach inst $members {
-      set iterm [dict get $by_inst $inst]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    lappend buffer_inputs [$buffer findITerm A]
+  set group 0
+  foreach members [split_sinks $points $fanout] {
+    set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap point $members { lindex $point 1 }]]] / [llength $members])}]
+    set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap point $members { lindex $point 2 }]]] / [llength $members])}]
+    lappend buffer_inputs [tree_buffer "scan_en_l${level}_$group" $master $x $y [lmap point $members { lindex $point 0 }]]
+    incr group
   }
   build_tree $source_net $buffer_inputs [expr {$level + 1}]
 }
@@ -320,7 +338,40 @@ foreach iterm $enable_sinks {
 }
 set tree_nets [list $scan_en_net]
 set tree_buffers {}
-build_tree $scan_en_net $enable_sinks 0
+
+# A partition's scan_en pin gets a buffer of its own beside it, since
+# its view allows 0.16 ns of slew, where the top's leaves ran 0.5 to
+# 0.7 ns over the lanes' edges.
+set flop_sinks {}
+set pin_buffers {}
+foreach iterm $enable_sinks {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lassign [sink_point $iterm] x y
+    lappend pin_buffers [tree_buffer "scan_en_pin_[llength $pin_buffers]" $scan_trunk_buffer $x $y [list $iterm]]
+  } else {
+    lappend flop_sinks $iterm
+  }
+}
+
+# The tree ends in one root buffer at the centre of its top level, so
+# that the port drives a single load: with the top's level on the port
+# net itself, its wires crossed the die and the top buffers' inputs
+# slewed 0.69 ns.
+set top_sinks [concat $flop_sinks $pin_buffers]
+build_tree $scan_en_net $top_sinks 0
+set root_sinks {}
+foreach iterm [$scan_en_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend root_sinks $iterm
+  }
+}
+if {[llength $root_sinks] > 1} {
+  set points [lmap iterm $root_sinks { sink_point $iterm }]
+  set x [expr {round([::tcl::mathop::+ 0.0 {*}[lmap point $points { lindex $point 0 }]] / [llength $points])}]
+  set y [expr {round([::tcl::mathop::+ 0.0 {*}[lmap point $points { lindex $point 1 }]] / [llength $points])}]
+  set root_input [tree_buffer scan_en_root $scan_trunk_buffer $x $y $root_sinks]
+  $root_input connect $scan_en_net
+}
 global_connect
 
 # The tree is kept as built, so that timing-driven placement does

@@ -87,12 +87,48 @@ proc read_libraries {} {
 # Timing setup
 # ------------------------------------------------------------------
 
+# Every timing corner in one session, the partitions' views included,
+# for the stages that repair at both corners
+proc read_corner_libraries {} {
+  global lef_files block_views timing_corners
+  define_corners {*}$timing_corners
+  foreach lef $lef_files {
+    read_lef $lef
+  }
+  foreach {block lef lib_dir} $block_views {
+    read_lef $lef
+  }
+  foreach timing_corner $timing_corners {
+    foreach lib [liberty_files $timing_corner] {
+      read_liberty -corner $timing_corner $lib
+    }
+    foreach {block lef lib_dir} $block_views {
+      read_liberty -corner $timing_corner $lib_dir/${block}_$timing_corner.lib
+    }
+  }
+}
+
 proc setup_timing {} {
   global platform sdc_file
   read_sdc $sdc_file
   source $platform/setRC.tcl
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *ASRH* DFFL* SDFL* DHL* DLL*}
   run_hook timing
+}
+
+# Hold repair may take the kit's delay cells, which the dont-use list
+# bars from every other repair. At the top, the receive and bus inputs
+# need about 110 ps each, since port delays count from the mean clock
+# arrival, and buffers alone ran past the cap on added cells.
+proc repair_hold {} {
+  global hold_margin hold_buffer_percent hold_delay_cells
+  if {[info exists hold_delay_cells]} {
+    unset_dont_use $hold_delay_cells
+  }
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  if {[info exists hold_delay_cells]} {
+    set_dont_use $hold_delay_cells
+  }
 }
 
 proc load_stage {stage} {
@@ -106,6 +142,124 @@ proc save_stage {stage} {
   global layout_dir
   write_db  $layout_dir/$stage.odb
   write_def $layout_dir/$stage.def
+}
+
+# ------------------------------------------------------------------
+# Fences
+# ------------------------------------------------------------------
+
+# The legalizer keeps cells of no group out of a fence, so buffers
+# and inverters that serve only a fence's cells end up in the channels
+# beside it, with long wires back into it. Each such cell joins the
+# one fence that its neighbours belong to, repeatedly, so that chains
+# of hold buffers join whole; a partition pin or a port beside the
+# fence counts as in it, and one away from it keeps the cell out (a
+# scan input's buffer had joined the bus fence across the die from its
+# pin, and its port wire slewed 0.78 ns). A clock buffer whose registers all lie in one fence, and a
+# placed data cell, move to the centre of what they connect to.
+set fence_pin_reach 5.0
+
+proc fence_neighbours {inst} {
+  set groups {}
+  set pins {}
+  set block_pins {}
+  set sinks {}
+  set clock 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set output [$iterm isOutputSignal]
+    if {$output && [$net getSigType] eq "CLOCK"} {
+      set clock 1
+    }
+    foreach bterm [$net getBTerms] {
+      lappend block_pins $bterm
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst} continue
+      lappend pins $other
+      if {[[$neighbour getMaster] isBlock]} {
+        lappend block_pins $other
+        continue
+      }
+      set group [$neighbour getGroup]
+      if {$group eq "NULL"} {
+        if {$output} {
+          lappend groups none
+        }
+        continue
+      }
+      lappend groups [$group getName]
+      if {$output} {
+        lappend sinks $neighbour
+      }
+    }
+  }
+  return [list $clock [lsort -unique $groups] $pins $block_pins $sinks]
+}
+
+proc box_centre {boxes} {
+  set x 0
+  set y 0
+  foreach box $boxes {
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x / [llength $boxes]}] [expr {$y / [llength $boxes]}]]
+}
+
+proc join_fences {} {
+  global fence_pin_reach
+  set block [ord::get_db_block]
+  if {![llength [$block getRegions]]} {
+    return
+  }
+  set reach [expr {round($fence_pin_reach * [$block getDbUnitsPerMicron])}]
+  set clock_joined 0
+  set data_joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+      lassign [fence_neighbours $inst] clock groups pins block_pins sinks
+      if {[llength $groups] != 1 || [lindex $groups 0] eq "none"} continue
+      set group [$block findGroup [lindex $groups 0]]
+      set area [lindex [[$group getRegion] getBoundaries] 0]
+      set near 1
+      foreach pin $block_pins {
+        set box [$pin getBBox]
+        if {[$box xMax] < [$area xMin] - $reach || [$box xMin] > [$area xMax] + $reach ||
+            [$box yMax] < [$area yMin] - $reach || [$box yMin] > [$area yMax] + $reach} {
+          set near 0
+        }
+      }
+      if {!$near} continue
+      set placed [expr {[$inst getPlacementStatus] ne "NONE" && [$inst getPlacementStatus] ne "UNPLACED"}]
+      if {$clock} {
+        if {![llength $sinks] || [llength $block_pins]} continue
+        set registers 1
+        foreach sink $sinks {
+          if {[regexp {^(BUF|INV)} [[$sink getMaster] getName]]} {
+            set registers 0
+          }
+        }
+        if {!$registers} continue
+        $inst setLocation {*}[box_centre [lmap sink $sinks { $sink getBBox }]]
+        incr clock_joined
+      } else {
+        if {$placed} {
+          $inst setLocation {*}[box_centre [lmap pin $pins { $pin getBBox }]]
+        }
+        incr data_joined
+      }
+      $group addInst $inst
+      set changed 1
+    }
+  }
+  puts "cells joined to fences: $clock_joined clock buffers, $data_joined data buffers and inverters"
 }
 
 # ------------------------------------------------------------------

@@ -158,7 +158,10 @@ if {[info exists core_utilization]} {
     }
   }
   close $channel
-  set start [expr {$plan_area / $core_area}]
+  # The floorplan sizes the core inside the die's margins; rows cut
+  # later along pin edges leave the row box smaller than that core.
+  set plan_core [expr {($die_w - 2 * $core_margin) * ($die_h - 2 * $core_margin)}]
+  set start [expr {$plan_area / $plan_core}]
   check [expr {abs($start - $core_utilization) <= 0.01}] \
     [format "starting utilization %.1f%% at the target %.0f%%" [expr {100 * $start}] [expr {100 * $core_utilization}]]
 }
@@ -187,34 +190,44 @@ if {[info exists bank_master]} {
   set wrong_orient {}
   set wrong_row {}
   set wrong_channel {}
+  set chain_from [expr {[lindex $chain_pin_share 0] * $die_w}]
+  set chain_to   [expr {[lindex $chain_pin_share 1] * $die_w}]
+  set off_chain {}
   foreach entry $banks {
     lassign $entry index inst
-    set want [expr {$index % 2 ? "R0" : "MY"}]
+    set side [expr {($index / 2) % 2}]
+    set want [expr {$side ? "R0" : "MY"}]
     if {[$inst getOrient] ne $want} {
       lappend wrong_orient [$inst getName]
     }
     lassign [box_of $inst] x1 y1 x2 y2
-    set edge_y [expr {$index < 8 ? [lindex $core_box 3] : [lindex $core_box 1]}]
-    set bank_y [expr {$index < 8 ? $y2 : $y1}]
+    set north [expr {$index % 2 == 0}]
+    set edge_y [expr {$north ? [lindex $core_box 3] - $bank_edge_gap : [lindex $core_box 1] + $bank_edge_gap}]
+    set bank_y [expr {$north ? $y2 : $y1}]
     if {abs($bank_y - $edge_y) > $tolerance} {
       lappend wrong_row [$inst getName]
     }
-    if {$index % 2} {
-      set left [lindex $banks [expr {$index - 1}] 1]
+    if {$side} {
+      set left [lindex $banks [expr {$index - 2}] 1]
       set gap [expr {$x1 - [lindex [box_of $left] 2]}]
       if {abs($gap - $bank_channel) > $tolerance} {
         lappend wrong_channel [$inst getName]
       }
-    } elseif {$index % 8} {
-      set left [lindex $banks [expr {$index - 1}] 1]
-      if {abs($x1 - [lindex [box_of $left] 2]) > $tolerance} {
+    } elseif {$index >= 4} {
+      set left [lindex $banks [expr {$index - 2}] 1]
+      if {abs($x1 - [lindex [box_of $left] 2] - $bank_pair_gap) > $tolerance} {
         lappend wrong_channel [$inst getName]
       }
     }
+    set center [expr {($x1 + $x2) / 2.0}]
+    if {$center < $chain_from || $center > $chain_to} {
+      lappend off_chain [$inst getName]
+    }
   }
   check [expr {![llength $wrong_orient]}] "banks paired MY and R0 with pins facing the channel ($wrong_orient)"
-  check [expr {![llength $wrong_row]}] "banks flush with the north and south core edges ($wrong_row)"
-  check [expr {![llength $wrong_channel]}] "pin channels of $bank_channel um, pairs back to back ($wrong_channel)"
+  check [expr {![llength $wrong_row]}] "even banks $bank_edge_gap um from the north core edge, odd from the south ($wrong_row)"
+  check [expr {![llength $off_chain]}] "banks under the chain pins ($off_chain)"
+  check [expr {![llength $wrong_channel]}] "pin channels of $bank_channel um, pairs $bank_pair_gap um apart ($wrong_channel)"
 }
 
 if {[info exists lane_instances]} {

@@ -7,7 +7,8 @@ design  = "designs/sre_lane.json"
 
 [files]
 synth = "build/sre_lane/synth/synth.v"
-def   = "build/sre_lane/layout/place.def"
+def   = "build/sre_lane/layout/final.def"
+gds   = "build/sre_lane/layout/final.gds"
 
 # ------------------------------------------------------------------
 # Modes

@@ -17,18 +17,27 @@ set core_margin        0.54
 set site_name          asap7sc7p5t
 
 set lane_instances     {u_lane0 u_lane1 u_lane2 u_lane3}
+
+# Partition origins lie on a common multiple of the track pitches of
+# M3 to M6 in x (0.036, 0.048) and y (0.048, 0.064), so that their pins
+# lie on the top's tracks.
+set partition_grid     {0.144 0.192}
 set norm_instance      u_norm
 set partition_channel  10.0
-set rx_strip_width     12.0
+set rx_strip_width     20.0
 set egress_strip_width 12.0
 set egress_gap         4.0
 set north_margin       5.0
-set south_margin       5.0
+set south_margin       20.0
 set east_margin        1.0
 
 # Fences for the top's own units, by instance name
 set rx_fence_pattern     {u_rx?.*}
 set egress_fence_pattern {u_egress.*}
+# The egress strip spans the pins of both revisions, the middle third
+# and the southern third, so that the 523 egress wires leave it straight
+# east to their pins
+set egress_fence_span  {0.03 0.67}
 set axil_fence_pattern   {u_regs.*}
 
 # The register file's copies of lane and normalization control and
@@ -37,11 +46,22 @@ set axil_fence_except    {*lane_event_q* *lane_tag_q* *lane_busy_q* *cfg_enable*
                           *norm_event_q* *norm_busy_q*}
 set fence_utilization    0.50
 
+# Strips without rows along the partitions' north and south edges, for
+# the router to reach their M5 pins. The straps reach 0.18 um further
+# than the rows, over the first row's rail: ending with the rows, they
+# left that rail unjoined to M5, fed only from the channel's ends, and
+# it dropped 23.5 mV (3.4%) at sign-off.
+set partition_pin_channel 1.08
+set partition_grid_halo {0.5 0.9 0.5 0.9}
+
 set tap_master         TAPCELL_ASAP7_75t_R
 set tap_distance       25
 set macro_halo         0.54
 
-set signal_layers      M1-M7
+# Signal wires start on M2, as the cells' pins are reached by vias from
+# M2: a router's M1 stubs beside a pin widened the pin's M1 past its V0
+# (V0.M1.AUX.3 at sign-off, normalization)
+set signal_layers      M2-M7
 set pin_hor_layers     {M4 M6}
 set pin_ver_layers     {M5 M3}
 
@@ -95,6 +115,8 @@ set scan_clocks        {clk axi_clk}
 set scan_flop_map      {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set sync_first_stage   {*_sync.stage?0?*}
 set scan_buffer        BUFx4_ASAP7_75t_R
+set scan_trunk_buffer  BUFx12f_ASAP7_75t_R
+set scan_trunk_fanout  8
 
 # ------------------------------------------------------------------
 # Placement
@@ -104,3 +126,45 @@ set place_density      0.70
 set max_fanout         24
 set place_seed         1
 set placed_density_limit 0.80
+
+# ------------------------------------------------------------------
+# Clock tree, routing and finish
+# ------------------------------------------------------------------
+
+# The partitions' clock pins are sinks whose insertion delay their
+# timing views give, so the tree meets their registers, not their pins.
+set timing_corners     {SS FF}
+set bank_clock_pins    {}
+set bank_gate_master   ICGx4_ASAP7_75t_R
+set cts_max_skew       30
+set cts_wire_layer     M5
+set cts_buffers        {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set hold_margin        6
+# Hold buffers may reach 40% of the cells: the receive registers, far
+# from the root, end late against the port budgets
+set hold_buffer_percent 40
+set hold_delay_cells   {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# The bus clock's tree ends as late as the core clock's, by buffers at
+# its root, since paths between them are timed as synchronous
+set balanced_clocks    {clk axi_clk}
+set balance_buffer     BUFx4f_ASAP7_75t_L
+set balance_step       20.0
+set balance_buffer_limit 40
+
+set route_adjustments  {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.1 M7 0.1}
+set route_threads      6
+# Edges over the adjusted capacity along the receive strip and the south
+# edge, where real tracks are still free (first full pass)
+set route_overflow_edges 250
+# Fill of each threshold voltage, as rows carry the implants of their cells
+set fill_masters       {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_masters ${cell}_ASAP7_75t_$vt
+  }
+}
+# The quasi-static lane bases cross the die from the register file in
+# one cycle and read -41 ps on global routes; the repair stage works on
+# them with extracted wires (first full pass)
+set route_wns_share    0.06

@@ -1,42 +1,51 @@
 # ------------------------------------------------------------------
-# finish.tcl       Fill, extraction, final views and report
+# final.tcl        Extraction, final views and report
 # ------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
 
-define_corners {*}$timing_corners
-foreach lef $lef_files {
-  read_lef $lef
-}
-foreach timing_corner $timing_corners {
-  foreach lib [liberty_files $timing_corner] {
-    read_liberty -corner $timing_corner $lib
-  }
-}
-read_db $layout_dir/route.odb
-set ::clock_tree_built 1
-setup_timing
+read_corner_libraries
+read_db $layout_dir/repair.odb
 
 # ------------------------------------------------------------------
-# Fill
+# Checks
 # ------------------------------------------------------------------
 
-filler_placement $fill_masters
+# Fill went in before detailed routing. Placement blockages served the
+# placer alone, and DEF cannot hold one that is soft and partial.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 global_connect
 check_placement -verbose
+check_antennas
 
 # ------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-
-# ------------------------------------------------------------------
-# Views
-# ------------------------------------------------------------------
-
+# The database and DEF are written first, as extraction drops the
+# router's patches. The rules hold one RC corner, which serves every
+# timing corner.
 save_stage final
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $layout_dir/final.spef
+read_spef $layout_dir/final.spef
+
+# The wires are read back from the SPEF, which the wire settings of the
+# constraints leave in place. Port delays count from the mean clock
+# arrival, taken when the constraints are read, so they are read on
+# the extracted wires.
+set ::clock_tree_built 1
+setup_timing
+
+# ------------------------------------------------------------------
+# Netlist and constraints
+# ------------------------------------------------------------------
+
 write_verilog -remove_cells $fill_masters $layout_dir/final.v
+write_sdc $layout_dir/final.sdc
 
 # ------------------------------------------------------------------
 # Report
