@@ -1,14 +1,20 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------
-# sim_widths.sh       Top testbench runs at merge widths 8 and 4
+# sim_widths.sh       Top testbench runs at merge widths 16 and 8
 # ------------------------------------------------------------------
 set -euo pipefail
 
 repo=$(cd "$(dirname "$0")/.." && pwd)
 cd "$repo"
 
+# The simulator's command line comes from the make include. It reads the
+# run's file list, top, timescale and seed from SIM_FILE_LIST, SIM_TOP,
+# SIM_TIMESCALE and SIM_SEED, and takes the plusargs as its arguments.
+command=${SIM_WIDTHS_COMMAND:?"set SIM_WIDTHS_COMMAND, or run make sim-widths"}
+
 widths=${SIM_WIDTHS:-"16 8"}
 bound=${SIM_WIDTHS_BOUND:-1024}
+work=${SIM_WIDTHS_DIR:-build/sim_widths}
 cases=$(realpath -m "${SIM_WIDTHS_CASES:-tests/cases}")
 extra=${SIM_WIDTHS_PLUSARGS:-}
 tests="workload peers skew backpressure short"
@@ -18,12 +24,14 @@ design() {
   python3 -c 'import json, sys; d = json.load(open("design.json")); print(eval(sys.argv[1]))' "$1"
 }
 files=$(design '" ".join(d["files"] + d["bench"]["files"])')
-bench_top=$(design 'd["bench"]["top"]')
-timescale=$(design 'd["bench"]["timescale"]')
+
+SIM_TOP=$(design 'd["bench"]["top"]')
+SIM_TIMESCALE=$(design 'd["bench"]["timescale"]')
+export SIM_FILE_LIST=files.f SIM_TOP SIM_TIMESCALE
 
 status=0
 for width in $widths; do
-  dir=build/sim_widths/$width
+  dir=$work/$width
 
   # Copy with the new width
   rm -rf "$dir"
@@ -35,22 +43,23 @@ for width in $widths; do
     exit 1
   fi
 
-  # Build
+  # File list
   # The clock gate wrapper instantiates the cell, so its model goes ahead of the design's files
-  if ! (cd "$dir" && verilator --binary --timing --timescale "$timescale" -j 4 \
-          -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
-          --top-module "$bench_top" -Mdir obj -o bench \
-          tb/models/ICGx1_ASAP7_75t_R.sv $files) > "$dir"/build.log 2>&1; then
-    tail -20 "$dir"/build.log
-    echo "W=$width: build failed, see $dir/build.log"
-    exit 1
-  fi
+  printf '%s\n' tb/models/ICGx1_ASAP7_75t_R.sv $files > "$dir/$SIM_FILE_LIST"
 
   # Runs, four at a time
+  # The bench's seed also seeds the simulator, because the bench reseeds
+  # only its main process and the traffic processes draw from the simulator's seed.
   for test in $tests; do
     plusargs=$(design "[p for p in d['bench']['plusargs'] if p.split()[0] == '+test=$test'][0]")
-    (cd "$dir" && exec ./obj/bench $plusargs +cases="$cases" $extra) \
-        > "$dir/$test.log" 2>&1 &
+    seed=$(printf '%s\n' $plusargs | sed -n 's/^+seed=//p')
+    (
+      cd "$dir"
+      result=0
+      SIM_SEED=${seed:-1} sh -c "$command"' "$@"' simulator $plusargs +cases="$cases" $extra \
+          > "$test.log" 2>&1 || result=$?
+      echo "$result" > "$test.exit"
+    ) &
     while [ "$(jobs -rp | wc -l)" -ge 4 ]; do
       wait -n || true
     done
@@ -60,12 +69,13 @@ for width in $widths; do
   # Verdicts
   for test in $tests; do
     log=$dir/$test.log
+    result=$(cat "$dir/$test.exit" 2>/dev/null || echo none)
     last=$(grep -v '^- ' "$log" | tail -1 || true)
-    if [ "$last" = "BENCH PASS" ]; then
+    if [ "$last" = "BENCH PASS" ] && [ "$result" = 0 ]; then
       printf "W=%-2s %-12s pass\n" "$width" "$test"
     else
-      printf "W=%-2s %-12s FAIL  %s\n" "$width" "$test" "$last"
-      grep -m 3 'BENCH FAIL\|%Error' "$log" | sed 's/^/    /' || true
+      printf "W=%-2s %-12s FAIL  exit %s  %s\n" "$width" "$test" "$result" "$last"
+      grep -i -m 3 -E 'BENCH FAIL|error|fatal' "$log" | sed 's/^/    /' || true
       status=1
     fi
   done

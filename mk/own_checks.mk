@@ -1,0 +1,69 @@
+# ------------------------------------------------------------------
+# own_checks.mk       Flat timing, total IR drop, ECO ports, usage
+# ------------------------------------------------------------------
+
+include tools/own_checks.mk
+
+FLAT         := $(BUILD)/flat
+FLAT_CORNERS := SS FF
+
+.PHONY: flat-timing ir-total eco-port-slack utilization
+
+# ==================================================================
+# Flat timing
+# ==================================================================
+
+# Final netlists and SPEF of every level, one corner a session, and
+# both corners run whatever the first gives. FLAT_NETLISTS=signoff
+# times the netlists and SPEF of the last whole sign-off runs.
+FLAT_NETLISTS ?= final
+
+flat-timing:
+	@mkdir -p $(FLAT)
+	@status=0; for corner in $(FLAT_CORNERS); do \
+	    $(call layout_check,scripts/flat_timing.tcl,$(FLAT)/flat_$$corner.log,1,\
+	        LEVEL=sre_top BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) LAYOUT_DIR=$(FLAT) LAYOUT_CORNER=$$corner \
+	        FLAT_NETLISTS=$(FLAT_NETLISTS)) \
+	    || status=1; done; exit $$status
+
+flat-timing-%:
+	@mkdir -p $(FLAT)
+	@$(call layout_check,scripts/flat_timing.tcl,$(FLAT)/flat_$*.log,1,\
+	    LEVEL=sre_top BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) LAYOUT_DIR=$(FLAT) LAYOUT_CORNER=$* \
+	    FLAT_NETLISTS=$(FLAT_NETLISTS))
+
+# ==================================================================
+# IR drop
+# ==================================================================
+
+# The top's drop and the worst partition's, rail by rail, against 3%
+IR_REPORTS = $(BUILD)/signoff/sre_top/report.json $(foreach p,$(PARTITIONS),$(BUILD)/signoff/$(p)/report.json)
+
+ir-total:
+	python3 scripts/ir_total.py --limit 3.0 $(IR_REPORTS)
+
+# ==================================================================
+# ECO port budgets
+# ==================================================================
+
+# Receive inputs at 390 ps and egress outputs at 370 ps, on the top's
+# latest database at SS
+eco-port-slack:
+	@mkdir -p $(FLAT)
+	@$(call layout_check,scripts/eco_port_slack.tcl,$(FLAT)/eco_port_slack.log,7,\
+	    LEVEL=sre_top BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) LAYOUT_CORNER=SS ECO_OUT=$(FLAT))
+
+# ==================================================================
+# Utilization
+# ==================================================================
+
+# Cell area over core area of each level's final database, or of the
+# stage that UTIL_STAGE names
+UTIL_STAGE ?= final
+
+utilization:
+	@mkdir -p $(FLAT)
+	@status=0; for level in $(LEVELS); do \
+	    $(call layout_check,scripts/utilization.tcl,$(FLAT)/utilization_$$level.log,1,\
+	        LEVEL=$$level UTIL_DB=$(BUILD)/$$level/layout/$(UTIL_STAGE).odb) \
+	    || status=1; done; exit $$status
