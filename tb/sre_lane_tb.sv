@@ -144,6 +144,7 @@ module sre_lane_tb;
   int  lists_received = 0;
   int  rx_starved_cycles = 0;
   int  list_start_cycle[$];
+  int  list_in_cycle[$];
   logic [STS_LANE_W-1:0] events_seen = '0;
 
   // --------------------------------------------------------------------------
@@ -187,6 +188,7 @@ module sre_lane_tb;
       cin_credits <= 0;
       cin_beat <= 0;
       cin_valid <= 1'b0;
+      list_in_cycle.delete();
     end else begin
       automatic int credits = cin_credits + (cin_credit ? 1 : 0);
       cin_valid <= 1'b0;
@@ -199,6 +201,8 @@ module sre_lane_tb;
         for (int i = 0; i < CHAIN_ENTRIES; i++)
           cin_data[i*ENTRY_W +: ENTRY_W] <= cin_current.entries[cin_beat*CHAIN_ENTRIES + i];
         cin_beat <= (cin_beat + 1) % CHAIN_BEATS;
+        if (cin_beat == CHAIN_BEATS - 1)
+          list_in_cycle.push_back(cycle);
       end else if (!cin_hold && credits > 0 && cin_queue.size() != 0 && $urandom_range(99) >= cin_gap_pct) begin
         cin_current = cin_queue.pop_front();
         cin_valid <= 1'b1;
@@ -845,9 +849,104 @@ module sre_lane_tb;
     end
   endtask
 
+  // Chain merges in rotation. With one local peer a request has only its
+  // chain merge, and four requests wait for their upstream lists, which are
+  // then sent as fast as the lane grants them. Younger requests take their
+  // chain result from spare room and up to four merges share the network, so
+  // no list waits for an earlier merge to end. Each list may leave later than
+  // the first only by the send of the lists ahead of it, four beats whose
+  // bank reads stall the fetches and a turnaround.
+  localparam int ROTATION_SEND = 8;
+
+  task automatic rotation_case(int lane, int peers);
+    int requests = 4;
+    int first;
+    string phase = $sformatf("rotation on lane %0d with %0d peers", lane, peers);
+    core_reset();
+    configure(lane, peers);
+    enable();
+    set_agents(0, 0, 3, 100, 0);
+    cin_hold = 1'b1;
+    for (int i = 0; i < requests; i++)
+      random_request();
+    wait_cycles(300);
+    if (lists_received != 0)
+      fail($sformatf("%s: lists sent before their upstream lists arrived", phase));
+    cin_hold = 1'b0;
+    wait_done(2000, phase);
+    expect_events('0, phase);
+    if (list_start_cycle.size() != requests || list_in_cycle.size() != requests) begin
+      fail($sformatf("%s: %0d lists in and %0d out, expected %0d", phase, list_in_cycle.size(), list_start_cycle.size(), requests));
+      return;
+    end
+    first = list_start_cycle[0] - list_in_cycle[0];
+    $display("%s: lists leave %0d, %0d, %0d and %0d cycles after their upstream lists", phase,
+             first, list_start_cycle[1] - list_in_cycle[1], list_start_cycle[2] - list_in_cycle[2], list_start_cycle[3] - list_in_cycle[3]);
+    // One merge is at most 18 passes of four cycles, and twice that bounds the first list loosely
+    if (first > 2 * 18 * 4)
+      fail($sformatf("%s: first list leaves %0d cycles after its upstream list", phase, first));
+    for (int i = 1; i < requests; i++) begin
+      automatic int latency = list_start_cycle[i] - list_in_cycle[i];
+      if (latency > first + ROTATION_SEND * i)
+        fail($sformatf("%s: list %0d leaves %0d cycles after its upstream list, above %0d + %0d x %0d: its chain merge waited for an earlier one",
+                       phase, i, latency, first, ROTATION_SEND, i));
+    end
+  endtask
+
+  task automatic test_rotation();
+    rotation_case(1, 5);
+    rotation_case(3, 4);
+  endtask
+
+  // A core reset on the cycle in which the lane grants an upstream credit.
+  // The reset is synchronous, so no credit or valid is high after its first
+  // edge. The lane's timing does not depend on the data, so a first pass
+  // finds the cycle of the grant and a second pass puts the reset on it.
+  task automatic test_reset_credit();
+    int grant = 0;
+    core_reset();
+    configure(2, 6);
+    enable();
+    set_agents(0, 0, 3, 100, 0);
+    random_request();
+    do begin
+      @(negedge clk);
+      grant++;
+    end while (cin_credit !== 1'b1 && grant < 1000);
+    if (grant >= 1000) begin
+      fail("reset credit: no upstream credit granted");
+      return;
+    end
+    wait_done(2000, "reset credit, first pass");
+
+    core_reset();
+    configure(2, 6);
+    enable();
+    set_agents(0, 0, 3, 100, 0);
+    random_request();
+    repeat (grant - 1) @(negedge clk);
+    if (cin_credit !== 1'b0)
+      fail("reset credit: the second pass does not follow the first");
+    rst_n = 1'b0;
+    @(negedge clk);
+    if (cin_credit !== 1'b0 || rx_credit !== 1'b0 || cout_valid !== 1'b0 || st_valid !== 1'b0 || sts_event !== '0 || sts_busy !== 1'b0)
+      fail($sformatf("reset credit: outputs after the first reset edge: cin_credit %b rx_credit %b cout_valid %b st_valid %b events %b busy %b",
+                     cin_credit, rx_credit, cout_valid, st_valid, sts_event, sts_busy));
+
+    // And the lane runs normally afterwards
+    core_reset();
+    configure(2, 6);
+    enable();
+    set_agents(0, 0, 3, 100, 0);
+    stream(2, 2000, "after a reset on a credit");
+  endtask
+
   // Random configurations and agents
   task automatic test_random();
-    for (int phase = 0; phase < 6; phase++) begin
+    int phases;
+    if (!$value$plusargs("phases=%d", phases))
+      phases = 6;
+    for (int phase = 0; phase < phases; phase++) begin
       core_reset();
       configure($urandom_range(3), 1 + $urandom_range(15));
       enable();
@@ -896,6 +995,12 @@ module sre_lane_tb;
       "drain":       test_drain();
       "workload":    test_workload();
       "random":      test_random();
+      "rotation":    test_rotation();
+      "reset_credit": test_reset_credit();
+      "directed":    begin
+                       test_rotation();
+                       test_reset_credit();
+                     end
       default:       fail($sformatf("unknown test %s", test));
     endcase
 

@@ -251,13 +251,19 @@ module sre_norm_tb;
   logic         held_valid = 1'b0;
   logic [BEAT_W+TAG_W:0] held_beat;
 
+  // The reset is synchronous, so the outputs are judged from the second
+  // edge in reset on: at the first, the registers still hold what they
+  // held before it (in gate-level runs, their random power-up values).
+  int reset_edges = 0;
+
   always @(posedge clk) begin
+    reset_edges <= rst_n ? 0 : reset_edges + 1;
     if (!rst_n) begin
       eg_beat <= 0;
       lists_done <= 0;
       held_valid <= 1'b0;
       last_accept_cycle <= -1000;
-      if (eg_valid !== 1'b0 || cin_credit !== 1'b0 || st_credit !== '0)
+      if (reset_edges >= 1 && (eg_valid !== 1'b0 || cin_credit !== 1'b0 || st_credit !== '0))
         fail("egress valid or a credit pulse during reset");
     end else begin
       // Data holds while valid waits for ready
@@ -502,6 +508,7 @@ module sre_norm_tb;
       "special":      begin cases = "norm_special"; serial = 1'b1; end
       "nan_keys":     begin cases = "norm_nan"; serial = 1'b1; end
       "top_p":        begin cases = "norm_top_p"; vary_top_p = 1'b1; eg_ready_pct = 70; end
+      "tiny":         begin cases = "norm_tiny"; serial = 1'b1; end
       default:        fail($sformatf("unknown test %s", test));
     endcase
 

@@ -1404,6 +1404,17 @@ module sre_top_tb;
     finish_case();
   endtask
 
+  // Eleven peers, so lanes 0 to 2 merge three shards and lane 3 two, with
+  // shards in bands that do not overlap, so that one run of a merge is used
+  // up before the merge ends (falling, rising and alternating bands between
+  // random requests)
+  task automatic test_bands();
+    power_up();
+    check_reset_values();
+    run_case("bands", 10, 85);
+    finish_case();
+  endtask
+
   // Short case, also the four-state run
   task automatic test_short();
     power_up();
@@ -1435,6 +1446,7 @@ module sre_top_tb;
       "reset_min":    test_reset_min();
       "reset_axi":    test_reset_axi();
       "short":        test_short();
+      "bands":        test_bands();
       default:        fail($sformatf("unknown test %s", test));
     endcase
     finish_bench();

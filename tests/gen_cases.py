@@ -256,6 +256,34 @@ def error_requests(rng, config):
     return requests
 
 
+def band_shard(rng, peer, base, low, width=1.0):
+    """A shard whose logits all lie in [low, low + width)."""
+    indices = rng.sample(range(SHARD_SIZE), 64)
+    logits = [fp32(low + rng.uniform(0.0, width)) for _ in range(64)]
+    return finish_shard(rng, peer, sort_entries(list(zip(logits, indices)), base))
+
+
+def band_requests(rng, config):
+    """Requests whose shards lie in bands that do not overlap, so that in every
+    merge of a lane one run lies wholly above the other and is used up before
+    the merge ends: lower peers above higher ones, the reverse, and bands that
+    alternate, between random requests."""
+    requests = [random_request(rng, config)]
+    for order in ("falling", "rising", "alternating", "falling", "rising"):
+        shards = []
+        for p in range(config.peers):
+            if order == "falling":
+                rank = p
+            elif order == "rising":
+                rank = config.peers - 1 - p
+            else:
+                rank = p if (p // block.NUM_PORTS) % 2 == 0 else config.peers + p
+            shards.append(band_shard(rng, p, config.bases[p], 4.0 - 1.5 * rank))
+        requests.append(shards)
+        requests.append(random_request(rng, config))
+    return requests
+
+
 # ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
@@ -292,6 +320,10 @@ def main():
 
     small = block.Config(4, [p * 3 for p in range(16)], 0x1C0000)
     write_case("short", small, [random_request(rng, small) for _ in range(3)])
+
+    # Eleven peers give lanes 0 to 2 three shards each and lane 3 two
+    bands = block.Config(11, [p * 9000 + 11 for p in range(16)], 0x1B0000)
+    write_case("bands", bands, band_requests(random.Random(20261224), bands))
 
 
 if __name__ == "__main__":

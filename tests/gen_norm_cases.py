@@ -196,6 +196,38 @@ def special(rng):
     return out
 
 
+def tiny(rng):
+    """Logits and maxima below 2^-23 in magnitude, down to the smallest normal
+    and the denormals, which the fixed-point conversion truncates to zero."""
+    peers = 8
+    out = Writer()
+    out.peers(peers)
+    values = [1.0e-8, 3.0e-12, 1.0e-30, 1.2e-38, -1.2e-38, -1.0e-30, -3.0e-12, -1.0e-8]
+
+    # A few tiny logits among ordinary ones, and two tiny maxima
+    records = random_records(rng, peers, 0.5)
+    records[0] = (bits(1.0e-20), bits(6.0))
+    records[6] = (bits(-3.0e-9), bits(2.0))
+    entries = [entry(bits(value), 1000 + number) for number, value in enumerate(values)]
+    entries += [entry(0x00000001, 1100), entry(0x80000001, 1101)]
+    entries += random_list(rng, 0.5, 3.0)[:LIST_LEN - len(entries)]
+    out.add("tiny_mixed", records, sorted(entries, reverse=True), 0x1CCCCD)
+
+    # Every logit tiny, so every entry has the same probability, and every maximum tiny
+    records = [(bits(rng.choice(values)), bits(rng.uniform(1.0, 8.0))) for _ in range(peers)]
+    logits = [rng.choice(values) * rng.uniform(0.5, 2.0) for _ in range(LIST_LEN - 4)]
+    entries = [entry(bits(value), 2000 + number) for number, value in enumerate(logits)]
+    entries += [entry(number, 3000 + number) for number in (1, 0x00400000, 0x007FFFFF)]
+    entries += [entry(0x80000000 | 0x00123456, 3100)]
+    out.add("tiny_all", records, sorted(entries, reverse=True), 0x100000)
+
+    # Tiny values on both sides of a maximum of zero
+    records = [(bits(0.0), bits(2.0)), (bits(-1.0e-25), bits(3.0))] + random_records(rng, peers - 2, 0.0)
+    entries = sorted(random_list(rng, 0.0, 1.0)[:48] + [entry(bits(value), 4000 + number) for number, value in enumerate(values * 2)], reverse=True)
+    out.add("tiny_around_zero", records, entries, PROB_ONE)
+    return out
+
+
 def nan_keys(rng):
     peers = 16
     out = Writer()
@@ -230,6 +262,7 @@ def main():
     special(random.Random(23)).save(folder / "norm_special.txt")
     nan_keys(random.Random(24)).save(folder / "norm_nan.txt")
     top_p(random.Random(25)).save(folder / "norm_top_p.txt")
+    tiny(random.Random(26)).save(folder / "norm_tiny.txt")
     return 0
 
 
