@@ -233,8 +233,10 @@ Upstream slot, reserved from admission          1 of the above
 The seven slots are the four inputs, the two first results and the upstream
 list. A lane admits the first shard of a request only when slots for the
 whole request are free, and it reserves the upstream slot at that time. Since
-16 = 3 x 3 + 7, a lane can hold three requests waiting for their upstream
-lists while it builds a fourth. A lane that runs further ahead stops
+16 = 3 x 3 + 7, the slots would let a lane hold three requests waiting for
+their upstream lists while it builds a fourth. The scheduler admits at most
+three requests that lack their upstream list, the one being built included,
+which leaves one request's slots spare. A lane that runs further ahead stops
 returning receive credits instead of taking a slot that its upstream list
 will need. The four statistics credits per lane allow the same depth.
 
@@ -584,8 +586,8 @@ track in twelve. The following table gives the pin groups of the partitions.
 Level           Edge    Stretch      Ports
 =============== ======= ============ ===================================================
 ``sre_lane``    West    3% to 97%    ``rx_valid``, ``rx_sop``, ``rx_credit``, ``rx_data``
-``sre_lane``    North   62% to 98%   ``cin_*``
-``sre_lane``    South   62% to 98%   ``cout_*``
+``sre_lane``    North   50% to 94%   ``cin_*`` (M5 alone)
+``sre_lane``    South   50% to 94%   ``cout_*`` (M5 alone)
 ``sre_lane``    East    5% to 40%    ``st_*``
 ``sre_lane``    East    45% to 55%   ``clk``, ``rst_n``, ``scan_en``
 ``sre_lane``    East    58% to 95%   ``cfg_*``, ``sts_*``, ``scan_in``, ``scan_out``
@@ -602,17 +604,36 @@ partner in the next lane. The floorplan check holds this.
 Banks in a lane
 ---------------
 
-The 16 banks stand in a north and a south row of eight, flush with the
-lane's north and south core edges, banks 0 to 7 in the north row and 8 to 15
-in the south row, west to east. All pins of the macro are on its west edge on
-M4, so each pair is placed MY then R0 with the pins of both banks facing a
-10 um channel between them, and the pairs abut back to back so that no row
-stub is left without tap cells. The channel holds each bank's read register
-and the hold buffers of its inputs. The bank block is 106.9 um wide (four
-pairs of 2 x 8.36 + 10 um) and starts at 35% of the free width from the west,
-which is the ingress's share of the lane's registers. The ingress is placed
-west of the banks next to the ``rx_`` pins, and the merge network east of
-them next to the chain pins.
+The 16 banks stand in a north and a south row of eight under the lane's
+chain pins. Bank ``b`` holds entry ``b`` of every chain beat, whose bits lie
+at ``b``/16 of the chain pins' stretch, so even banks stand in the north row
+and odd banks in the south row, two by two from the west (banks 0 and 2 over
+banks 1 and 3, and so on). The bits of each bank then enter from the north
+edge and leave at the south edge straight above and below it, and the
+upstream buffer and the read registers stay beside their bank. All pins of
+the macro are on its west edge on M4, so each pair is placed MY then R0 with
+the pins of both banks facing a 10 um channel between them. The channel
+holds each bank's read register and the hold buffers of its inputs, and
+takes cells up to half its area, so that the wires into the pins have room
+at its mouths. The pins are 24 nm squares on M4 that the router reaches
+only from an M4 track through them and an M5 track over them, so each bank
+is moved by less than one track (48 nm) onto the place where its pins lie on
+both grids. Pairs therefore stand 0.10 to 0.15 um apart rather than abutting,
+since obstructions a few nanometres apart break the metal spacing, and no
+row is left between them. The bank block is about 107.2 um wide (four pairs
+of 2 x 8.36 + 10 um and three gaps) and is centred under the chain pins,
+which take 50% to 94% of the north and south edges.
+
+The bank rows stand 2.16 um (eight rows) from the north and south core
+edges, and those rows are cut for the width of the bank block. The chain
+pins are on M5 alone, which crosses the banks, and the wires that run along
+the edge to their pins use the free strip. With the rows flush with the edge
+and the bank block at 35% of the free width from the west, global routing
+overflowed on 4,720 gcell edges east of the banks, where every chain bit and
+the read data of all 16 banks turned toward the network
+(``runs/2026-12-23-lane-floorplan.rst``). The ingress is placed west of the
+banks next to the ``rx_`` pins, and the merge network between and west of
+the bank rows.
 
 Budgets
 =======
