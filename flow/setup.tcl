@@ -138,10 +138,31 @@ proc load_stage {stage} {
   setup_timing
 }
 
+# The DEF leaves out the placer's soft and partial blockages, which
+# DEF readers other than the one that wrote them refuse; the database
+# keeps them for the later stages.
 proc save_stage {stage} {
   global layout_dir
-  write_db  $layout_dir/$stage.odb
+  write_db $layout_dir/$stage.odb
+  set block [ord::get_db_block]
+  set kept {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] || [$blockage getMaxDensity] < 100.0} {
+      set box [$blockage getBBox]
+      lappend kept [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                        [$blockage getMaxDensity] [$blockage isSoft]]
+      odb::dbBlockage_destroy $blockage
+    }
+  }
   write_def $layout_dir/$stage.def
+  foreach item $kept {
+    lassign $item x0 y0 x1 y1 density soft
+    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    $blockage setMaxDensity $density
+    if {$soft} {
+      $blockage setSoft
+    }
+  }
 }
 
 # ------------------------------------------------------------------
