@@ -226,6 +226,39 @@ proc connect_output {port_name net} {
   }
 }
 
+# A stitch longer than scan_hop_length (um, a level's setting) gets a
+# buffer beside the flop that drives it, so that the flop's output, which
+# also drives its functional load, sees a short wire: at the top, a
+# 250 um hop from the chain channel into a receive strip slewed 335 ps at
+# the flop and missed setup in shift by 37 ps.
+proc inst_point {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set hop_buffers 0
+proc hop_net {net from to} {
+  global block scan_hop_length scan_buffer hop_buffers
+  if {![info exists scan_hop_length] || $from eq ""} {
+    return $net
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [inst_point $from] x0 y0
+  lassign [inst_point $to] x1 y1
+  if {abs($x1 - $x0) + abs($y1 - $y0) <= $scan_hop_length * $dbu} {
+    return $net
+  }
+  set name "scan_hop_$hop_buffers"
+  incr hop_buffers
+  set buffer [odb::dbInst_create $block [find_master $scan_buffer] $name]
+  $buffer setLocation $x0 $y0
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set hop [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm Y] connect $hop
+  return $hop
+}
+
 set chain_file [open $layout_dir/scan_chains.txt w]
 set chain 0
 foreach {root share} $chain_plan {
@@ -238,8 +271,10 @@ foreach {root share} $chain_plan {
       set members [linsert [lrange $members 0 end-1] 0 [lindex $members end]]
     }
     set previous [port_net "scan_in\[$chain\]"]
+    set previous_inst ""
     foreach inst $members {
-      [$inst findITerm SI] connect $previous
+      [$inst findITerm SI] connect [hop_net $previous $previous_inst $inst]
+      set previous_inst $inst
       set previous [[$inst findITerm QN] getNet]
       if {$previous eq "NULL"} {
         set previous [odb::dbNet_create $block "scan_net_[$inst getName]"]
@@ -255,7 +290,7 @@ foreach {root share} $chain_plan {
   }
 }
 close $chain_file
-puts "scan: $chain chains stitched"
+puts "scan: $chain chains stitched, $hop_buffers hop buffers"
 
 # ------------------------------------------------------------------
 # Scan enable tree

@@ -117,6 +117,8 @@ set sync_first_stage   {*_sync.stage?0?*}
 set scan_buffer        BUFx4_ASAP7_75t_R
 set scan_trunk_buffer  BUFx12f_ASAP7_75t_R
 set scan_trunk_fanout  8
+# Stitches longer than this (um) are buffered at their driving flop
+set scan_hop_length    60.0
 
 # ------------------------------------------------------------------
 # Placement
