@@ -6,8 +6,16 @@ The following table lists each run that decided something, with the
 commit it ran on and the figures it gave. Times are at SS (0.63 V, 100 C)
 in ps; WNS and TNS at placement use ideal clocks, scan flops, clock gates,
 5% derates and 22 ps of setup uncertainty. Overflow and router DRC are
-blank until the level is routed. A record of each run stands beside this
+blank until the level is routed. Hold is the worse of SS and FF on
+extracted wires once a level is routed. A record of each run stands beside this
 table.
+
+The commits of the runs from first-routes to whole-runs (0030f49 to
+025218b in the table and the records) are not in the history: the work
+they held was committed again, as a whole, in the commits that follow
+c65b233, and their layouts were not kept. Their figures stand as the
+record of what those runs gave; the rerun of 2026-12-24 (record
+rerun) gives every level again from the committed flow.
 
 +-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
 | Run                           | Commit  | Level | Stage reached   | WNS     | TNS    | Hold   | Overflow | DRC | Area (um2) | Cells   |
@@ -38,9 +46,37 @@ table.
 +-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
 | final-placement               | 922a207 | top   | placement       | +57.2   | 0      |        |          |     |            | 25,320  |
 +-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| lane-floorplan                | 77a617d | lane  | global route    | 0       |        |        | 24 edg.  |     |            |         |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| first-routes                  | 4ef9686 | lane  | final, extracted| +28.1   | 0      | +4.2   | 49 edg.  | 0   | 11,490     |         |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| first-routes                  | 4ef9686 | norm  | final, extracted| +0.2    | 0      | +6.3   | 0        | 0   | 17,058     |         |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| first-routes                  | 4c4f4a6 | top   | detailed route  |         |        |        | 206 edg. |7,227|            |         |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| top-routes                    | ae47daa | top   | final, extracted| (+67.3) |        | +7.5   | 27 edg.  | 68  |            |         |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| top-routes                    | f613545 | top   | final, extracted| -2.1    | -4.3   | +7.2   | 31 edg.  | 59  |            |         |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| partition-rebuild             | 7db8fc1 | lane  | final, extracted| +33.0   | 0      | +9.9   |          | 0   | 15,421     |         |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| partition-rebuild             | 7db8fc1 | norm  | final, extracted| +11.4   | 0      | +5.4   | 0        | 0   | 17,522     |         |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| top-routes                    | 7db8fc1 | top   | final, extracted| +6.1    | 0      | +7.3   | 32 edg.  | 50  |            |         |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| whole-runs                    | 975ee75 | lane  | final, extracted| +44.3   | 0      | +8.9   | 4 edg.   | 0   |            |         |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| whole-runs                    | 975ee75 | top   | final, extracted| +3.5    | 0      | +7.4   | 6 edg.   | 0   |            |         |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| whole-runs                    | 8ced4e5 | norm  | final, extracted| +8.3    | 0      | +7.3   | 0        | 0   |            |         |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| whole-runs                    | 025218b | top   | final, extracted| -36.6   | -36.6  | +7.6   | 3 edg.   | 0   |            |         |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
 
 Notes on the columns: WNS is the worst path's slack (a positive figure
 means every endpoint meets, and the placer reports WNS 0). Hold at
 placement is from the timer with ideal clocks, before any hold repair.
 Area is the placed cell area without the banks. The lane at placement
-counts scan flops, taps and repair buffers in its cells.
+counts scan flops, taps and repair buffers in its cells. Setup in
+brackets left the paths into and out of the partitions untimed (see the
+top-routes record).
