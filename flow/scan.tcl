@@ -253,6 +253,8 @@ proc hop_net {net from to} {
   set buffer [odb::dbInst_create $block [find_master $scan_buffer] $name]
   $buffer setLocation $x0 $y0
   $buffer setPlacementStatus PLACED
+  # timing-driven placement removes buffers that it did not insert
+  $buffer setDoNotTouch 1
   [$buffer findITerm A] connect $net
   set hop [odb::dbNet_create $block "${name}_net"]
   [$buffer findITerm Y] connect $hop
