@@ -21,9 +21,25 @@ if {[info exists place_routability] && $place_routability} {
   set routability -routability_driven
 }
 
+# The buffers that scan strung along long scan wires hold their places
+# through global placement, which would otherwise gather a string at
+# one end, since any order along the wire has the same length: the
+# 680 um wire from scan_in[0] ended as one wire from the port's
+# buffer, slewing 0.81 ns. Legalization then moves them to free sites.
+set scan_repeaters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match scan_hop_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    lappend scan_repeaters $inst
+  }
+}
+
 set_max_fanout $max_fanout [current_design]
 global_placement -timing_driven {*}$routability -skip_initial_place -density $place_density \
   -random_seed $place_seed
+foreach inst $scan_repeaters {
+  $inst setPlacementStatus PLACED
+}
 
 # The scan-enable tree is built on the scan stage's placement, and the
 # flops move in this one: normalization's leaves ended up to 115 um from

@@ -226,39 +226,61 @@ proc connect_output {port_name net} {
   }
 }
 
-# A stitch longer than scan_hop_length (um, a level's setting) gets a
-# buffer beside the flop that drives it, so that the flop's output, which
-# also drives its functional load, sees a short wire: at the top, a
-# 250 um hop from the chain channel into a receive strip slewed 335 ps at
-# the flop and missed setup in shift by 37 ps.
+# Where a level sets scan_hop_length (um), a scan wire longer than that,
+# from a port or a flop to the next scan input, gets a string of
+# buffers, one beside its driver and then one every scan_hop_length
+# along the way: at the top, a 250 um stitch from the chain unit's
+# register into a receive strip slewed 335 ps at the flop and missed
+# setup in shift by 37 ps, and the 680 um wire from scan_in[0] on the
+# south edge to the bus interface's chain slewed 0.98 ns. The buffers
+# are kept as placed, since timing-driven placement removes buffers
+# that it did not insert itself.
 proc inst_point {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc port_point {name} {
+  global block
+  set box [[$block findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 set hop_buffers 0
-proc hop_net {net from to} {
-  global block scan_hop_length scan_buffer hop_buffers
-  if {![info exists scan_hop_length] || $from eq ""} {
+proc repeat_net {net from to master} {
+  global block scan_hop_length hop_buffers
+  if {![info exists scan_hop_length]} {
     return $net
   }
-  set dbu [$block getDbUnitsPerMicron]
-  lassign [inst_point $from] x0 y0
-  lassign [inst_point $to] x1 y1
-  if {abs($x1 - $x0) + abs($y1 - $y0) <= $scan_hop_length * $dbu} {
+  set step [expr {$scan_hop_length * [$block getDbUnitsPerMicron]}]
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set dx [expr {$x1 - $x0}]
+  set dy [expr {$y1 - $y0}]
+  set length [expr {abs($dx) + abs($dy)}]
+  if {$length <= $step} {
     return $net
   }
-  set name "scan_hop_$hop_buffers"
-  incr hop_buffers
-  set buffer [odb::dbInst_create $block [find_master $scan_buffer] $name]
-  $buffer setLocation $x0 $y0
-  $buffer setPlacementStatus PLACED
-  # timing-driven placement removes buffers that it did not insert
-  $buffer setDoNotTouch 1
-  [$buffer findITerm A] connect $net
-  set hop [odb::dbNet_create $block "${name}_net"]
-  [$buffer findITerm Y] connect $hop
-  return $hop
+  # along x first, then along y
+  for {set along 0} {$along < $length} {set along [expr {$along + $step}]} {
+    if {$along <= abs($dx)} {
+      set x [expr {$x0 + ($dx < 0 ? -$along : $along)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
+    }
+    set name "scan_hop_$hop_buffers"
+    incr hop_buffers
+    set buffer [odb::dbInst_create $block [find_master $master] $name]
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm Y] connect $net
+    $buffer setDoNotTouch 1
+  }
+  return $net
 }
 
 set chain_file [open $layout_dir/scan_chains.txt w]
@@ -273,17 +295,18 @@ foreach {root share} $chain_plan {
       set members [linsert [lrange $members 0 end-1] 0 [lindex $members end]]
     }
     set previous [port_net "scan_in\[$chain\]"]
-    set previous_inst ""
+    set previous_point [port_point "scan_in\[$chain\]"]
     foreach inst $members {
-      [$inst findITerm SI] connect [hop_net $previous $previous_inst $inst]
-      set previous_inst $inst
+      [$inst findITerm SI] connect [repeat_net $previous $previous_point [inst_point $inst] $scan_buffer]
+      set previous_point [inst_point $inst]
       set previous [[$inst findITerm QN] getNet]
       if {$previous eq "NULL"} {
         set previous [odb::dbNet_create $block "scan_net_[$inst getName]"]
         [$inst findITerm QN] connect $previous
       }
     }
-    connect_output "scan_out\[$chain\]" $previous
+    connect_output "scan_out\[$chain\]" \
+      [repeat_net $previous $previous_point [port_point "scan_out\[$chain\]"] $scan_buffer]
     puts $chain_file "chain $chain domain $root length [llength $members] first [[lindex $members 0] getName] last [[lindex $members end] getName]"
     foreach inst $members {
       puts $chain_file "  [$inst getName]"
@@ -293,6 +316,7 @@ foreach {root share} $chain_plan {
 }
 close $chain_file
 puts "scan: $chain chains stitched, $hop_buffers hop buffers"
+set chain_hop_buffers $hop_buffers
 
 # ------------------------------------------------------------------
 # Scan enable tree
@@ -408,6 +432,31 @@ if {[llength $root_sinks] > 1} {
   set y [expr {round([::tcl::mathop::+ 0.0 {*}[lmap point $points { lindex $point 1 }]] / [llength $points])}]
   set root_input [tree_buffer scan_en_root $scan_trunk_buffer $x $y $root_sinks]
   $root_input connect $scan_en_net
+}
+
+# Where a level sets scan_hop_length, the port's wire to the root and
+# each wire from a trunk buffer to its sinks get the same strings of
+# buffers: at the top, the root ended beside the port, as the only load
+# of an input, and its five wires across the die slewed up to 0.77 ns.
+if {[info exists scan_hop_length]} {
+  foreach buffer $tree_buffers {
+    if {[string match scan_en_l0_* [$buffer getName]]} {
+      continue
+    }
+    set net [[$buffer findITerm Y] getNet]
+    set sinks [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect [repeat_net $net [inst_point $buffer] [sink_point $iterm] $scan_buffer]
+    }
+  }
+  foreach iterm [$scan_en_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect [repeat_net $scan_en_net [port_point scan_en] [sink_point $iterm] $scan_buffer]
+    }
+  }
+  puts "scan: [expr {$hop_buffers - $chain_hop_buffers}] enable tree repeaters"
 }
 global_connect
 
