@@ -5,6 +5,10 @@
 include = "signoff/sre_lane.limits.toml"
 design  = "designs/sre_lane.json"
 
+# The constraint audit at SS runs on one thread over every register pin;
+# beside other runs it had not ended in the default 60 minutes
+patience = 6
+
 [files]
 synth = "build/sre_lane/synth/synth.v"
 def   = "build/sre_lane/layout/final.def"

@@ -5,6 +5,10 @@
 include = "signoff/sre_norm.limits.toml"
 design  = "designs/sre_norm.json"
 
+# The constraint audit at SS runs on one thread over every register pin;
+# beside other runs it had not ended in the default 60 minutes
+patience = 6
+
 [files]
 synth = "build/sre_norm/synth/synth.v"
 def   = "build/sre_norm/layout/final.def"
