@@ -263,7 +263,10 @@ if {[info exists lane_instances]} {
   lassign [box_of [$block findInst $norm_instance]] nx1 ny1 nx2 ny2
   lassign [lindex $lane_boxes 0] lx1 ly1 lx2 ly2
   set gap [expr {$nx1 - $lx2}]
-  check [expr {$gap > 0 && $gap <= $partition_channel + $tolerance}] [format "normalization %.2f um east of the lanes" $gap]
+  # the origin is snapped up to the partition grid, one step at most
+  set snap [expr {[info exists partition_grid] ? [lindex $partition_grid 0] : 0.0}]
+  check [expr {$gap > 0 && $gap <= $partition_channel + $snap + $tolerance}] \
+    [format "normalization %.2f um east of the lanes (channel %.2f um, grid %.3f um)" $gap $partition_channel $snap]
   set covers [expr {$ny1 - [lindex $core_box 1] <= $south_margin + 0.3 && $ny2 >= 0.62 * $die_h}]
   check $covers [format "normalization spans the southern and middle thirds (%.1f to %.1f of %.1f um)" $ny1 $ny2 $die_h]
   set ratio [expr {$die_h / $die_w}]
