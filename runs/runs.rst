@@ -72,6 +72,18 @@ rerun) gives every level again from the committed flow.
 +-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
 | whole-runs                    | 025218b | top   | final, extracted| -36.6   | -36.6  | +7.6   | 3 edg.   | 0   |            |         |
 +-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| rerun                         | 3d982f3 | top   | final, extracted| -36.6   | -36.6  | +7.6   |          | 0   |            |         |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| rerun (trial, strings free)   |         | top   | global route    | -61.1   | -408.6 |        |          |     |            |         |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| rerun                         | 6cd83da | top   | final, extracted| +41.0   | 0      | +8.1   | 94 edg.  | 0   |            |         |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| rerun                         | 96b3268 | lane  | final, extracted| +44.3   | 0      | +8.9   | 4 edg.   | 0   | 11,596     |         |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| rerun                         | 96b3268 | norm  | final, extracted| +8.3    | 0      | +7.3   | 0        | 0   | 17,072     |         |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| rerun                         | 96b3268 | top   | final, extracted| +41.7   | 0      | +8.1   | 94 edg.  | 0   | 5,365      |         |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
 
 Notes on the columns: WNS is the worst path's slack (a positive figure
 means every endpoint meets, and the placer reports WNS 0). Hold at
@@ -79,4 +91,6 @@ placement is from the timer with ideal clocks, before any hold repair.
 Area is the placed cell area without the banks. The lane at placement
 counts scan flops, taps and repair buffers in its cells. Setup in
 brackets left the paths into and out of the partitions untimed (see the
-top-routes record).
+top-routes record). The trial row of the rerun strung the scan
+buffers without holding them through global placement, a state of the
+scan and placement scripts between commits 3d982f3 and 6cd83da.

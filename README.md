@@ -10,43 +10,48 @@ egress port. It is built in ASAP7 at a 740.7 ps core clock (1.35 GHz at SS,
 0.63 V, 100 C) as three levels: `sre_lane` (hardened once, placed four
 times), `sre_norm` and the top `sre_top`.
 
-![Top level after detailed routing and repair, commit 0903c65 and later](doc/images/sre_top.png)
+![Top level after detailed routing and repair (build of commit 96b3268)](doc/images/sre_top.png)
 
-The design is **not signed off**. Every level is routed at full size with
-no router violation and has a GDS and hand-off views. Both partitions are
-signed off (`SIGNOFF PASS`: the lane on its database of commit 975ee75,
-normalization on that of commit 8ced4e5). The top meets hold at SS and
-FF but misses setup at SS by 36.6 ps (52.3 ps at sign-off) on one scan
-stitching path, and its whole run on this database had not ended when
-this was written (runs/2026-12-24-whole-runs.rst).
+The design is **not signed off**. Every level is routed at full size
+with no router violation, has a GDS and hand-off views, and was rebuilt
+from synthesis on 2026-12-24 (runs/2026-12-24-rerun.rst). On that
+build the top meets setup and hold at sign-off's timing and clock
+checks (slack +41.4 ps, hold +7.7 ps, clocks 16 of 16), flat timing
+across the hierarchy meets at SS and FF, and the scan shift and reset
+checks pass at every level. Normalization's whole run failed only on a
+time-out of sign-off's constraint audit; the lane's whole run and a
+finished whole run of the top on this build are still to come.
 
 ## Targets and results
 
 The following table gives the targets against the measured results, with the
 commit and run that gave each figure (records in `runs/`). Figures marked
-"sign-off" come from a whole `signoff run`; the rest from the flow's final
-stage on extracted wires, or from the project's own checks.
+"sign-off" come from a `signoff run`; the rest from the flow's final
+stage on extracted wires, or from the project's own checks. "Rebuild"
+is the build of commit 96b3268 (runs/2026-12-24-rerun.rst); figures of
+earlier runs name their record, whose commits are not in the history
+(see runs/runs.rst).
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
 | Merge width | 4 to 16 | 4 (nearest the planned 48,000 cells a lane) | ec97af5, merge-width-4 |
-| Request interval x width | at most 1024 | 113 x 4 = 452 in the lane's sign-off bench, 114 x 4 = 456 at the top; 71 x 8 = 568 in the width runs | lane sign-off, whole-runs; 63806b2, make sim-widths |
-| Normalization latency | at most 20 cycles | 17 cycles in every run | normalization sign-off, whole-runs |
-| Cells per level (sign-off fit) | near 100,000 at most | lane 60,229, norm 86,072 synthesized | whole-runs |
-| Core clock, setup at SS | 740.7 ps, no negative slack | lane +51.6 ps, norm +13.8 ps (sign-off); top -36.6 ps on one scan path (final stage) | 975ee75 and 8ced4e5, sign-off; 025218b, whole-runs |
-| Hold at SS and FF | no negative slack | lane +29.7 / +8.9 ps, norm +15.7 / +7.1 ps (sign-off); top +28.1 / +7.6 ps (final stage) | as above |
-| Flat timing across the hierarchy (SS, FF) | no negative slack | SS: setup -36.6 ps (the top's scan path) and -15.2 ps (eg_ready to the egress data registers), hold +13.6 ps; FF: setup +172.2 ps, hold +7.3 ps; clock latency 424 to 576 ps at SS | 025218b, make flat-timing |
-| Router violations | none | 0 at every level | 025218b, whole-runs |
-| Global route | no overflow | lane 4 edges and top 3 edges one track over the adjusted capacity, norm 0 | 025218b, whole-runs |
-| SLVT share | at most 35% of cells | lane 4.8%, norm 24.1%, top 10.2% (final, fill included, before 8ced4e5) | 975ee75, vt_mix on final.def |
-| Starting utilization | lane 56%, norm 68% | 56%, 68% (final 68%, 87%) | make check-floorplan, make utilization |
-| Outline | about 1.2 tall to 1 wide | 356.1 x 438.5 um, 1.23 to 1 | 4c4f4a6, first-routes |
-| Port registers within 5% of the period of the mean clock arrival | 37 ps | lane 26.7 ps, norm 9.8 ps (sign-off clocks check) | sign-off |
-| Static IR drop | 3% (top 2.0%, partitions 1.0%) | lane 0.74% / 0.70%, norm 0.58% / 0.54% (VDD / VSS, sign-off); top 3.36% before the channel-rail fix of ad41da5, not measured since | sign-off; top first run, whole-runs |
-| DRC, LVS and the rest of sign-off | SIGNOFF PASS | lane and norm: SIGNOFF PASS; top: slack fails (-52.3 ps on one endpoint), rest of its run in progress | whole-runs |
-| Line and branch coverage | 90% | lane 100% / 100%, norm 99.2% / 99.3%, top 99.3% / 98.8% | 5839c93, e3f6dc5, 5fa40a5 |
-| Mutants caught | 85% | lane 27 of 30 (90%), norm 28 of 30 (93%) | sign-off |
-| ECO port budgets (390 ps in, 370 ps out) | met after the ECO | receive inputs miss by up to 65.2 ps, egress outputs by 45.7 ps at these budgets | 025218b, make eco-port-slack |
+| Request interval x width | at most 1024 | 113 x 4 = 452 in the lane's sign-off bench, 114 x 4 = 456 at the top; 71 x 8 = 568 in the width runs | whole-runs record; make sim-widths |
+| Normalization latency | at most 20 cycles | 17 cycles in every run | rebuild, normalization sign-off |
+| Cells per level (sign-off fit) | near 100,000 at most | lane 60,229, norm 86,072 synthesized | rebuild, normalization sign-off; whole-runs record |
+| Core clock, setup at SS | 740.7 ps, no negative slack | lane +44.3 ps (final stage), norm +13.8 ps (sign-off), top +41.4 ps (sign-off slack check), +41.7 ps (final stage) | rebuild |
+| Hold at SS and FF | no negative slack | lane +29.5 / +8.9 ps (final stage), norm +7.1 ps (sign-off), top +7.7 ps (sign-off), +29.2 / +8.1 ps (final stage) | rebuild |
+| Flat timing across the hierarchy (SS, FF) | no negative slack | SS: setup +8.3 ps, hold +13.6 ps; FF: setup +186.1 ps, hold +7.3 ps; clock latency 379 to 509 ps at SS | rebuild, make flat-timing |
+| Router violations | none | 0 at every level | rebuild |
+| Global route | no overflow | norm 0; lane 4 edges and top 94 edges one track over the adjusted capacity, all with free tracks | rebuild |
+| SLVT share | at most 35% of cells | lane 4.8%, norm 20.4%, top 8.2% (final, fill included) | rebuild, final stage |
+| Starting utilization | lane 56%, norm 68% | 56%, 68% (final 68.0%, 86.3%) | make check-floorplan, make utilization |
+| Outline | about 1.2 tall to 1 wide | 356.1 x 438.5 um, 1.23 to 1 | rebuild, floorplan check |
+| Port registers within 5% of the period of the mean clock arrival | 37 ps | top: clocks check passes (16 of 16); lane 26.7 ps, norm 9.8 ps | rebuild, sign-off clocks of the top; whole-runs record |
+| Static IR drop | 3% (top 2.0%, partitions 1.0%) | norm 0.58% (sign-off); lane 0.74% / 0.70% (VDD / VSS); top: ir passes at the bump points | rebuild; whole-runs record; rerun record |
+| DRC, LVS and the rest of sign-off | SIGNOFF PASS | norm: FAIL on a time-out of the constraint audit (sdc, exceptions, clocks, constrained), all else passes; lane and top: whole runs to come | rebuild |
+| Line and branch coverage | 90% | norm 99.2% / 99.3% (sign-off); lane 100% / 100%, top 99.3% / 98.8% | rebuild; earlier sign-off runs |
+| Mutants caught | 85% | norm 28 of 30 (93%); lane 27 of 30 (90%) | rebuild; whole-runs record |
+| ECO port budgets (390 ps in, 370 ps out) | met after the ECO | receive inputs miss by up to 37.7 ps, egress outputs by 14.9 ps at these budgets | rebuild, make eco-port-slack |
 | ECO (egress south) | 3% changes a level | not started | |
 
 ## Status
@@ -56,21 +61,19 @@ reference model and its tests (`model/`), the RTL of every unit, the three
 testbenches, coverage of every level, the functional and scan shift
 constraints, the floorplan, power grid, scan stitching, placement, clock
 trees, routing and repair of every level with no router violation, GDS and
-timing views of both partitions, the scan shift check through all 48
-chains of the whole design and the four-state reset check of every level
-on its final netlist (commit 975ee75), and the sign-off of both partitions.
+timing views of both partitions, and on the rebuild the top's timing
+and clock checks at sign-off, flat timing, the scan shift check through
+all 48 chains of the whole design (94,460 flops, 0 errors) and the
+four-state reset check of every level on its final netlist.
 
-RTL freeze: the RTL of commit ec97af5 is frozen, declared at commit abe4966.
-A later RTL change needs a reason from a report, a review or a failing
-test, written in its commit message. None has been made since.
+RTL freeze: the RTL of commit ec97af5 is frozen; no file under `rtl/`
+has changed since. A later RTL change needs a reason from a report, a
+review or a failing test, written in its commit message.
 
-Open: the top's setup at SS on one scan stitching hop (-36.6 ps), a
-recorded whole run of the top on its present database,
-the top's IR drop since the rail fix, flat timing at SS, the port slack
-that the ECO's budgets need, and the ECO revision. The misses stand in
-`signoff/pending`. The scan-enable tree follows its flops after
-placement only in normalization; the lane meets its slew limit without
-it, and at the top it disturbed the egress paths (commit 025218b).
+Open: a whole run of each level on the rebuild that passes (the lane's
+is not made, normalization's ended on the audit's time-out, the top's
+levels check needs both), the port slack that the ECO's budgets need,
+and the ECO revision. The misses stand in `signoff/pending`.
 
 ## Building and testing
 
