@@ -58,6 +58,15 @@ CELL_LIBS := \
 SRAM_LIB  := $(KIT)/fakeregfile_64x64_noenergy.lib
 KIT_LIBS  := $(addprefix $(KIT)/,$(CELL_LIBS)) $(SRAM_LIB)
 
+# The layout also sizes into RVT cells, so equivalence of a final
+# netlist reads them too
+RVT_LIBS := \
+    asap7sc7p5t_AO_RVT_SS_nldm_211120.lib      \
+    asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib  \
+    asap7sc7p5t_OA_RVT_SS_nldm_211120.lib      \
+    asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib
+EQUIV_LIBS := $(addprefix $(KIT)/,$(RVT_LIBS)) $(KIT_LIBS)
+
 $(KIT)/%.lib: $(LIB_SOURCE)/%.lib.gz
 	mkdir -p $(@D)
 	gzip -dc $< > $@
@@ -110,9 +119,9 @@ $(BUILD)/%/equiv/inputs.sha256: $$(call last_netlist,$$*) $(BUILD)/%/synth/input
 	sha256sum $(call last_netlist,$*) $(BUILD)/$*/synth/inputs.sha256 > $@.new
 	@$(call update_if_changed,$@)
 
-$(BUILD)/%/equiv/passed: $(BUILD)/%/equiv/inputs.sha256
+$(BUILD)/%/equiv/passed: $(BUILD)/%/equiv/inputs.sha256 $(EQUIV_LIBS)
 	rm -f $@
-	$(call equivalence,$*,$(BUILD)/$*/synth/files.f,$(call last_netlist,$*),$(BUILD)/$*/synth/stages,$(BUILD)/$*/equiv/work,$(KIT_LIBS),$(BLACKBOXES_$*),$(CLOCKS_$*))
+	$(call equivalence,$*,$(BUILD)/$*/synth/files.f,$(call last_netlist,$*),$(BUILD)/$*/synth/stages,$(BUILD)/$*/equiv/work,$(EQUIV_LIBS),$(BLACKBOXES_$*),$(CLOCKS_$*))
 	cp $< $@
 
 # SLVT share of the last design against the specification's 35%
