@@ -139,7 +139,35 @@ SS, one thread, had written 51,908 lines of its report when the
 time-out ended it, with two audits of the top running beside it. The
 run is to be made again on its own, with a longer time-out.
 
-The top's whole run is in the table of runs once it has ended.
+The top, ``signoff run signoff/sre_top.toml --record`` on the database
+of commit 96b3268, started after the normalization's run; by 100
+minutes in, every check that had ended had passed::
+
+    PASS  placement, size, structure, design, equiv, parasitics
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  corners, grid, rtl
+    PASS  bench        16 of 16, macros 11 of 11, crossings 5 of 5, coverage 3 of 3
+    PASS  power, gatesim 24 of 24, exceptions, constrained, sdc
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed (VDD and VSS at the 300 points of power.sources)
+    PASS  lvs          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+
+Routing (its own router check, tile by tile; a first tile over the
+receive strip listed 2,283 markers, Lef58EolKeepOut on M2 and Min Width
+on M3 among them, and was being checked again), drc, and levels were
+still running. Levels cannot pass on this build: no partition has a
+passing run of its own on these GDS files.
+
+Equivalence (``make equiv``): the lane's final netlist is proved equal
+to its RTL once the RVT libraries are read (commit 41d4f80). The
+normalization's ran for 45 minutes without an answer before it was
+stopped, and again under eqcheck's own one-hour budget; sign-off's
+equiv check of the same netlist against the synthesized one passed
+(20,198 of 20,198 registers, 530 of 530 outputs), and its rtl check
+left 2,637 of 61,250 compare points of the exponential unit to random
+simulation.
 
 Project checks
 ==============
