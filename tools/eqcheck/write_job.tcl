@@ -31,7 +31,8 @@ puts $channel "clock: [quoted $clocks]"
 puts $channel "constants: {scan_en: 0}"
 puts $channel {hints: ['in/stages']}
 puts $channel "threads: 4"
-puts $channel "budget_wall_s: 3600"
+# normalization's final netlist took about 3,000 s of the first hour (four threads)
+puts $channel "budget_wall_s: 7200"
 puts $channel {report_json: 'report.json'}
 puts $channel {log_file: 'eqcheck.log'}
 
