@@ -154,16 +154,18 @@ minutes in, every check that had ended had passed::
     PASS  lvs          7 of 7 items passed
     PASS  mutants      2 of 2 items passed
 
-Routing (its own router check, tile by tile; a first tile over the
+Then drc passed (3 of 3 items, on 317 of the die's 1,584 windows, after
+7,116 s). Routing (its own router check, tile by tile; a first tile over the
 receive strip listed 2,283 markers, Lef58EolKeepOut on M2 and Min Width
-on M3 among them, and was being checked again), drc, and levels were
-still running. Levels cannot pass on this build: no partition has a
+on M3 among them, and was being checked again) and levels were still
+running. Levels cannot pass on this build: no partition has a
 passing run of its own on these GDS files.
 
 Equivalence (``make equiv``): the lane's final netlist is proved equal
 to its RTL once the RVT libraries are read (commit 41d4f80). The
 normalization's ran for 45 minutes without an answer before it was
-stopped, and again under eqcheck's own one-hour budget; sign-off's
+stopped, and was then proved equal in about 3,000 s of its one-hour
+budget (now two hours); the top's was proved in seconds. Sign-off's
 equiv check of the same netlist against the synthesized one passed
 (20,198 of 20,198 registers, 530 of 530 outputs), and its rtl check
 left 2,637 of 61,250 compare points of the exponential unit to random
