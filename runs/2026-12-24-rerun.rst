@@ -155,11 +155,23 @@ minutes in, every check that had ended had passed::
     PASS  mutants      2 of 2 items passed
 
 Then drc passed (3 of 3 items, on 317 of the die's 1,584 windows, after
-7,116 s). Routing (its own router check, tile by tile; a first tile over the
-receive strip listed 2,283 markers, Lef58EolKeepOut on M2 and Min Width
-on M3 among them, and was being checked again) and levels were still
-running. Levels cannot pass on this build: no partition has a
-passing run of its own on these GDS files.
+7,116 s). Routing is sign-off's own router check, strip by strip across
+the die. Its first strip (x below 22.6 um) took 65 minutes and found
+2,283 markers::
+
+    2246  Lef58EolKeepOut on M6 (1290) and M4 (956), at x about 21 um, each
+          between a top net and a lane (srcs: net:_13636_ inst:u_lane3, ...)
+      13  Lef58EolKeepOut on M3, 5 on M2
+      15  Metal Spacing (10 on M1, 4 on M3, 1 on M2)
+       4  Min Width on M3 (rx3_data[236]), Corner Spacing on M2,
+          Lef58SpacingEndOfLine on M2 and M3
+
+The first kind lies where the top's wires end on the lanes' west-edge
+pins; the rest lie in the receive strip. The flow's router had reported
+no violation on the same database. The second strip had run for an
+hour when the run was stopped, two hours in, to make way for the
+partitions' runs; levels had not been judged. Both stand in
+``signoff/pending``.
 
 Equivalence (``make equiv``): the lane's final netlist is proved equal
 to its RTL once the RVT libraries are read (commit 41d4f80). The

@@ -18,11 +18,12 @@ from synthesis on 2026-12-24 (runs/2026-12-24-rerun.rst). On that
 build the top meets setup and hold at sign-off's timing and clock
 checks (slack +41.4 ps, hold +7.7 ps, clocks 16 of 16), flat timing
 across the hierarchy meets at SS and FF, and the scan shift and reset
-checks pass at every level. A whole run of the top on this build had
-passed every check that had ended (electrical, slack, clocks, ir, lvs, drc,
-crossings, gatesim and mutants among them) when this was written, with
-routing and levels still running; levels cannot pass until both
-partitions pass runs of their own. Normalization's whole run failed
+checks pass at every level. A whole run of the top on this build passed
+every check that ended (electrical, slack, clocks, ir, lvs, drc,
+crossings, gatesim and mutants among them); sign-off's router check
+found 2,283 markers in its first strip, most where the top's wires end
+on the lanes' west-edge pins, and the run was stopped two hours in,
+before that check and levels ended. Normalization's whole run failed
 only on a time-out of sign-off's constraint audit, and the lane's
 whole run on this build is still to come.
 
@@ -52,7 +53,7 @@ earlier runs name their record, whose commits are not in the history
 | Outline | about 1.2 tall to 1 wide | 356.1 x 438.5 um, 1.23 to 1 | rebuild, floorplan check |
 | Port registers within 5% of the period of the mean clock arrival | 37 ps | top: clocks check passes (16 of 16); lane 26.7 ps, norm 9.8 ps | rebuild, sign-off clocks of the top; whole-runs record |
 | Static IR drop | 3% (top 2.0%, partitions 1.0%) | norm 0.58% (sign-off); lane 0.74% / 0.70% (VDD / VSS); top: sign-off's ir passes at the 300 bump points (figure in the run's report) | rebuild; whole-runs record |
-| DRC, LVS and the rest of sign-off | SIGNOFF PASS | norm: FAIL on a time-out of the constraint audit (sdc, exceptions, clocks, constrained), all else passes; top: every ended check passes (drc on 317 of 1,584 windows), routing and levels running; lane: to come | rebuild |
+| DRC, LVS and the rest of sign-off | SIGNOFF PASS | norm: FAIL on a time-out of the constraint audit (sdc, exceptions, clocks, constrained), all else passes; top: every ended check passes (drc on 317 of 1,584 windows); routing: 2,283 markers in the first strip, run stopped; levels not judged; lane: to come | rebuild |
 | Equivalence of the final netlists with the RTL | proved | proved at every level (normalization in about 50 minutes on four threads) | rebuild, make equiv |
 | Line and branch coverage | 90% | norm 99.2% / 99.3% (sign-off); lane 100% / 100%, top 99.3% / 98.8% | rebuild; earlier sign-off runs |
 | Mutants caught | 85% | norm 28 of 30 (93%); lane 27 of 30 (90%) | rebuild; whole-runs record |
@@ -75,9 +76,10 @@ RTL freeze: the RTL of commit ec97af5 is frozen; no file under `rtl/`
 has changed since. A later RTL change needs a reason from a report, a
 review or a failing test, written in its commit message.
 
-Open: a whole run of each level on the rebuild that passes (the lane's
-is not made, normalization's ended on the audit's time-out, the top's
-levels check needs both), the port slack that the ECO's budgets need,
+Open: the top's wire ends at the lanes' pins and the receive strip's
+markers in sign-off's router check, a whole run of each level on the
+rebuild that passes (the lane's is not made, normalization's first
+ended on the audit's time-out, the top's levels check needs both), the port slack that the ECO's budgets need,
 and the ECO revision. The misses stand in `signoff/pending`.
 
 ## Building and testing
