@@ -137,7 +137,20 @@ routing, drc and lvs among them. The same database passed whole
 before (previous record) in 37 minutes; here the constraint audit at
 SS, one thread, had written 51,908 lines of its report when the
 time-out ended it, with two audits of the top running beside it. The
-run is to be made again on its own, with a longer time-out.
+run was made again on its own after the top's, with a patience of 6
+(commit f75caee), on the same database (83 minutes)::
+
+    PASS  exceptions   3 of 3 items passed, 4806 s
+    PASS  clocks       10 of 10 items passed, 4818 s
+    PASS  constrained  19 of 19 items passed, 4818 s
+    PASS  sdc          20 of 20 items passed, 4821 s
+    figures: ... power_mw=39.174 period_ns=0.7407 setup_slack_ns=0.013849
+             hold_slack_ns=0.00712 timed_endpoints=81858 exceptions=2
+    SIGNOFF PASS sre_norm: 27 passed; not applicable: frozen, macros, antenna,
+        rebuilt, levels, faults, record
+
+The audit at SS took 68 minutes alone (8.7 MB of its report), against
+the 60 minutes of the default patience.
 
 The top, ``signoff run signoff/sre_top.toml --record`` on the database
 of commit 96b3268, started after the normalization's run; by 100
@@ -219,4 +232,5 @@ Not checked
 ===========
 
 The lane's whole run was not made on the rebuilt database in this
-record, so the top's levels check has no passing partition run to read.
+record, so the top's levels check has no passing lane run to read.
+Sign-off's router check of the top did not end.

@@ -84,6 +84,8 @@ rerun) gives every level again from the committed flow.
 +-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
 | rerun                         | 96b3268 | top   | final, extracted| +41.7   | 0      | +8.1   | 94 edg.  | 0   | 5,365      |         |
 +-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| rerun, sign-off PASS          | f75caee | norm  | sign-off        | +13.8   | 0      | +7.1   | 0        | 0   | 17,072     | 86,072  |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
 
 Notes on the columns: WNS is the worst path's slack (a positive figure
 means every endpoint meets, and the placer reports WNS 0). Hold at

@@ -16,12 +16,15 @@ sre_norm,bench_norm_latency_cycles,17
 sre_norm,cell_area_um2,17071.5
 sre_norm,core_area_um2,19598.9
 sre_norm,die_area_um2,20297.7
+sre_norm,excepted_endpoints,0
+sre_norm,exceptions,2
 sre_norm,hold_slack_ns,0.00712
 sre_norm,norm_latency_spread_cycles,0
 sre_norm,period_ns,0.7407
 sre_norm,power_mw,39.1739
 sre_norm,setup_slack_ns,0.013849
 sre_norm,synth_cells,86072
+sre_norm,timed_endpoints,81858
 sre_norm,wire_length_um,586624
 sre_top,bench_merge_width,4
 sre_top,bench_request_interval_cycles,114

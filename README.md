@@ -13,7 +13,7 @@ times), `sre_norm` and the top `sre_top`.
 ![Top level after detailed routing and repair (build of commit 96b3268)](doc/images/sre_top.png)
 
 The design is **not signed off**. Every level is routed at full size
-with no router violation, has a GDS and hand-off views, and was rebuilt
+with no violation that the flow's router reports, has a GDS and hand-off views, and was rebuilt
 from synthesis on 2026-12-24 (runs/2026-12-24-rerun.rst). On that
 build the top meets setup and hold at sign-off's timing and clock
 checks (slack +41.4 ps, hold +7.7 ps, clocks 16 of 16), flat timing
@@ -23,9 +23,10 @@ every check that ended (electrical, slack, clocks, ir, lvs, drc,
 crossings, gatesim and mutants among them); sign-off's router check
 found 2,283 markers in its first strip, most where the top's wires end
 on the lanes' west-edge pins, and the run was stopped two hours in,
-before that check and levels ended. Normalization's whole run failed
-only on a time-out of sign-off's constraint audit, and the lane's
-whole run on this build is still to come.
+before that check and levels ended. Normalization is signed off on this build
+(`SIGNOFF PASS`, its second whole run, with a longer time-out for the
+constraint audit), and the lane's whole run on this build is still to
+come.
 
 ## Targets and results
 
@@ -53,7 +54,7 @@ earlier runs name their record, whose commits are not in the history
 | Outline | about 1.2 tall to 1 wide | 356.1 x 438.5 um, 1.23 to 1 | rebuild, floorplan check |
 | Port registers within 5% of the period of the mean clock arrival | 37 ps | top: clocks check passes (16 of 16); lane 26.7 ps, norm 9.8 ps | rebuild, sign-off clocks of the top; whole-runs record |
 | Static IR drop | 3% (top 2.0%, partitions 1.0%) | norm 0.58% (sign-off); lane 0.74% / 0.70% (VDD / VSS); top: sign-off's ir passes at the 300 bump points (figure in the run's report) | rebuild; whole-runs record |
-| DRC, LVS and the rest of sign-off | SIGNOFF PASS | norm: FAIL on a time-out of the constraint audit (sdc, exceptions, clocks, constrained), all else passes; top: every ended check passes (drc on 317 of 1,584 windows); routing: 2,283 markers in the first strip, run stopped; levels not judged; lane: to come | rebuild |
+| DRC, LVS and the rest of sign-off | SIGNOFF PASS | norm: SIGNOFF PASS (second run; the first ended on the constraint audit's time-out); top: every ended check passes (drc on 317 of 1,584 windows); routing: 2,283 markers in the first strip, run stopped; levels not judged; lane: to come | rebuild |
 | Equivalence of the final netlists with the RTL | proved | proved at every level (normalization in about 50 minutes on four threads) | rebuild, make equiv |
 | Line and branch coverage | 90% | norm 99.2% / 99.3% (sign-off); lane 100% / 100%, top 99.3% / 98.8% | rebuild; earlier sign-off runs |
 | Mutants caught | 85% | norm 28 of 30 (93%); lane 27 of 30 (90%) | rebuild; whole-runs record |
@@ -62,7 +63,7 @@ earlier runs name their record, whose commits are not in the history
 
 ## Status
 
-Closed: the specification, interface and review table (`doc/`), the
+Closed: the sign-off of normalization on the rebuild, the specification, interface and review table (`doc/`), the
 reference model and its tests (`model/`), the RTL of every unit, the three
 testbenches, coverage of every level, the functional and scan shift
 constraints, the floorplan, power grid, scan stitching, placement, clock
@@ -77,9 +78,9 @@ has changed since. A later RTL change needs a reason from a report, a
 review or a failing test, written in its commit message.
 
 Open: the top's wire ends at the lanes' pins and the receive strip's
-markers in sign-off's router check, a whole run of each level on the
-rebuild that passes (the lane's is not made, normalization's first
-ended on the audit's time-out, the top's levels check needs both), the port slack that the ECO's budgets need,
+markers in sign-off's router check, whole runs of the lane and the top
+on the rebuild that pass (the lane's is not made, and the top's levels
+check needs it), the port slack that the ECO's budgets need,
 and the ECO revision. The misses stand in `signoff/pending`.
 
 ## Building and testing
