@@ -523,6 +523,32 @@ module sre_top_tb;
     axi_reads_open  <= reads;
   end
 
+  // Response codes move only with their valid
+  logic [1:0] bresp_last;
+  logic [1:0] rresp_last;
+  logic       bvalid_last;
+  logic       rvalid_last;
+  int         bus_up_edges;
+
+  always @(posedge axi_clk) begin
+    if (axi_rst_n !== 1'b1) begin
+      bus_up_edges <= 0;
+    end else begin
+      if (bus_up_edges >= 3) begin
+        if (s_axi_bresp !== bresp_last && !(s_axi_bvalid === 1'b1 && bvalid_last !== 1'b1))
+          fail($sformatf("BRESP changed from %0d to %0d without a rising BVALID", bresp_last, s_axi_bresp));
+        if (s_axi_rresp !== rresp_last && !(s_axi_rvalid === 1'b1 && rvalid_last !== 1'b1))
+          fail($sformatf("RRESP changed from %0d to %0d without a rising RVALID", rresp_last, s_axi_rresp));
+      end
+      if (bus_up_edges < 3)
+        bus_up_edges <= bus_up_edges + 1;
+    end
+    bresp_last  <= s_axi_bresp;
+    rresp_last  <= s_axi_rresp;
+    bvalid_last <= s_axi_bvalid;
+    rvalid_last <= s_axi_rvalid;
+  end
+
   // --------------------------------------------------------------------------
   // AXI4-Lite master
   // --------------------------------------------------------------------------
