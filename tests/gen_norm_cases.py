@@ -12,7 +12,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
-from sre_model.norm_arith import normalize  # noqa: E402
+from sre_model.norm_arith import normalize, unpack  # noqa: E402
 
 LIST_LEN = 64
 TOKEN_W = 18
@@ -71,6 +71,11 @@ def full_mass(rng, peers, top):
     """A list that carries the whole mass of its peers, so that the cumulative probability ends near 1.0."""
     entries = random_list(rng, top, rng.choice([0.5, 3.0, 9.0]))
     logits = [struct.unpack("<f", struct.pack("<I", unordered(entry >> TOKEN_W & 0xFFFFFFFF)))[0] for entry in entries]
+    return shard_records(rng, peers, top, logits), entries
+
+
+def shard_records(rng, peers, top, logits):
+    """Records of peers that share the given logits at random and hold nothing else."""
     shares = [[] for _ in range(peers)]
     for value in logits:
         shares[rng.randrange(peers)].append(value)
@@ -81,7 +86,24 @@ def full_mass(rng, peers, top):
             continue
         maximum = max(share)
         records.append((bits(maximum), bits(sum(math.exp(value - maximum) for value in share))))
-    return records, entries
+    return records
+
+
+def past_one(rng, peers):
+    """A list whose rounded probabilities add up to 1.0 plus 1 to 15 units within
+    its first five entries. The rest lie far below and round to 0, so every
+    later entry, entry 5 of each beat among them, carries a cumulative value
+    just above 1.0 that must saturate."""
+    while True:
+        top = rng.uniform(-8.0, 8.0)
+        head = [top] + [rng.uniform(top - 3.0, top) for _ in range(4)]
+        tail = [rng.uniform(top - 60.0, top - 40.0) for _ in range(LIST_LEN - 5)]
+        tokens = rng.sample(range(1 << TOKEN_W), LIST_LEN)
+        entries = sorted((entry(bits(value), token) for value, token in zip(head + tail, tokens)), reverse=True)
+        records = shard_records(rng, peers, top, head + tail)
+        total = sum(unpack(word)["prob"] for word in normalize(records, entries, PROB_ONE)["entries"])
+        if 0 < total - PROB_ONE < 16:
+            return records, entries
 
 
 class Writer:
@@ -198,7 +220,8 @@ def special(rng):
 
 def tiny(rng):
     """Logits and maxima below 2^-23 in magnitude, down to the smallest normal
-    and the denormals, which the fixed-point conversion truncates to zero."""
+    and the denormals, which the fixed-point conversion truncates to zero, and
+    a rescaled sum far below 1."""
     peers = 8
     out = Writer()
     out.peers(peers)
@@ -225,6 +248,14 @@ def tiny(rng):
     records = [(bits(0.0), bits(2.0)), (bits(-1.0e-25), bits(3.0))] + random_records(rng, peers - 2, 0.0)
     entries = sorted(random_list(rng, 0.0, 1.0)[:48] + [entry(bits(value), 4000 + number) for number, value in enumerate(values * 2)], reverse=True)
     out.add("tiny_around_zero", records, entries, PROB_ONE)
+
+    # Z of 1.5 x 2^-29, with its leading one at bit 6 of the 70-bit sum. The peer
+    # with M has a sum of 2^-29, and the peers that set the largest sum
+    # exponent lie past the exponential's clamp, so their terms are zero.
+    records = [(bits(0.0), bits(1.5 * 2.0 ** -29))]
+    records += [(bits(-300.0), bits(2.0 ** rng.uniform(0.0, 28.0))) for _ in range(peers - 2)]
+    records += [(bits(-300.0), bits(1.25 * 2.0 ** 28))]
+    out.add("tiny_z", records, random_list(rng, -20.0, 6.0), 0x1CCCCD)
     return out
 
 
@@ -251,6 +282,8 @@ def top_p(rng):
         top = rng.uniform(-8.0, 8.0)
         records, entries = full_mass(rng, peers, top)
         out.add(f"full_mass{number}", records, entries, rng.choice([PROB_ONE, PROB_ONE - 3, 0x1FFF00]))
+    records, entries = past_one(rng, peers)
+    out.add("past_one", records, entries, PROB_ONE)
     return out
 
 
