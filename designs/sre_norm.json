@@ -37,7 +37,8 @@
       "tests/cases/norm_special.txt",
       "tests/cases/norm_nan.txt",
       "tests/cases/norm_top_p.txt",
-      "tests/cases/norm_tiny.txt"
+      "tests/cases/norm_tiny.txt",
+      "tests/cases/norm_ahead.txt"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -52,7 +53,8 @@
       "+test=nan_keys +seed=8",
       "+test=top_p +seed=9",
       "+test=reset +seed=10",
-      "+test=tiny +seed=11"
+      "+test=tiny +seed=11",
+      "+test=ahead +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -190,6 +190,14 @@ module sre_norm_tb;
       all_lanes_blocked <= all_lanes_blocked + 1;
   end
 
+  // Cycles in which each lane had no statistics credit left
+  int credits_out[NUM_PORTS] = '{default: 0};
+
+  always @(posedge clk)
+    for (int k = 0; k < NUM_PORTS; k++)
+      if (rst_n && lane_credits[k] == 0)
+        credits_out[k] <= credits_out[k] + 1;
+
   // --------------------------------------------------------------------------
   // Chain source, lane 3's side of the link
   // --------------------------------------------------------------------------
@@ -352,6 +360,8 @@ module sre_norm_tb;
       case (arrival)
         "late":       not_before = base_cycle + 20 + $urandom_range(40) * list;
         "interleave": not_before = base_cycle + $urandom_range(30) * list + (lane == lagging ? 60 : 0) + $urandom_range(20);
+        // Lane 2 sends at once and fills its record buffer, which stays full until the others start
+        "ahead":      not_before = (lane == 2) ? 0 : base_cycle + 300;
         default:      not_before = 0;
       endcase
       lane_queue[lane].push_back(records[i]);
@@ -509,6 +519,7 @@ module sre_norm_tb;
       "nan_keys":     begin cases = "norm_nan"; serial = 1'b1; end
       "top_p":        begin cases = "norm_top_p"; vary_top_p = 1'b1; eg_ready_pct = 70; end
       "tiny":         begin cases = "norm_tiny"; serial = 1'b1; end
+      "ahead":        begin cases = "norm_ahead"; arrival = "ahead"; end
       default:        fail($sformatf("unknown test %s", test));
     endcase
 
@@ -539,6 +550,8 @@ module sre_norm_tb;
     end
     if (test == "stall" && all_lanes_blocked == 0)
       fail("the statistics credits of every lane were never used up");
+    if (test == "ahead" && credits_out[2] == 0)
+      fail("lane 2 never used up its statistics credits");
     if (latency >= 0)
       $display("FIGURE norm_latency_cycles %0d", latency);
     else

@@ -287,6 +287,21 @@ def top_p(rng):
     return out
 
 
+def lane_ahead(rng):
+    """Three peers for one list, so the record buffers of lanes 0 to 2 restart
+    at entry 1, then sixteen peers for four lists, which fill lane 2's buffer
+    while the testbench holds back the other lanes."""
+    out = Writer()
+    out.peers(3)
+    records, entries = full_mass(rng, 3, rng.uniform(-3.0, 3.0))
+    out.add("three_peers", records, entries, 0x1CCCCD)
+    out.peers(16)
+    for number in range(4):
+        records, entries = full_mass(rng, 16, rng.uniform(-3.0, 3.0))
+        out.add(f"full_buffer{number}", records, entries, 0x1CCCCD)
+    return out
+
+
 def main():
     folder = ROOT / "tests" / "cases"
     folder.mkdir(exist_ok=True)
@@ -296,6 +311,7 @@ def main():
     nan_keys(random.Random(24)).save(folder / "norm_nan.txt")
     top_p(random.Random(25)).save(folder / "norm_top_p.txt")
     tiny(random.Random(26)).save(folder / "norm_tiny.txt")
+    lane_ahead(random.Random(27)).save(folder / "norm_ahead.txt")
     return 0
 
 
