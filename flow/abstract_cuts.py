@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------
-# abstract_cuts.py    Edge cuts and covered layers of a partition view
+# abstract_cuts.py    Edge cuts, pin shapes and covered layers of a
+#                     partition view
 # ------------------------------------------------------------------
 #
 # The abstract writer puts metal shapes into the obstruction but no
@@ -12,11 +13,78 @@
 # over the outline: their cell shapes came to 11 million in a strip of
 # the top, and sign-off's router check of that strip timed out.
 #
+# The abstract writer also keeps the partition's own wire at each pin
+# in the obstruction, on the pin's layer: an exact copy of an M4 pin,
+# or an M6 wire 13 nm past the pin's end under the via. The top's wire
+# on that pin then ended beside a shape of no net, and sign-off's
+# router check found 2,246 end-of-line keep-out markers there on the
+# lanes' west edges; a copy that moved only the metal within 0.1 um
+# of each pin into it left the same markers where the two parts met.
+# Metal that touches a signal pin on its layer is the pin's net, so
+# all of it that connects to the pin on that layer is moved into the
+# pin's port.
+#
 # Usage: abstract_cuts.py DEF TECH_LEF LEF [REACH_UM [COVER]]
 
 import re
 import sys
 from collections import defaultdict
+
+def touches(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+def absorb_pin_metal(lines):
+    """Moves obstruction metal connected to a signal pin on its layer into the pin."""
+    obs = max(i for i, line in enumerate(lines) if line.strip() == "OBS")
+    end = next(i for i in range(obs, len(lines)) if lines[i].strip() == "END")
+    pins, layer, supply = [], None, False
+    for i, line in enumerate(lines[:obs]):
+        words = line.split()
+        if words[:1] == ["PIN"]:
+            layer, supply = None, False
+        elif words[:2] == ["USE", "POWER"] or words[:2] == ["USE", "GROUND"]:
+            supply = True
+        elif words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"] and layer and not supply:
+            pins.append((layer, tuple(float(w) for w in words[1:5]), i))
+    blocked, buckets, layer = {}, defaultdict(list), None
+    for i in range(obs + 1, end):
+        words = lines[i].split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"]:
+            box = tuple(float(w) for w in words[1:5])
+            blocked[i] = (layer, box)
+            for key in cells(layer, box):
+                buckets[key].append(i)
+    removed, inserts = set(), defaultdict(list)
+    for layer, box, at in pins:
+        reached, frontier = {box}, [box]
+        while frontier:
+            edge = frontier.pop()
+            for i in {i for key in cells(layer, edge) for i in buckets.get(key, [])}:
+                if i not in removed and touches(blocked[i][1], edge):
+                    removed.add(i)
+                    part = blocked[i][1]
+                    frontier.append(part)
+                    if part not in reached:
+                        reached.add(part)
+                        inserts[at].append("        RECT  %.4f %.4f %.4f %.4f ;" % part)
+    out = []
+    for i, line in enumerate(lines):
+        if i not in removed:
+            out.append(line)
+            out.extend(inserts.get(i, []))
+    return out, len(removed), sum(len(v) for v in inserts.values()), sorted({p[0] for p in pins})
+
+
+def cells(layer, box, size=1.0):
+    """Buckets of a 1 um grid that a box touches."""
+    return [(layer, bx, by)
+            for bx in range(int(box[0] // size), int(box[2] // size) + 1)
+            for by in range(int(box[1] // size), int(box[3] // size) + 1)]
 
 
 def tech_vias(path):
@@ -102,6 +170,9 @@ def main():
 
     cover = sys.argv[5].split(",") if len(sys.argv) > 5 else []
     lines = open(lef_path).read().split("\n")
+    lines, absorbed, pin_parts, pin_layers = absorb_pin_metal(lines)
+    print("abstract_cuts: %d obstruction rectangles on %s connect to a signal pin; %d of them moved into "
+          "the pins, the rest repeated them" % (absorbed, ",".join(pin_layers), pin_parts))
     obs = max(i for i, line in enumerate(lines) if line.strip() == "OBS")
     pin_layers = {line.split()[1] for line in lines[:obs] if line.strip().startswith("LAYER ")}
     if set(cover) & pin_layers:
