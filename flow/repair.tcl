@@ -114,8 +114,13 @@ if {[info exists scan_hop_length]} {
 }
 
 repair_design
-repair_timing -setup
-repair_hold
+if {[info exists repair_setup_margin]} {
+  repair_timing -setup -setup_margin $repair_setup_margin
+  repair_hold -setup_margin $repair_setup_margin
+} else {
+  repair_timing -setup
+  repair_hold
+}
 run_hook repair
 
 # New cells keep a site free on each side, so that the router can reach

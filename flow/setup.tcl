@@ -120,12 +120,12 @@ proc setup_timing {} {
 # bars from every other repair. At the top, the receive and bus inputs
 # need about 110 ps each, since port delays count from the mean clock
 # arrival, and buffers alone ran past the cap on added cells.
-proc repair_hold {} {
+proc repair_hold {args} {
   global hold_margin hold_buffer_percent hold_delay_cells
   if {[info exists hold_delay_cells]} {
     unset_dont_use $hold_delay_cells
   }
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$args
   if {[info exists hold_delay_cells]} {
     set_dont_use $hold_delay_cells
   }

@@ -142,6 +142,10 @@ set cts_max_skew       30
 set cts_wire_layer     M5
 set cts_buffers        {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set hold_margin        6
+# Setup repair after routing aims 10 ps above zero (ps): rerouting the
+# nets of its new and moved cells took the egress port paths from
+# +1.1 ps as repaired to -0.1 ps as extracted in the final stage
+set repair_setup_margin 10
 # Hold buffers may reach 40% of the cells: the receive registers, far
 # from the root, end late against the port budgets
 set hold_buffer_percent 40
