@@ -726,6 +726,13 @@ a peer, and a lane without a peer admits up to ``cfg_drain_tag``
 (section 6.3). Each lane has its own copy of ``cfg_drain_tag``, and all four
 copies are loaded on the same edge.
 
+``cfg_peers`` and ``cfg_base`` must change only while ``cfg_enable`` is 0
+and ``sts_busy`` is 0, or together with the release of ``rst_n``, and must
+be steady for two cycles before ``cfg_enable`` rises or ``cfg_drain_tag``
+changes, because a lane decides its admission from the peer count a cycle
+ahead. The top meets this, as ``PEERS`` and ``BASE`` are written only while
+the block is idle and ``CTRL.enable`` takes a write of its own.
+
 Normalization
 -------------
 
