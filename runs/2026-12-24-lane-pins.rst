@@ -140,6 +140,49 @@ write on one row at one edge is not provoked by any test. The benches
 observe ports alone, as sign-off requires, so no assertion on the
 write gate was added.
 
+Lane whole run
+==============
+
+The lane's whole run, started on commit 047e700 (the lane's RTL, bench
+and sign-off files are unchanged since), on the rebuild's layout, whose
+final DEF ``make`` reproduced byte for byte from commit 6c61e5e and
+whose GDS compares equal, took 202 minutes beside other work, most of it in the
+constraint audits at SS and the bench builds::
+
+    PASS  slack        36 of 36 items passed, 6816 s
+    PASS  drc          3 of 3 items passed, 10464 s
+    PASS  routing      6 of 6 items passed, 10549 s
+    PASS  mutants      2 of 2 items passed, 10979 s
+    figures: setup_slack_ns=0.051605 hold_slack_ns=0.008929 power_mw=92.929
+    SIGNOFF PASS sre_lane: 28 passed; not applicable: frozen, antenna, rebuilt,
+    levels, goals, faults
+
+Its mutants left five survivors. Each was built by hand into a copy of
+the RTL and run through all 12 plusarg sets, which passed on each.
+
+==========  ========================================  =====================================
+Survivor    Mutation                                  Outcome
+==========  ========================================  =====================================
+lane 6      bank 14 read gate, SE stuck at 0          not killable: the gate's enable and
+                                                      the bank's read enable are one signal
+lane 12     release of run slot 15 left out           not killable: the quotas leave at most
+                                                      14 slots held when that slot is given
+lane 30     one bit of the fetch rotation's OR        not killable: the rotation holds
+                                                      exactly one bit
+lane 103    ``pool_low`` stuck at 1                   not killable: a header waits a cycle
+                                                      at most 26 times a run, within every
+                                                      bound
+lane 105    reset settle stage stuck at 1             not killable within the port contract:
+                                                      it shows only when the peer count and
+                                                      the enable change together
+==========  ========================================  =====================================
+
+Survivor lane 105 showed that the lane's port table did not say when
+``cfg_peers`` may change. The lane itself, not only the mutant, sent a
+record of the wrong tag when it was switched from no peer to 16 peers
+on the edge that enabled it. The top never does this, and the Interface
+Specification (Merge lane) now states the rule (commit 3e339db).
+
 Not run
 =======
 
