@@ -183,10 +183,17 @@ record of the wrong tag when it was switched from no peer to 16 peers
 on the edge that enabled it. The top never does this, and the Interface
 Specification (Merge lane) now states the rule (commit 3e339db).
 
-Not run
-=======
+Reproduction and what was not run
+=================================
 
-The lane's and normalization's layouts were not rebuilt: their repair
-commands are unchanged, and their views differ only in the pins'
-metal. Normalization's whole run (``SIGNOFF PASS``) was on commit
-047e700, before its new test cases.
+``make views`` from commit 6c61e5e into an empty build folder gave the
+same final DEF, byte for byte, at every level as the layouts judged
+here, and GDS files that KLayout's ``strmcmp`` found equal. The lane's
+and normalization's layouts are those of the rebuild: their repair
+commands are unchanged, and their views differ only in the pins' metal.
+
+Normalization's whole run (``SIGNOFF PASS``) was on commit 047e700,
+before its new test cases. Its bench and coverage checks were run
+again on commit 68071b5 (``--only bench,coverage``): 12 of 12 runs
+pass, lines 99.2% and branches 99.3%. Its mutants were not drawn
+again.
