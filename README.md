@@ -10,23 +10,23 @@ egress port. It is built in ASAP7 at a 740.7 ps core clock (1.35 GHz at SS,
 0.63 V, 100 C) as three levels: `sre_lane` (hardened once, placed four
 times), `sre_norm` and the top `sre_top`.
 
-![Top level after detailed routing and repair (build of commit 96b3268)](doc/images/sre_top.png)
+![Top level after detailed routing and repair (build of commit 6c61e5e)](doc/images/sre_top.png)
 
 The design is **not signed off**. Every level is routed at full size
-with no violation that the flow's router reports, has a GDS and hand-off views, and was rebuilt
-from synthesis on 2026-12-24 (runs/2026-12-24-rerun.rst). On that
-build the top meets setup and hold at sign-off's timing and clock
-checks (slack +41.4 ps, hold +7.7 ps, clocks 16 of 16), flat timing
-across the hierarchy meets at SS and FF, and the scan shift and reset
-checks pass at every level. A whole run of the top on this build passed
-every check that ended (electrical, slack, clocks, ir, lvs, drc,
-crossings, gatesim and mutants among them); sign-off's router check
-found 2,283 markers in its first strip, most where the top's wires end
-on the lanes' west-edge pins, and the run was stopped two hours in,
-before that check and levels ended. Normalization is signed off on this build
-(`SIGNOFF PASS`, its second whole run, with a longer time-out for the
-constraint audit), and the lane's whole run on this build is still to
-come.
+with no violation that the flow's router reports, and has a GDS and
+hand-off views, which `make views` rebuilds byte for byte (final DEF) from
+commit 6c61e5e. The lane (`SIGNOFF PASS`, its whole run on this build)
+and normalization (`SIGNOFF PASS`, on commit 047e700, the same layout)
+are signed off. The top, rebuilt on partition views whose pins now hold
+the partitions' own metal at each pin (runs/2026-12-24-lane-pins.rst),
+meets setup and hold at sign-off's timing and clock checks (+22.5 ps,
++7.6 ps, clocks 16 of 16), and its scan shift and reset checks pass. Its
+whole run on this build passed every check that had ended when this
+was written but two: the drop check, which draws each hardened
+partition's current at one node (a tool row in `signoff/pending`), and
+the router check, whose first strip found 46 markers in the receive
+strip and none at the partitions' pins. Flat timing across the hierarchy
+misses by 1.7 ps at SS on the egress ready port path.
 
 ## Targets and results
 
@@ -44,44 +44,48 @@ earlier runs name their record, whose commits are not in the history
 | Request interval x width | at most 1024 | 113 x 4 = 452 in the lane's sign-off bench, 114 x 4 = 456 at the top; 71 x 8 = 568 in the width runs | whole-runs record; make sim-widths |
 | Normalization latency | at most 20 cycles | 17 cycles in every run | rebuild, normalization sign-off |
 | Cells per level (sign-off fit) | near 100,000 at most | lane 60,229, norm 86,072 synthesized | rebuild, normalization sign-off; whole-runs record |
-| Core clock, setup at SS | 740.7 ps, no negative slack | lane +44.3 ps (final stage), norm +13.8 ps (sign-off), top +41.4 ps (sign-off slack check), +41.7 ps (final stage) | rebuild |
-| Hold at SS and FF | no negative slack | lane +29.5 / +8.9 ps (final stage), norm +7.1 ps (sign-off), top +7.7 ps (sign-off), +29.2 / +8.1 ps (final stage) | rebuild |
-| Flat timing across the hierarchy (SS, FF) | no negative slack | SS: setup +8.3 ps, hold +13.6 ps; FF: setup +186.1 ps, hold +7.3 ps; clock latency 379 to 509 ps at SS | rebuild, make flat-timing |
-| Router violations | none | 0 at every level | rebuild |
-| Global route | no overflow | norm 0; lane 4 edges and top 94 edges one track over the adjusted capacity, all with free tracks | rebuild |
-| SLVT share | at most 35% of cells | lane 4.8%, norm 20.4%, top 8.2% (final, fill included) | rebuild, final stage |
+| Core clock, setup at SS | 740.7 ps, no negative slack | lane +44.3 ps (final stage), norm +13.8 ps (sign-off), top +22.5 ps (sign-off slack check), +18.9 ps (final stage) | rebuild; top: 6c61e5e, lane-pins |
+| Hold at SS and FF | no negative slack | lane +29.5 / +8.9 ps (final stage), norm +7.1 ps (sign-off), top +7.6 ps (sign-off slack check), +25.2 / +7.9 ps (final stage) | rebuild; top: 6c61e5e, lane-pins |
+| Flat timing across the hierarchy (SS, FF) | no negative slack | SS: setup -1.7 ps (the egress ready port path, listed as open), hold +13.6 ps; FF: setup +177.7 ps, hold +7.3 ps; clock latency 395 to 549 ps at SS | 6c61e5e, make flat-timing |
+| Router violations | none | 0 at every level in the flow's router; sign-off's router check at the top: see DRC | rebuild; top: 6c61e5e |
+| Global route | no overflow | norm 0; lane 4 edges and top 13 edges one track over the adjusted capacity, all with free tracks | rebuild; top: 6c61e5e |
+| SLVT share | at most 35% of cells | lane 4.8%, norm 20.4%, top 7.2% (final, fill included) | rebuild; top: 6c61e5e, final stage |
 | Starting utilization | lane 56%, norm 68% | 56%, 68% (final 68.0%, 86.3%) | make check-floorplan, make utilization |
 | Outline | about 1.2 tall to 1 wide | 356.1 x 438.5 um, 1.23 to 1 | rebuild, floorplan check |
 | Port registers within 5% of the period of the mean clock arrival | 37 ps | top: clocks check passes (16 of 16); lane 26.7 ps, norm 9.8 ps | rebuild, sign-off clocks of the top; whole-runs record |
 | Static IR drop | 3% (top 2.0%, partitions 1.0%) | norm 0.58% (sign-off); lane 0.74% / 0.70% (VDD / VSS); top: sign-off's ir passes at the 300 bump points (figure in the run's report) | rebuild; whole-runs record |
-| DRC, LVS and the rest of sign-off | SIGNOFF PASS | norm: SIGNOFF PASS (second run; the first ended on the constraint audit's time-out); top: every ended check passes (drc on 317 of 1,584 windows); routing: 2,283 markers in the first strip, run stopped; levels not judged; lane: to come | rebuild |
-| Equivalence of the final netlists with the RTL | proved | proved at every level (normalization in about 50 minutes on four threads) | rebuild, make equiv |
+| DRC, LVS and the rest of sign-off | SIGNOFF PASS | lane: SIGNOFF PASS (28 checks); norm: SIGNOFF PASS; top: ir fails (tool row), router check 46 markers in the first strip, every other ended check passes | rebuild; top: 6c61e5e, lane-pins |
+| Equivalence of the final netlists with the RTL | proved | proved at every level (normalization in about 50 minutes on four threads; the top again on 6c61e5e) | rebuild, make equiv |
 | Line and branch coverage | 90% | norm 99.2% / 99.3% (sign-off); lane 100% / 100%, top 99.3% / 98.8% | rebuild; earlier sign-off runs |
-| Mutants caught | 85% | norm 28 of 30 (93%); lane 27 of 30 (90%) | rebuild; whole-runs record |
-| ECO port budgets (390 ps in, 370 ps out) | met after the ECO | receive inputs miss by up to 37.7 ps, egress outputs by 14.9 ps at these budgets | rebuild, make eco-port-slack |
+| Mutants caught | 85% | norm 28 of 30 (93%); lane 27 of 30 (90%); every survivor examined, four killed by new tests, the rest argued in the record | rebuild; lane-pins record |
+| ECO port budgets (390 ps in, 370 ps out) | met after the ECO | receive inputs miss by up to 63.9 ps; egress outputs meet with 14.0 ps at these budgets | 6c61e5e, make eco-port-slack |
 | ECO (egress south) | 3% changes a level | not started | |
 
 ## Status
 
-Closed: the sign-off of normalization on the rebuild, the specification, interface and review table (`doc/`), the
-reference model and its tests (`model/`), the RTL of every unit, the three
+Closed: the sign-off of the lane and of normalization on the rebuild,
+the specification, interface and review table (`doc/`), the reference
+model and its tests (`model/`), the RTL of every unit, the three
 testbenches, coverage of every level, the functional and scan shift
 constraints, the floorplan, power grid, scan stitching, placement, clock
-trees, routing and repair of every level with no router violation, GDS and
-timing views of both partitions, and on the rebuild the top's timing
-and clock checks at sign-off, flat timing, the scan shift check through
-all 48 chains of the whole design (94,460 flops, 0 errors) and the
-four-state reset check of every level on its final netlist.
+trees, routing and repair of every level with no violation of the flow's
+router, GDS and timing views of both partitions, and on commit 6c61e5e
+the top's timing and clock checks at sign-off, the scan shift check
+through all 48 chains of the whole design (94,460 flops, 0 errors) and
+the four-state reset check on the top's final netlist.
 
 RTL freeze: the RTL of commit ec97af5 is frozen; no file under `rtl/`
 has changed since. A later RTL change needs a reason from a report, a
 review or a failing test, written in its commit message.
 
-Open: the top's wire ends at the lanes' pins and the receive strip's
-markers in sign-off's router check, whole runs of the lane and the top
-on the rebuild that pass (the lane's is not made, and the top's levels
-check needs it), the port slack that the ECO's budgets need,
-and the ECO revision. The misses stand in `signoff/pending`.
+Open: the receive strip's markers in sign-off's router check (wires
+that join two vias by a short M3 stub, which the flow's router accepts),
+the top's drop check, which can't judge hardened partitions (no own
+check of the top's grid with their current spread stands in yet), flat
+timing at SS on the egress ready port path (-1.7 ps), the port slack
+that the ECO's budgets need, a test that reads and writes one bank row
+at one edge (a surviving mutant of the top), and the ECO revision. The
+misses stand in `signoff/pending`.
 
 ## Building and testing
 
