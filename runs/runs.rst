@@ -86,6 +86,16 @@ rerun) gives every level again from the committed flow.
 +-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
 | rerun, sign-off PASS          | f75caee | norm  | sign-off        | +13.8   | 0      | +7.1   | 0        | 0   | 17,072     | 86,072  |
 +-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| lane-pins, sign-off PASS      | 047e700 | lane  | sign-off        | +51.6   | 0      | +8.9   | 4 edg.   | 0   | 11,596     | 60,229  |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| lane-pins (no margin)         | 4dd5a6f | top   | final, extracted| -0.1    |        | +7.5   |          | 0   |            |         |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| lane-pins (setup margin)      |         | top   | final, extracted| -2.6    |        | +7.5   |          | 0   |            |         |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| lane-pins (margin, both)      |         | top   | final, extracted| +1.0    | 0      | +7.5   |          | 0   |            |         |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| lane-pins                     | 6c61e5e | top   | final, extracted| +18.9   | 0      | +7.9   | 13 edg.  | 0   | 5,263      |         |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
 
 Notes on the columns: WNS is the worst path's slack (a positive figure
 means every endpoint meets, and the placer reports WNS 0). Hold at
