@@ -183,6 +183,46 @@ record of the wrong tag when it was switched from no peer to 16 peers
 on the edge that enabled it. The top never does this, and the Interface
 Specification (Merge lane) now states the rule (commit 3e339db).
 
+Top whole run
+=============
+
+The top's whole run on the layout of commit 6c61e5e was started once
+the lane's had passed, on commit 68071b5 (the top bench of commit
+a27f094). At the time of this record it had passed 23 checks, failed
+one, and was still in its router check and drc::
+
+    PASS  slack        42 of 42 items passed, 327 s
+    PASS  clocks       16 of 16 items passed, 2271 s
+    PASS  gatesim      24 of 24 items passed, 2341 s
+    FAIL  ir           0 of 2 items passed, 2485 s
+            fail drop/VDD: 16.503 % (at most 2), 116 mV at u_lane0 (141.309, 385.98)
+            fail drop/VSS: 16.529 % (at most 2), 116 mV at u_lane0 (141.309, 385.596)
+    PASS  mutants      2 of 2 items passed, 6065 s
+
+The drop check now takes each lane at the 92.9 mW of its own run, where
+it had taken 0 W before the lane's run existed. Its voltage file holds
+one node for ``u_lane0``, at the lane's centre on M1, and the worst drop
+is there: the whole current of a partition enters the top's grid at one
+point, where the partition draws it over its own grid and its eleven
+supply stripes a rail. This is the check's model, not the design's
+grid, and stands as a tool row in ``signoff/pending``. No own check of
+the top's grid with the partitions' current spread over their supply
+pins was written in this run.
+
+The mutants left seven survivors, the ones of the table above that are
+not killed: top survivor 20 is caught by the new response check. The
+router check's first strip gave the same 46 markers as its run on its
+own (``--only routing``), all in the receive strip::
+
+    31  Lef58EolKeepOut  M3  single net
+    10  Metal Spacing    M3  single net
+     1  Metal Spacing    M1  single net
+     1  Lef58SpacingEndOfLine M3, 1 Corner Spacing M4, 2 Lef58EolKeepOut M2
+        between two nets or a net and a flop
+
+The strip over the lanes (x from 90.5 to 229.7 um) had run for over two
+hours in the run on its own when this record was written.
+
 Reproduction and what was not run
 =================================
 
