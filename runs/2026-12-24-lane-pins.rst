@@ -188,7 +188,7 @@ Top whole run
 
 The top's whole run on the layout of commit 6c61e5e was started once
 the lane's had passed, on commit 68071b5 (the top bench of commit
-a27f094). At the time of this record it had passed 23 checks, failed
+a27f094). At the time of this record it had passed 24 checks, failed
 one, and was still in its router check and drc::
 
     PASS  slack        42 of 42 items passed, 327 s
