@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# own_checks.mk       Flat timing, total IR drop, ECO ports, usage
+# own_checks.mk       Flat timing, IR drop, ECO ports, usage
 # ------------------------------------------------------------------
 
 include tools/own_checks.mk
@@ -7,7 +7,7 @@ include tools/own_checks.mk
 FLAT         := $(BUILD)/flat
 FLAT_CORNERS := SS FF
 
-.PHONY: flat-timing ir-total eco-port-slack utilization
+.PHONY: flat-timing ir-top ir-total eco-port-slack utilization
 
 # ==================================================================
 # Flat timing
@@ -36,11 +36,26 @@ flat-timing-%:
 # IR drop
 # ==================================================================
 
-# The top's drop and the worst partition's, rail by rail, against 3%
+# The top's grid at TT on its final database, with each partition's
+# current drawn over its M6 supply pins, against the top's own share
+# of the drop. Cell power comes from the last whole sign-off run of
+# the top, and each partition's from its own.
+IR_TOP_POWER  ?= $(BUILD)/signoff/sre_top/power/instances.tsv
+IR_TOP_RESULT := $(FLAT)/ir_top.json
+
+ir-top:
+	@mkdir -p $(FLAT)
+	@$(call layout_check,scripts/top_ir.tcl,$(FLAT)/ir_top.log,20,\
+	    LEVEL=sre_top BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) LAYOUT_CORNER=TT IR_TOP_OUT=$(FLAT) \
+	    IR_TOP_POWER=$(IR_TOP_POWER))
+
+# The top's drop and the worst partition's, rail by rail, against 3%.
+# Where sign-off puts a rail's worst point inside a partition, the
+# top's figure is that of ir-top.
 IR_REPORTS = $(BUILD)/signoff/sre_top/report.json $(foreach p,$(PARTITIONS),$(BUILD)/signoff/$(p)/report.json)
 
 ir-total:
-	python3 scripts/ir_total.py --limit 3.0 $(IR_REPORTS)
+	python3 scripts/ir_total.py --limit 3.0 --top-own $(IR_TOP_RESULT) $(IR_REPORTS)
 
 # ==================================================================
 # ECO port budgets
