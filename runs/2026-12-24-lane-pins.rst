@@ -138,7 +138,9 @@ norm 95     reset of ``valid_pipe`` left out          not killable within the re
 Survivor top 15 remains a weakness of the benches: a bank's read and
 write on one row at one edge is not provoked by any test. The benches
 observe ports alone, as sign-off requires, so no assertion on the
-write gate was added.
+write gate was added. The bank-write-edge record later found that
+the lane never makes such an access, so the survivor can't be killed at
+the ports.
 
 Lane whole run
 ==============

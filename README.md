@@ -57,7 +57,7 @@ earlier runs name their record, whose commits are not in the history
 | DRC, LVS and the rest of sign-off | SIGNOFF PASS | lane: SIGNOFF PASS (28 checks); norm: SIGNOFF PASS; top: ir fails (tool row), router check 46 markers in the first strip, every other ended check passes | rebuild; top: 6c61e5e, lane-pins |
 | Equivalence of the final netlists with the RTL | proved | proved at every level (normalization in about 50 minutes on four threads; the top again on 6c61e5e) | rebuild, make equiv |
 | Line and branch coverage | 90% | norm 99.2% / 99.3% (sign-off); lane 100% / 100%, top 99.3% / 98.8% | rebuild; earlier sign-off runs |
-| Mutants caught | 85% | norm 28 of 30 (93%); lane 27 of 30 (90%); every survivor examined, four killed by new tests, the rest argued in the record | rebuild; lane-pins record |
+| Mutants caught | 85% | norm 28 of 30 (93%); lane 27 of 30 (90%); every survivor examined, four killed by new tests, the rest argued in the records | rebuild; lane-pins and bank-write-edge records |
 | ECO port budgets (390 ps in, 370 ps out) | met after the ECO | receive inputs miss by up to 63.9 ps; egress outputs meet with 14.0 ps at these budgets | 6c61e5e, make eco-port-slack |
 | ECO (egress south) | 3% changes a level | not started | |
 
@@ -83,9 +83,10 @@ that join two vias by a short M3 stub, which the flow's router accepts),
 the top's drop check, which can't judge hardened partitions (no own
 check of the top's grid with their current spread stands in yet), flat
 timing at SS on the egress ready port path (-1.7 ps), the port slack
-that the ECO's budgets need, a test that reads and writes one bank row
-at one edge (a surviving mutant of the top), and the ECO revision. The
-misses stand in `signoff/pending`.
+that the ECO's budgets need, and the ECO revision. The misses stand in
+`signoff/pending`. The surviving mutant of the top that inverts a bank's
+write clock can't be killed at the ports, because the lane never reads
+and writes one bank row at one edge (runs/2026-12-25-bank-write-edge.rst).
 
 ## Building and testing
 
