@@ -26,7 +26,7 @@ if {$abstract_stage eq "final"} {
 # pin.
 write_abstract_lef -bloat_factor 0 $layout_dir/$design.lef
 exec python3 $flow_dir/abstract_cuts.py $layout_dir/final.def \
-  $platform/lef/asap7_tech_1x_201209.lef $layout_dir/$design.lef 0.3 M1,M2 >@ stdout
+  $platform/lef/asap7_tech_1x_201209.lef $layout_dir/$design.lef 0.3 M1,M2 V3,V4,V5,V6 >@ stdout
 write_timing_model -library_name ${design}_$corner $layout_dir/${design}_$corner.lib
 
 run_hook abstract

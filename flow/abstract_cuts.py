@@ -24,7 +24,14 @@
 # all of it that connects to the pin on that layer is moved into the
 # pin's port.
 #
-# Usage: abstract_cuts.py DEF TECH_LEF LEF [REACH_UM [COVER]]
+# The top also routes over a partition on M3 to M6, through the gaps
+# that the obstructions leave, and its V4 and V5 there came within
+# 33 nm of the partition's own cuts (V4.S.1-2-3, V5.S.1-2-3 in
+# sign-off's DRC, 0.4 um and 8 um inside a lane). Cut layers listed in
+# WHOLE therefore get every cut of the partition, not only those near
+# its outline.
+#
+# Usage: abstract_cuts.py DEF TECH_LEF LEF [REACH_UM [COVER [WHOLE]]]
 
 import re
 import sys
@@ -139,6 +146,7 @@ def def_vias(text, units):
 def main():
     def_path, tech_path, lef_path = sys.argv[1:4]
     reach = float(sys.argv[4]) if len(sys.argv) > 4 else 0.3
+    whole = set(sys.argv[6].split(",")) if len(sys.argv) > 6 else set()
     text = open(def_path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
@@ -160,8 +168,8 @@ def main():
             elif token.group(3) in vias and x is not None:
                 placed += 1
                 near = (x - die[0] < reach or die[2] - x < reach or y - die[1] < reach or die[3] - y < reach)
-                if near:
-                    for layer, (x1, y1, x2, y2) in vias[token.group(3)]:
+                for layer, (x1, y1, x2, y2) in vias[token.group(3)]:
+                    if near or layer in whole:
                         cuts[layer].add((round(x + x1, 4), round(y + y1, 4), round(x + x2, 4), round(y + y2, 4)))
             elif token.group(3) in ("-", ";"):
                 x = y = None
@@ -196,8 +204,9 @@ def main():
             added.append("        RECT  %.4f %.4f %.4f %.4f ;" % box)
     lines[obs + 1:obs + 1] = added
     open(lef_path, "w").write("\n".join(lines))
-    print("abstract_cuts: %d cuts within %.2f um of the outline added, of %d vias; covered: %s"
-          % (sum(len(c) for c in cuts.values()), reach, placed, ",".join(cover) or "none"))
+    print("abstract_cuts: %d cuts added, within %.2f um of the outline and all on %s, of %d vias; covered: %s"
+          % (sum(len(c) for c in cuts.values()), reach, ",".join(sorted(whole)) or "none", placed,
+             ",".join(cover) or "none"))
 
 
 if __name__ == "__main__":
