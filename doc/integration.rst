@@ -156,7 +156,7 @@ Static IR drop, each partition     at most 1.0%          to be measured
 The IR shares add to the 3% limit per rail at the partitions' cells. The
 analysis feeds the block from a flip-chip
 bump array over it, a checkerboard of VDD and VSS bumps at a pitch of
-34.56 um with 16 um pads on the M9 straps (143 bumps, 11 by 13). The chip
+34.56 um with 16 um pads on the M9 straps (130 bumps, 10 by 13). The chip
 must provide bumps at that pitch or denser over the block, and its own drop
 to the bumps lies outside the block's budget.
 

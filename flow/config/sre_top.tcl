@@ -92,10 +92,10 @@ set strap_m6_pitch     8.64
 set strap_m7_width     0.544
 set strap_m7_spacing   0.256
 set strap_m7_pitch     17.28
-set strap_m8_width     1.600
+set strap_m8_width     1.920
 set strap_m8_spacing   1.600
 set strap_m8_pitch     17.28
-set strap_m9_width     1.600
+set strap_m9_width     1.920
 set strap_m9_spacing   1.600
 set strap_m9_pitch     34.56
 set cut_pitch_m6_m7    0.078
