@@ -96,6 +96,12 @@ rerun) gives every level again from the committed flow.
 +-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
 | lane-pins                     | 6c61e5e | top   | final, extracted| +18.9   | 0      | +7.9   | 13 edg.  | 0   | 5,263      |         |
 +-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| top-grid-and-cuts (M8 pitch)  |         | top   | global route    | -72.6   | -290   |        | 22 edg.  |     |            |         |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| top-grid-and-cuts (grid)      |         | top   | final, extracted| +23.6   | 0      | +7.8   | 47 edg.  | 0   |            |         |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| top-grid-and-cuts             | 4378250 | top   | final, extracted| +23.6   | 0      | +7.8   | 47 edg.  | 0   | 5,282      |         |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
 
 Notes on the columns: WNS is the worst path's slack (a positive figure
 means every endpoint meets, and the placer reports WNS 0). Hold at
