@@ -135,6 +135,44 @@ the keep-out of a flop's pin. The flow's router counts neither. The
 strips over the lanes and normalization were stopped unfinished, to
 give the whole run the cores.
 
+The partitions' edges east of the first strip were then checked in
+bands three grid cells (7.3 um) across, on both layouts. The following
+table gives the markers of each band.
+
+=====================================  ===============  ===============
+Band                                   Commit 6c61e5e   Rebuilt
+=====================================  ===============  ===============
+Lanes 0 and 2, east, south and north   not run          0
+Lane 1, east / north / south           not run          3 / 5 / 0
+Lane 3, east                           0                3
+Lane 3, south channel                  24               29
+Lane 3, north                          0                1
+Normalization, east (egress channel)   12               26
+Normalization, south channel           10               9
+Normalization, north                   0                0
+Normalization, west                    not run          2
+=====================================  ===============  ===============
+
+The markers in the south channel are mostly minimum width on M5 in a
+line at y = 19.0 um (13 nm pieces of the 24 nm wire), those east of
+normalization end-of-line and corner spacing between nets on M2 to M4
+in the egress channel, and those north of lane 1 single-net spacing on
+a clock net's M5, like the receive strip's. None lies at a partition's
+pin or cut. The old layout has the same kinds in the same places, so
+they are not from the new views, and the whole run's later strips will
+count them over the die. They are the next work on the top: the flow's
+router passes all of them, so it needs the sign-off checker's rules,
+or a repair pass on the routed database that this checker guides.
+
+Reproduction
+============
+
+``make views`` on commit 281ce22, in a build folder copied from the
+one of commit 6c61e5e, rebuilt the lane and normalization from their
+floorplans to the same final DEF, byte for byte, wrote their views
+equal to the trial's, and gave the top the same final DEF as the
+trial build judged above.
+
 What was not run
 ================
 
