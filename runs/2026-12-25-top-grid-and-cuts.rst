@@ -171,7 +171,8 @@ Reproduction
 one of commit 6c61e5e, rebuilt the lane and normalization from their
 floorplans to the same final DEF, byte for byte, wrote their views
 equal to the trial's, and gave the top the same final DEF as the
-trial build judged above.
+trial build judged above, and a GDS that KLayout's ``strmcmp`` found
+equal to the trial's.
 
 What was not run
 ================
