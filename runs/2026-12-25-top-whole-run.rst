@@ -112,7 +112,8 @@ The two vias' M3 enclosures end at y = 73.229 and 73.237 um, and the
 markers fill the 8 nm between them, which the wire covers. The same
 four markers stood when the wire was drawn from 73.190 to 73.272 um,
 and when an M3 rectangle over both enclosures was added, in copies of
-the DEF, and with the supply nets' wiring taken out. Of 5,635 such
+the DEF, with the supply nets' wiring taken out, and with the net's M2
+patch drawn over the whole VIA23 enclosure. Of 5,635 such
 stubs of 33 to 45 nm in the top, only those at x = 14.985 um are
 flagged (61 at x = 20.529 um in the same strip are not). The merged
 metal there is one rectangle of 18 by 70 nm, so these markers look like

@@ -24,8 +24,9 @@ function, logic and timing (slack +22.5 ps setup, +7.6 ps hold, clocks
 16 of 16), LVS and the rest, and missed three: the drop check, which
 draws each hardened partition's current at one node (a tool row), DRC
 (five via spacing markers over two lanes), and the router check (46
-markers in the receive strip in its first strip; the run had not ended
-its other two strips when the session closed). The project's own drop
+markers in the receive strip in its first strip and 14 in the channel
+south of lane 3 in its second; the third strip had not ended when the
+session closed, so the run has no verdict). The project's own drop
 check of the top, which spreads each partition's current over its
 supply pins, read 2.80% against the top's 2.0% share.
 
@@ -96,10 +97,11 @@ RTL freeze: the RTL of commit ec97af5 is frozen; no file under `rtl/`
 has changed since. A later RTL change needs a reason from a report, a
 review or a failing test, written in its commit message.
 
-Open: a whole run of the rebuilt top; the receive strip's router check
-markers (50 on single nets in one column, where the merged metal is one
-rectangle and the cause is not known, and two M2 spacing faults beside
-the router's patches); sign-off's drop check, which can't judge
+Open: a whole run of the rebuilt top; the router check markers that
+the flow's router passes, in the receive strip and the channels south
+of lane 3 and east of normalization, most beside the router's small
+patches (drawing a patch over the whole via enclosure cleared one in a
+box check, runs/2026-12-25-top-whole-run.rst); sign-off's drop check, which can't judge
 hardened partitions (a tool row, for which `make ir-top` stands in);
 the port slack that the ECO's budgets need; and the ECO revision. The
 misses of the last whole run stand in `signoff/pending`. The surviving
