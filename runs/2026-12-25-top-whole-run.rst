@@ -125,3 +125,7 @@ What was not run
 
 The DRC sample of the rebuilt top, and its router check by strips, are
 in record top-grid-and-cuts. No whole run of the rebuilt top was made.
+The top's figures in ``runs/signoff.csv`` come from an earlier layout,
+whose cell area (5,121 um2) lies 3% below this one's and the rebuilt
+top's, so the record check would fail on them. The next whole run of
+the top must be made with ``--record`` and the file committed with it.
