@@ -6,7 +6,7 @@ Purpose
 =======
 
 The top's whole run of 2026-12-24 on the layout of commit 6c61e5e
-ended with the session before its router check and DRC were through.
+was stopped before its router check and DRC were through.
 This record gives a whole run of the same layout from its start to its
 verdict, on commit 098d515 (the same RTL, bench, constraints and
 sign-off files as commit 68071b5 of the earlier run, and the same
@@ -20,7 +20,7 @@ after 66 minutes; the router check runs the die in three strips one
 after another, on four threads, and took 72 minutes for the first and
 165 for the second (with other runs beside it). The third strip, over
 the lanes' east ends and normalization, was still running when the
-session closed, so the run has no verdict. The checks that ended::
+run was stopped, so the run has no verdict. The checks that ended::
 
     PASS  lock, placement, size, structure, design, crossings, equiv, rtl,
           bench (16 of 16), parasitics, electrical, slack (42 of 42),

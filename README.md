@@ -26,7 +26,7 @@ draws each hardened partition's current at one node (a tool row), DRC
 (five via spacing markers over two lanes), and the router check (46
 markers in the receive strip in its first strip and 14 in the channel
 south of lane 3 in its second; the third strip had not ended when the
-session closed, so the run has no verdict). The project's own drop
+run was stopped, so the run has no verdict). The project's own drop
 check of the top, which spreads each partition's current over its
 supply pins, read 2.80% against the top's 2.0% share.
 
@@ -42,9 +42,9 @@ check markers in the first strip are 52, all in the receive strip: 50
 on single nets in one column at x = 14.985 um, where the merged metal
 is one rectangle and the cause was not found, and two real M2 spacing
 faults beside patches that the flow's router adds. It has had no whole
-run yet. A whole run of the top takes about six hours, most of it in
-the router check's three strips, so it must start at the beginning of
-a working session.
+run yet; `make views` rebuilds it, final DEF byte for byte. A whole run
+of the top takes about six hours, most of it in the router check's
+three strips.
 
 ## Targets and results
 
