@@ -7,8 +7,8 @@ Purpose
 
 The top's whole run of 2026-12-24 on the layout of commit 6c61e5e
 was stopped before its router check and DRC were through.
-This record gives a whole run of the same layout from its start to its
-verdict, on commit 098d515 (the same RTL, bench, constraints and
+This record gives a second whole run of the same layout, as far as it
+went, on commit 098d515 (the same RTL, bench, constraints and
 sign-off files as commit 68071b5 of the earlier run, and the same
 build), with signoff 1.6d. Its misses are open in ``signoff/pending``.
 
