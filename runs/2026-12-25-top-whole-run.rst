@@ -91,10 +91,23 @@ router put a 24 by 13 nm patch at a VIA56 (``RECT ( -12 -28 12 -15
 The checker takes such a patch as a shape of its own: in a box around
 ``net16244`` the marker stood when the patch's top was moved up by
 1 nm, and went when the patch was drawn over the whole enclosure
-(``RECT ( -12 -28 12 27 )``, in a copy of the DEF). Growing every patch
-that is narrower than its layer's width over the via beside it is
-therefore a likely repair for these, to be written as a stage on the
-routed database and judged by the whole router check.
+(``RECT ( -12 -28 12 27 )``, in a copy of the DEF). Every patch at a via that is narrower than its layer's width was
+then drawn over the via's enclosure (26,267 patches, in a copy of the
+rebuilt top's DEF), and two bands of the rebuilt top were checked
+again:
+
+======================================  ===========  ===============
+Band of the rebuilt top                 As routed    Patches grown
+======================================  ===========  ===============
+Lane 3, south channel                   29           9
+Normalization, east (egress channel)    26           23
+======================================  ===========  ===============
+
+Every minimum width marker went; the end-of-line and corner spacing
+markers between nets stayed. The repair is to be written as a stage on
+the routed database and judged by the whole router check; the markers
+between nets in the egress channel need the router to keep the
+checker's end-of-line and corner rules, or wider spacing there.
 
 The receive strip's single-net markers were studied with the same
 checker (OpenROAD's ``check_drc``) on the DEF, in boxes. A box finds
