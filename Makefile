@@ -297,7 +297,7 @@ views: gds abstract
 # Every level rebuilt to GDS, a whole sign-off run of each, one at a
 # time, then the project's own checks; each part runs whatever an
 # earlier one gave, and the target fails if any failed
-OWN_CHECKS := flat-timing scan-shift reset-x utilization vt-mix eco-port-slack ir-top ir-total
+OWN_CHECKS := flat-timing scan-shift reset-x utilization vt-mix eco-port-slack route-check ir-top ir-total
 
 signoff: views
 	@status=0; \

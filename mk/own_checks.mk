@@ -7,7 +7,7 @@ include tools/own_checks.mk
 FLAT         := $(BUILD)/flat
 FLAT_CORNERS := SS FF
 
-.PHONY: flat-timing ir-top ir-total eco-port-slack utilization
+.PHONY: flat-timing ir-top ir-total eco-port-slack utilization route-check
 
 # ==================================================================
 # Flat timing
@@ -31,6 +31,21 @@ flat-timing-%:
 	@$(call layout_check,scripts/flat_timing.tcl,$(FLAT)/flat_$*.log,1,\
 	    LEVEL=sre_top BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) LAYOUT_DIR=$(FLAT) LAYOUT_CORNER=$* \
 	    FLAT_NETLISTS=$(FLAT_NETLISTS))
+
+# ==================================================================
+# Routing rules
+# ==================================================================
+
+# The router's checker over each level's whole final DEF in one
+# window, on four threads. At the top it stands in for sign-off's
+# router check, whose tiles report markers about 2 um beyond their
+# edges that a moved GCell grid takes away (signoff/pending).
+route-check:
+	@mkdir -p $(FLAT)
+	@status=0; for level in $(LEVELS); do \
+	    $(call layout_check,scripts/route_check.tcl,$(FLAT)/route_check_$$level.log,8,\
+	        LEVEL=$$level BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) ROUTE_CHECK_OUT=$(FLAT) ROUTE_CHECK_THREADS=4) \
+	    || status=1; done; exit $$status
 
 # ==================================================================
 # IR drop
