@@ -282,9 +282,10 @@ sim-widths:
 
 # The test command of the README, also run by CI. Equivalence and the
 # flow gate run in a second make once the flow has written each level's
-# final netlist and reports, which the first could not yet see.
+# final netlist and reports, which the first could not yet see, and
+# the routing rule check on each level's final DEF.
 ci: model-test synth vt-mix signoff-quick routed check-floorplan early
-	$(MAKE) --no-print-directory equiv flow-gate
+	$(MAKE) --no-print-directory equiv flow-gate route-check
 
 # ==================================================================
 # Hand-off and sign-off

@@ -118,14 +118,15 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model tests, synthesis, the Vt mix, the testbenches, coverage,
 mutants and design checks of sign-off, every level through its final
 stage, the floorplan check and the early constraint checks, and then the
-equivalence of each final netlist with the RTL and the flow gate, which
+equivalence of each final netlist with the RTL, the flow gate, which
 fails on a router violation or negative slack that `signoff/pending` does
-not list. `make signoff` builds
+not list, and the routing rule check of each level's final DEF in one
+window (`make route-check`). `make signoff` builds
 every level to GDS, runs a whole sign-off of each level in turn and then
 the project's own checks, and `make views` writes the hand-off views
 (GDS, LEF, Liberty of each corner, netlist, SPEF, SDC). `make scan-shift`, `make reset-x`,
-`make flat-timing`, `make utilization`, `make ir-top`, `make ir-total` and
-`make eco-port-slack` run the project's own checks, and `make gds` the GDS
+`make flat-timing`, `make utilization`, `make route-check`, `make ir-top`,
+`make ir-total` and `make eco-port-slack` run the project's own checks, and `make gds` the GDS
 of each level. `make sim-widths` runs the top
 testbench at merge widths 16 and 8 beside the package's 4. The build goes to
 `build/`, and stages rerun when the content of their inputs changes.
