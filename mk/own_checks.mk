@@ -37,9 +37,8 @@ flat-timing-%:
 # ==================================================================
 
 # The router's checker over each level's whole final DEF in one
-# window, on four threads. At the top it stands in for sign-off's
-# router check, whose tiles report markers about 2 um beyond their
-# edges that a moved GCell grid takes away (signoff/pending).
+# window, on four threads: seconds a level, where sign-off's router
+# check, in tiles, takes hours at the top.
 route-check:
 	@mkdir -p $(FLAT)
 	@status=0; for level in $(LEVELS); do \

@@ -5,10 +5,12 @@
 # Reads the level's final DEF with the technology LEF, the cells and
 # the partitions' views, as sign-off's router check does, and runs the
 # router's checker over the whole die as one window. Sign-off's router
-# check runs the same checker in tiles of seven 2.428 um GCells; at the
-# top it reports markers in lines about 2.0 um beyond its tiles' edges
-# that vanish when only the GCell grid is moved (record
-# top-rebuilt-whole-run), so this check stands in for it there.
+# check runs a checker of the same kind in tiles, in two passes with
+# two tile sizes; at the top its first pass alone took over five
+# hours, and reported markers on lines 2.0 um beyond its tiles' edges,
+# which sign-off leaves out by its help on layout (record
+# top-rebuilt-whole-run). This check takes seconds a level, and CI
+# runs it.
 #
 # Settings (environment): LEVEL, BUILD, ROUTE_CHECK_DEF (default the
 # level's final DEF), ROUTE_CHECK_OUT (folder of the report),
