@@ -102,6 +102,9 @@ rerun) gives every level again from the committed flow.
 +-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
 | top-grid-and-cuts             | 4378250 | top   | final, extracted| +23.6   | 0      | +7.8   | 47 edg.  | 0   | 5,282      |         |
 +-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| top-rebuilt-whole-run         | 2ae5ee5 | top   | sign-off, router| +26.1   | 0      | +6.6   |          | 0   |            |         |
+|                               |         |       | check not ended |         |        |        |          |     |            |         |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
 
 Notes on the columns: WNS is the worst path's slack (a positive figure
 means every endpoint meets, and the placer reports WNS 0). Hold at
