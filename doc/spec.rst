@@ -749,19 +749,18 @@ which gives each rail a bump every 48.9 um. The
 following table gives the shares, with a line estimate of the mesh at a
 density of about 6.3 uA/um2 (a lane at about 130 mW, 32 mW of it banks, over
 29,000 um2 at 0.7 V). Each partition's drop is measured by its own
-sign-off run. The sign-off drop check of the top draws each partition's
-whole current at one node, so the top's share is measured by the
-project's own check (``make ir-top``), which spreads each partition's
-current over its M6 supply pins, at the power of the partition's own
-run.
+sign-off run. The top's share is measured by the sign-off drop check
+and by the project's own check (``make ir-top``), which spreads each
+partition's current over its M6 supply pins, at the power of the
+partition's own run, and reads higher.
 
 ================= ======= ========================================== =================== ==============
 Grid              Share   Straps                                     Estimate            Measured
 ================= ======= ========================================== =================== ==============
 Each partition    1.0%    M1, M2 rails, M5 at 4.32 um, M6 at 8.64 um about 1.2 mV (0.2%) lane 0.74%,
                                                                                          norm 0.58%
-Top               2.0%    M7 at 17.28 um, M8 at 17.28 um, M9 at      about 1.8%          1.87% (own check)
-                          34.56 um, M8 and M9 1.92 um wide
+Top               2.0%    M7 at 17.28 um, M8 at 17.28 um, M9 at      about 1.8%          1.05% (sign-off),
+                          34.56 um, M8 and M9 1.92 um wide                               1.87% (own check)
 Sum               3.0%
 ================= ======= ========================================== =================== ==============
 

@@ -10,7 +10,7 @@ egress port. It is built in ASAP7 at a 740.7 ps core clock (1.35 GHz at SS,
 0.63 V, 100 C) as three levels: `sre_lane` (hardened once, placed four
 times), `sre_norm` and the top `sre_top`.
 
-![Top level after detailed routing and repair (trial build of commit 4378250, run top-grid-and-cuts)](doc/images/sre_top.png)
+![Top level after detailed routing and repair, the layout of the whole run on commit 2ae5ee5 (picture from the trial build of commit 4378250, the same final DEF byte for byte; run top-grid-and-cuts)](doc/images/sre_top.png)
 
 The design is **not signed off**. Every level is routed at full size
 with no violation that the flow's router reports, and has a GDS and
@@ -18,33 +18,26 @@ hand-off views. The lane (`SIGNOFF PASS`, whole run on commit 047e700)
 and normalization (`SIGNOFF PASS`, on commit 047e700) are signed off,
 and their layouts are unchanged since.
 
-The top of commit 6c61e5e had a whole run on 2026-12-25
-(runs/2026-12-25-top-whole-run.rst). It passed every check of
-function, logic and timing (slack +22.5 ps setup, +7.6 ps hold, clocks
-16 of 16), LVS and the rest, and missed three: the drop check, which
-draws each hardened partition's current at one node (a tool row), DRC
-(five via spacing markers over two lanes), and the router check (46
-markers in the receive strip in its first strip and 14 in the channel
-south of lane 3 in its second; the third strip had not ended when the
-run was stopped, so the run has no verdict). The project's own drop
-check of the top, which spreads each partition's current over its
-supply pins, read 2.80% against the top's 2.0% share.
-
-Commits 78c2cc4 and 4378250 fix the grid and the via markers
-(runs/2026-12-25-top-grid-and-cuts.rst): the partitions' views carry
-all their cuts on V3 to V6, and the top has a bump row on every row of
-pads that fits the die, with wider M8 and M9 straps. The top built from
-them meets setup (+23.6 ps) and hold (+7.8 ps at FF) in the final
-stage, meets flat timing across the hierarchy (+4.3 ps at SS, where the
-old top missed by 1.7 ps), reads 1.87% in the own drop check, and
-passes sign-off's DRC on two samples of 317 windows each. Its router
-check markers in the first strip are 52, all in the receive strip: 50
-on single nets in one column at x = 14.985 um, where the merged metal
-is one rectangle and the cause was not found, and two real M2 spacing
-faults beside patches that the flow's router adds. It has had no whole
-run yet; `make views` rebuilds it, final DEF byte for byte. A whole run
-of the top takes about six hours, most of it in the router check's
-three strips.
+The top, rebuilt on the grid and view fixes of commits 78c2cc4 and
+4378250 (runs/2026-12-25-top-grid-and-cuts.rst), had a whole run
+started on commit 2ae5ee5 with `--record`
+(runs/2026-12-25-top-rebuilt-whole-run.rst). Every check but the
+router check ended: all checks of function, logic and timing passed
+(setup +26.1 ps at SS, hold +6.6 ps at FF), as did LVS and now the
+drop check (1.05% VDD, 0.99% VSS, with each partition's supply pins as
+nodes of their own, so its tool row is gone). DRC found no marker on its 317 windows but failed
+its pending item, since `signoff/pending` still held the row of the
+older top's via markers, which this layout fixed; the row is gone. The
+router check's first pass, in tiles of 17 um, took over five hours and
+gave 134 markers, every one on a line 2.0 um beyond a tile edge; in
+boxes around them they went when only the checker's grid was moved,
+while a fault added to the layout stayed. Its second pass, with tiles
+of 21.3 um, which sign-off's help says leaves out such markers, could
+not end within the session, so the run was stopped with no verdict. A
+whole run of the top takes about eleven hours at this pace, longer
+than a session. The own check `make route-check`, the same rules over
+the whole die in one window, finds no marker on any level in seconds
+and fails on added faults; it is no sign-off.
 
 ## Targets and results
 
@@ -62,17 +55,17 @@ earlier runs name their record, whose commits are not in the history
 | Request interval x width | at most 1024 | 113 x 4 = 452 in the lane's sign-off bench, 114 x 4 = 456 at the top; 71 x 8 = 568 in the width runs | whole-runs record; make sim-widths |
 | Normalization latency | at most 20 cycles | 17 cycles in every run | rebuild, normalization sign-off |
 | Cells per level (sign-off fit) | near 100,000 at most | lane 60,229, norm 86,072 synthesized | rebuild, normalization sign-off; whole-runs record |
-| Core clock, setup at SS | 740.7 ps, no negative slack | lane +44.3 ps (final stage), norm +13.8 ps (sign-off), top +22.5 ps (sign-off, whole run on 6c61e5e), rebuilt top +23.6 ps (final stage) | rebuild; top: top-whole-run, top-grid-and-cuts |
-| Hold at SS and FF | no negative slack | lane +29.5 / +8.9 ps (final stage), norm +7.1 ps (sign-off), top +7.6 ps (sign-off, whole run on 6c61e5e), rebuilt top +24.4 / +7.8 ps (final stage) | rebuild; top: top-whole-run, top-grid-and-cuts |
+| Core clock, setup at SS | 740.7 ps, no negative slack | lane +44.3 ps (final stage), norm +13.8 ps (sign-off), top +26.1 ps (sign-off slack check of the stopped whole run on 2ae5ee5; +22.5 ps on 6c61e5e) | rebuild; top: top-rebuilt-whole-run, top-whole-run |
+| Hold at SS and FF | no negative slack | lane +29.5 / +8.9 ps (final stage), norm +7.1 ps (sign-off), top +24.9 / +6.6 ps (sign-off slack check of the stopped whole run on 2ae5ee5; +7.6 ps on 6c61e5e) | rebuild; top: top-rebuilt-whole-run, top-whole-run |
 | Flat timing across the hierarchy (SS, FF) | no negative slack | rebuilt top: SS setup +4.3 ps, hold +13.6 ps; FF setup +184.3 ps, hold +7.3 ps (top of 6c61e5e: SS setup -1.7 ps on the egress ready port path) | top-grid-and-cuts, make flat-timing |
-| Router violations | none | 0 at every level in the flow's router; sign-off's router check at the top: see DRC | rebuild; top: top-grid-and-cuts |
+| Router violations | none | 0 at every level in the flow's router and in `make route-check` (whole die, one window); sign-off's router check: lane and norm pass; top: first tiled pass 134 markers, all on lines 2.0 um beyond its tile edges, second pass not reached | rebuild; top: top-rebuilt-whole-run |
 | Global route | no overflow | norm 0; lane 4 edges and top 13 edges one track over the adjusted capacity, all with free tracks | rebuild; top: 6c61e5e |
 | SLVT share | at most 35% of cells | lane 4.8%, norm 20.4%, top 7.2% (final, fill included) | rebuild; top: 6c61e5e, final stage |
 | Starting utilization | lane 56%, norm 68% | 56%, 68% (final 68.0%, 86.3%) | make check-floorplan, make utilization |
 | Outline | about 1.2 tall to 1 wide | 356.1 x 438.5 um, 1.23 to 1 | rebuild, floorplan check |
 | Port registers within 5% of the period of the mean clock arrival | 37 ps | top: clocks check passes (16 of 16); lane 26.7 ps, norm 9.8 ps | rebuild, sign-off clocks of the top; whole-runs record |
-| Static IR drop | 3% (top 2.0%, partitions 1.0%) | norm 0.58% (sign-off); lane 0.74% / 0.70% (VDD / VSS); top (own check, each partition's current on its pins): 2.65% / 2.80% on 6c61e5e, 1.85% / 1.87% rebuilt (sign-off's check draws each partition at one node, a tool row) | rebuild; top-whole-run, top-grid-and-cuts |
-| DRC, LVS and the rest of sign-off | SIGNOFF PASS | lane: SIGNOFF PASS (28 checks); norm: SIGNOFF PASS; top of 6c61e5e: ir (tool row), DRC (5 via markers) and the router check (46 markers in the first strip) miss, every other ended check passes; rebuilt top: DRC passes on two samples, 52 router check markers in the first strip, no whole run | top-whole-run, top-grid-and-cuts |
+| Static IR drop | 3% (top 2.0%, partitions 1.0%) | norm 0.58% (sign-off); lane 0.74% / 0.70% (VDD / VSS); top 1.05% / 0.99% (sign-off drop check of the stopped whole run on 2ae5ee5), 1.85% / 1.87% in the own check with each partition's current on its pins (make ir-top) | rebuild; top-rebuilt-whole-run |
+| DRC, LVS and the rest of sign-off | SIGNOFF PASS | lane: SIGNOFF PASS (28 checks); norm: SIGNOFF PASS; top (stopped whole run on 2ae5ee5): every ended check passes but drc, whose deck found no marker on 317 windows and which failed only on a stale pending row (now removed); the router check did not end, so no verdict | top-rebuilt-whole-run |
 | Equivalence of the final netlists with the RTL | proved | proved at every level (normalization in about 50 minutes on four threads; the top again on 6c61e5e) | rebuild, make equiv |
 | Line and branch coverage | 90% | norm 99.2% / 99.3% (sign-off); lane 100% / 100%, top 99.3% / 98.8% | rebuild; earlier sign-off runs |
 | Mutants caught | 85% | norm 28 of 30 (93%); lane 27 of 30 (90%); every survivor examined, four killed by new tests, the rest argued in the records | rebuild; lane-pins and bank-write-edge records |
@@ -87,27 +80,26 @@ and its tests (`model/`), the RTL of every unit, the three testbenches,
 coverage of every level, the functional and scan shift constraints, the
 floorplan, power grid, scan stitching, placement, clock trees, routing
 and repair of every level with no violation of the flow's router, GDS
-and timing views of both partitions, the top's whole run on commit
-6c61e5e (every check of function, logic and timing passed), and on the
-rebuilt top the own drop check, flat timing, the scan shift check
-through all 48 chains of the whole design (94,460 flops, 0 errors) and
-the four-state reset check.
+and timing views of both partitions, and on the rebuilt top every
+sign-off check but the router check (in the stopped whole run on
+commit 2ae5ee5: function, logic, timing, LVS, the drop check, and the
+DRC deck on 317 windows with no marker), the own drop check, flat
+timing, the routing rule check, the scan shift check through all 48
+chains of the whole design (94,460 flops, 0 errors) and the four-state
+reset check.
 
 RTL freeze: the RTL of commit ec97af5 is frozen; no file under `rtl/`
 has changed since. A later RTL change needs a reason from a report, a
 review or a failing test, written in its commit message.
 
-Open: a whole run of the rebuilt top; the router check markers that
-the flow's router passes, in the receive strip and the channels south
-of lane 3 and east of normalization, most beside the router's small
-patches (drawing a patch over the whole via enclosure cleared one in a
-box check, runs/2026-12-25-top-whole-run.rst); sign-off's drop check, which can't judge
-hardened partitions (a tool row, for which `make ir-top` stands in);
-the port slack that the ECO's budgets need; and the ECO revision. The
-misses of the last whole run stand in `signoff/pending`. The surviving
-mutant of the top that inverts a bank's write clock can't be killed at
-the ports, because the lane never reads and writes one bank row at one
-edge (runs/2026-12-25-bank-write-edge.rst).
+Open: a whole run of the rebuilt top to its end, which needs about
+eleven hours at the present pace of the router check, longer than a
+session (runs/2026-12-25-top-rebuilt-whole-run.rst); the router check's
+second pass and trace, not yet seen on this top; the port slack that
+the ECO's budgets need (in `signoff/pending`); and the ECO revision.
+The surviving mutant of the top that inverts a bank's write clock
+can't be killed at the ports, because the lane never reads and writes
+one bank row at one edge (runs/2026-12-25-bank-write-edge.rst).
 
 ## Building and testing
 
