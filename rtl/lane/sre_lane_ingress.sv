@@ -74,19 +74,57 @@ module sre_lane_ingress
   end
 
   // ==========================================================================
-  // Arrival position and header checks
+  // Arrival position
   // ==========================================================================
 
-  logic [3:0]       arrive_beat;
-  logic [1:0]       arrive_shard;
-  logic [TAG_W-1:0] arrive_tag;
-  logic             arrive_header;
-  logic [PEER_W-1:0] expected_peer;
-  logic             header_bad;
+  logic              beat_keep;
+  logic [2:0]        peers_last;
+  logic              peers_changed;
+  logic              arrive_first;
+  logic [3:0]        arrive_beat;
+  logic [1:0]        arrive_shard;
+  logic [TAG_W-1:0]  arrive_tag;
+  logic [1:0]        position_shard;
+  logic [TAG_W-1:0]  position_tag;
+  logic              arrive_header;
+
+  // A lane without a peer drops what it receives and returns the credits
+  assign beat_keep = beat_valid_q & (local_peers != 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      peers_last <= '0;
+    end else begin
+      peers_last <= local_peers;
+    end
+  end
+
+  assign peers_changed = (local_peers != peers_last);
+
+  // The peer count changes only while the lane is idle, when the buffer
+  // holds at most one whole shard, the first of the next request. A
+  // waiting shard belongs to the request that is admitted next, so the
+  // position that follows it is taken again under the new count.
+  assign arrive_first = (arrive_shard == 2'd0) & (arrive_tag == next_tag);
+
+  always_comb begin
+    position_shard = arrive_shard;
+    position_tag   = arrive_tag;
+    if (peers_changed) begin
+      if (arrive_first) begin
+        position_shard = 2'd0;
+        position_tag   = next_tag;
+      end else if (local_peers == 3'd1) begin
+        position_shard = 2'd0;
+        position_tag   = next_tag + 1'b1;
+      end else begin
+        position_shard = 2'd1;
+        position_tag   = next_tag;
+      end
+    end
+  end
 
   assign arrive_header = (arrive_beat == 4'd0);
-  assign expected_peer = {arrive_shard, cfg_lane};
-  assign header_bad    = (beat_data_q[7:0] != arrive_tag) | (beat_data_q[11:8] != expected_peer) | ~beat_sop_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -95,18 +133,24 @@ module sre_lane_ingress
       arrive_tag   <= '0;
     end else if (local_peers == 3'd0) begin
       // A lane without a peer sees no headers, so it follows the tags it passes on to stay in step when P grows
+      arrive_beat  <= '0;
+      arrive_shard <= '0;
       arrive_tag   <= next_tag;
-    end else if (beat_valid_q) begin
-      if (arrive_beat == 4'(SHARD_BEATS - 1)) begin
-        arrive_beat <= '0;
-        if ({1'b0, arrive_shard} == local_peers - 1'b1) begin
-          arrive_shard <= '0;
-          arrive_tag   <= arrive_tag + 1'b1;
+    end else begin
+      arrive_shard <= position_shard;
+      arrive_tag   <= position_tag;
+      if (beat_keep) begin
+        if (arrive_beat == 4'(SHARD_BEATS - 1)) begin
+          arrive_beat <= '0;
+          if ({1'b0, position_shard} == local_peers - 1'b1) begin
+            arrive_shard <= '0;
+            arrive_tag   <= position_tag + 1'b1;
+          end else begin
+            arrive_shard <= position_shard + 1'b1;
+          end
         end else begin
-          arrive_shard <= arrive_shard + 1'b1;
+          arrive_beat <= arrive_beat + 1'b1;
         end
-      end else begin
-        arrive_beat <= arrive_beat + 1'b1;
       end
     end
   end
@@ -121,7 +165,12 @@ module sre_lane_ingress
   logic [BEAT_ENTRIES-1:0]            entry_inf;
   logic [BEAT_ENTRIES-1:0]            entry_overflow;
 
-  assign arrive_base = cfg_base[int'(arrive_shard) * TOKEN_W +: TOKEN_W];
+  // Every entry of a shard takes the base in force when its header arrives
+  always_ff @(posedge clk) begin
+    if (beat_keep && arrive_header) begin
+      arrive_base <= cfg_base[int'(position_shard) * TOKEN_W +: TOKEN_W];
+    end
+  end
 
   always_comb begin
     for (int e = 0; e < BEAT_ENTRIES; e++) begin
@@ -167,7 +216,7 @@ module sre_lane_ingress
   logic                               key_header_q;
   logic                               key_first_q;
   logic [BEAT_ENTRIES-1:0][KEY_W-1:0] key_q;
-  logic [63:0]                        key_stats_q;
+  logic [76:0]                        key_header_fields_q;
   logic [KEY_W-1:0]                   previous_key;
   logic                               rising;
 
@@ -175,15 +224,15 @@ module sre_lane_ingress
     if (!rst_n) begin
       key_valid_q <= 1'b0;
     end else begin
-      key_valid_q <= beat_valid_q;
+      key_valid_q <= beat_keep;
     end
   end
 
   always_ff @(posedge clk) begin
-    key_header_q <= arrive_header;
-    key_first_q  <= (arrive_beat == 4'd1);
-    key_q        <= beat_keys;
-    key_stats_q  <= {beat_data_q[63:32], beat_data_q[95:64]};
+    key_header_q        <= arrive_header;
+    key_first_q         <= (arrive_beat == 4'd1);
+    key_q               <= beat_keys;
+    key_header_fields_q <= {beat_sop_q, beat_data_q[11:0], beat_data_q[63:32], beat_data_q[95:64]};
   end
 
   always_comb begin
@@ -216,7 +265,7 @@ module sre_lane_ingress
   logic [PTR_W:0]       fill;
   logic                 pop;
 
-  assign payload = key_header_q ? PAYLOAD_W'(key_stats_q) : key_q;
+  assign payload = key_header_q ? PAYLOAD_W'(key_header_fields_q) : key_q;
   assign head    = buffer[read_ptr];
 
   // One register per beat, so that the buffer is built from flip-flops
@@ -252,15 +301,17 @@ module sre_lane_ingress
   // pulses for freed beats come from one counter.
   logic [PTR_W:0] credits_owed;
   logic           credit_now;
+  logic           dropped;
 
   assign credit_now = (credits_owed != '0);
+  assign dropped    = beat_valid_q & ~beat_keep;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits_owed <= (PTR_W+1)'(RX_CREDITS);
       rx_credit    <= 1'b0;
     end else begin
-      credits_owed <= credits_owed + (PTR_W+1)'(pop) - (PTR_W+1)'(credit_now);
+      credits_owed <= credits_owed + (PTR_W+1)'(pop) + (PTR_W+1)'(dropped) - (PTR_W+1)'(credit_now);
       rx_credit    <= credit_now;
     end
   end
@@ -274,11 +325,15 @@ module sre_lane_ingress
   logic [SLOT_W-1:0] process_slot;
   logic       head_ready;
   logic       head_is_header;
+  logic       discard;
   logic [2:0] data_beat;
 
-  assign head_ready     = (fill != '0);
+  assign head_ready     = (fill != '0) & (local_peers != 3'd0);
   assign head_is_header = (process_beat == 4'd0);
   assign data_beat      = 3'(process_beat - 1'b1);
+
+  // Shards that wait when the lane loses its peers are discarded
+  assign discard        = (fill != '0) & (local_peers == 3'd0);
 
   assign header_valid   = head_ready & head_is_header;
   assign header_shard   = process_shard;
@@ -293,10 +348,13 @@ module sre_lane_ingress
     end
   end
 
-  assign pop = (header_valid & header_grant) | (write_valid & write_grant);
+  assign pop = (header_valid & header_grant) | (write_valid & write_grant) | discard;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      process_beat  <= '0;
+      process_shard <= '0;
+    end else if (discard) begin
       process_beat  <= '0;
       process_shard <= '0;
     end else if (pop) begin
@@ -333,6 +391,19 @@ module sre_lane_ingress
   end
 
   // ==========================================================================
+  // Header check
+  // ==========================================================================
+
+  // Headers are checked as they leave the buffer, against the request that
+  // admits them, because a shard that waits belongs to the configuration
+  // in force at its admission.
+  logic [PEER_W-1:0] expected_peer;
+  logic              header_bad;
+
+  assign expected_peer = {process_shard, cfg_lane};
+  assign header_bad    = (head[71:64] != header_tag) | (head[75:72] != expected_peer) | ~head[76];
+
+  // ==========================================================================
   // Statistics record
   // ==========================================================================
 
@@ -362,10 +433,10 @@ module sre_lane_ingress
       ev_header   <= 1'b0;
       ev_unsorted <= 1'b0;
     end else begin
-      ev_nan      <= beat_valid_q & ~arrive_header & |entry_nan;
-      ev_inf      <= beat_valid_q & ~arrive_header & |entry_inf;
-      ev_overflow <= beat_valid_q & ~arrive_header & |entry_overflow;
-      ev_header   <= beat_valid_q & arrive_header & header_bad;
+      ev_nan      <= beat_keep & ~arrive_header & |entry_nan;
+      ev_inf      <= beat_keep & ~arrive_header & |entry_inf;
+      ev_overflow <= beat_keep & ~arrive_header & |entry_overflow;
+      ev_header   <= header_valid & header_grant & header_bad;
       ev_unsorted <= key_valid_q & ~key_header_q & rising;
     end
   end
