@@ -5,6 +5,7 @@
 module sre_axil_front (
   input  logic        axi_clk,
   input  logic        bus_rst_n,
+  input  logic        bus_sync_n,
   input  logic        core_rst_n,
 
   // AXI4-Lite pins
@@ -55,6 +56,8 @@ module sre_axil_front (
   } state_t;
 
   state_t      state;
+  logic        bvalid_q;
+  logic        rvalid_q;
   logic        read_turn;
   logic        aw_valid_in;
   logic [11:0] aw_addr_in;
@@ -101,9 +104,9 @@ module sre_axil_front (
       s_axi_awready <= 1'b0;
       s_axi_wready  <= 1'b0;
       s_axi_arready <= 1'b0;
-      s_axi_bvalid  <= 1'b0;
+      bvalid_q      <= 1'b0;
       s_axi_bresp   <= RESP_OKAY;
-      s_axi_rvalid  <= 1'b0;
+      rvalid_q      <= 1'b0;
       s_axi_rresp   <= RESP_OKAY;
     end else begin
       case (state)
@@ -167,11 +170,11 @@ module sre_axil_front (
             req   <= 1'b0;
             state <= RESPOND;
             if (op_write) begin
-              s_axi_bvalid <= 1'b1;
-              s_axi_bresp  <= ack_error ? RESP_SLVERR : RESP_OKAY;
+              bvalid_q    <= 1'b1;
+              s_axi_bresp <= ack_error ? RESP_SLVERR : RESP_OKAY;
             end else begin
-              s_axi_rvalid <= 1'b1;
-              s_axi_rresp  <= ack_error ? RESP_SLVERR : RESP_OKAY;
+              rvalid_q    <= 1'b1;
+              s_axi_rresp <= ack_error ? RESP_SLVERR : RESP_OKAY;
             end
           end
         end
@@ -180,11 +183,11 @@ module sre_axil_front (
           if (core_rst_n) begin
             state <= RESPOND;
             if (op_write) begin
-              s_axi_bvalid <= 1'b1;
-              s_axi_bresp  <= RESP_SLVERR;
+              bvalid_q    <= 1'b1;
+              s_axi_bresp <= RESP_SLVERR;
             end else begin
-              s_axi_rvalid <= 1'b1;
-              s_axi_rresp  <= RESP_SLVERR;
+              rvalid_q    <= 1'b1;
+              s_axi_rresp <= RESP_SLVERR;
             end
           end
         end
@@ -192,10 +195,10 @@ module sre_axil_front (
         // A response already presented is held through a core reset,
         // because the bus itself is not in reset.
         RESPOND: begin
-          if ((s_axi_bvalid && s_axi_bready) || (s_axi_rvalid && s_axi_rready)) begin
-            s_axi_bvalid <= 1'b0;
-            s_axi_rvalid <= 1'b0;
-            state        <= IDLE;
+          if ((bvalid_q && s_axi_bready) || (rvalid_q && s_axi_rready)) begin
+            bvalid_q <= 1'b0;
+            rvalid_q <= 1'b0;
+            state    <= IDLE;
           end
         end
 
@@ -206,6 +209,16 @@ module sre_axil_front (
       endcase
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Response valids
+  // ---------------------------------------------------------------------------
+
+  // The synchronizer's output is cleared as axi_rst_n falls, while the
+  // registers above clear only on the second bus edge after it, so the
+  // gate holds both valids low at every bus edge in reset.
+  assign s_axi_bvalid = bvalid_q & bus_sync_n;
+  assign s_axi_rvalid = rvalid_q & bus_sync_n;
 
   // ---------------------------------------------------------------------------
   // Request and read data registers

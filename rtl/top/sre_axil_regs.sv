@@ -10,6 +10,7 @@ module sre_axil_regs
   input  logic                                 regs_rst_n,
   input  logic                                 front_core_rst_n,
   input  logic                                 bus_rst_n,
+  input  logic                                 bus_sync_n,
 
   // AXI4-Lite pins
   input  logic [11:0]                          s_axi_awaddr,
@@ -59,6 +60,7 @@ module sre_axil_regs
   sre_axil_front u_front (
     .axi_clk       (axi_clk),
     .bus_rst_n     (bus_rst_n),
+    .bus_sync_n    (bus_sync_n),
     .core_rst_n    (front_core_rst_n),
     .s_axi_awaddr  (s_axi_awaddr),
     .s_axi_awvalid (s_axi_awvalid),

@@ -12,14 +12,14 @@ module sre_reset_sync (
   output logic       norm_rst_n,
   output logic       regs_rst_n,
   output logic       front_core_rst_n,
-  output logic       bus_rst_n
+  output logic       bus_rst_n,
+  output logic       bus_sync_n
 );
 
   logic core_sync_n;
   logic core_root_n;
   logic regs_delay1_n;
   logic regs_delay2_n;
-  logic bus_sync_n;
 
   // ---------------------------------------------------------------------------
   // Core domain

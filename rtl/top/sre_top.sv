@@ -79,6 +79,7 @@ module sre_top
   logic                                  regs_rst_n;
   logic                                  front_core_rst_n;
   logic                                  bus_rst_n;
+  logic                                  bus_sync_n;
 
   // Receive ports after their registers
   logic [NUM_PORTS-1:0][BEAT_W-1:0]      rx_data;
@@ -150,7 +151,8 @@ module sre_top
     .norm_rst_n       (norm_rst_n),
     .regs_rst_n       (regs_rst_n),
     .front_core_rst_n (front_core_rst_n),
-    .bus_rst_n        (bus_rst_n)
+    .bus_rst_n        (bus_rst_n),
+    .bus_sync_n       (bus_sync_n)
   );
 
   // ---------------------------------------------------------------------------
@@ -510,6 +512,7 @@ module sre_top
     .regs_rst_n       (regs_rst_n),
     .front_core_rst_n (front_core_rst_n),
     .bus_rst_n        (bus_rst_n),
+    .bus_sync_n       (bus_sync_n),
     .s_axi_awaddr     (s_axi_awaddr),
     .s_axi_awvalid    (s_axi_awvalid),
     .s_axi_awready    (s_axi_awready),
