@@ -30,29 +30,32 @@ database of the base revision.
 Hand-off views
 ==============
 
-The views of both revisions are built from the repository. The following
-table lists them, with the place where the build leaves each. Only the top
-is needed to integrate the block, and the partition views are delivered for
-flat timing and debug.
+``make views`` builds the views of the base revision, and the constraints are
+kept in the repository. The following table lists the views, with the place
+where each is left. LEF and Liberty views are written for the partitions
+only, which the top's layout and timing read, and the partition views also
+serve flat timing and debug.
 
 +----------+----------------------------+----------------------+------------------------------------------+
 | View     | Levels                     | Corners or modes     | Where                                    |
 +==========+============================+======================+==========================================+
-| GDS      | Top, with the partitions   | none                 | to be added with the routing stages      |
-|          | and banks merged in        |                      |                                          |
+| GDS      | Each level, the top with   | none                 | ``build/LEVEL/layout/final.gds``         |
+|          | the partitions merged in,  |                      |                                          |
+|          | and the banks as empty     |                      |                                          |
+|          | cells                      |                      |                                          |
 +----------+----------------------------+----------------------+------------------------------------------+
-| LEF      | Top and each partition     | none                 | ``build/LEVEL/layout/LEVEL.lef`` for the |
-|          |                            |                      | partitions                               |
+| LEF      | Each partition             | none                 | ``build/LEVEL/layout/LEVEL.lef``         |
 +----------+----------------------------+----------------------+------------------------------------------+
-| Liberty  | Top and each partition     | SS (0.63 V, 100 C),  | ``build/LEVEL/layout/LEVEL_CORNER.lib``, |
+| Liberty  | Each partition             | SS (0.63 V, 100 C),  | ``build/LEVEL/layout/LEVEL_CORNER.lib``, |
 |          |                            | TT, FF               | one session a corner                     |
 +----------+----------------------------+----------------------+------------------------------------------+
 | Netlist  | Top and each partition,    | none                 | ``build/LEVEL/layout/final.v``           |
 |          | after routing, with scan   |                      |                                          |
 |          | stitched                   |                      |                                          |
 +----------+----------------------------+----------------------+------------------------------------------+
-| SPEF     | Top and each partition,    | SS, FF               | to be added with the routing stages      |
-|          | after routing              |                      |                                          |
+| SPEF     | Top and each partition,    | One RC corner, used  | ``build/LEVEL/layout/final.spef``        |
+|          | one extraction after       | at every corner      |                                          |
+|          | routing                    |                      |                                          |
 +----------+----------------------------+----------------------+------------------------------------------+
 | SDC      | Top and each partition     | ``func`` and         | ``constraints/LEVEL_MODE.sdc``           |
 |          |                            | ``shift``            |                                          |
@@ -108,15 +111,17 @@ AXI4-Lite   ``axi_clk``   1481.4 ps    10 ns       Synchronous with ``clk``, ris
                                                    with every second rising edge of ``clk``
 =========== ============= ============ =========== ===============================================
 
-The chip must derive both clocks from one source and deliver them with their
-rising edges aligned at the pins, because paths between the two domains are
-timed as single-cycle synchronous paths. Both clocks must also run during
-either reset, because every reset inside the block is applied synchronously.
-The block's clock tree balances
-both clocks to one insertion delay, which is to be measured and is given in
-the Liberty view. The clock tree of the lane, built at a merge width of 16
-before the change to 4, has an insertion delay of 300 ps. The uncertainty assumed is 22 ps for setup and 8 ps for
-hold. The AXI4-Lite budgets are timed against ``axi_clk``.
+The chip must derive both clocks from one source. The skew between the rising
+edges at the ``clk`` and ``axi_clk`` pins must stay within 20 ps, either pin
+first, because paths between the two domains are timed as single-cycle
+synchronous paths. Both clocks must also run during either reset, because
+every reset inside the block is applied synchronously. The block's clock tree
+balances both clocks to one insertion delay, which is to be measured. The
+clock tree of the lane, built at a merge width of 16 before the change to 4,
+has an insertion delay of 300 ps. The uncertainty assumed is 22 ps for setup
+and 8 ps for hold. The top's constraints add the skew tolerance to it on the
+paths between the two clocks (setup 22 + 20 ps, hold 8 + 20 ps) in every mode
+and corner. The AXI4-Lite budgets are timed against ``axi_clk``.
 
 Resets
 ======
@@ -132,7 +137,9 @@ Every sender on a receive port must be reset while ``rst_n`` is low, and must
 be out of reset and counting credits before ``rst_n`` rises. After the core
 reset ends, each port returns its 16 credits on consecutive cycles, and a
 sender that leaves reset later loses them. The chip's reset controller must
-therefore release the link layer's senders no later than ``rst_n``.
+therefore release the link layer's senders no later than ``rst_n``. The
+receiver on the egress port must be reset with ``rst_n`` as well, because a
+core reset alone ends a list that has partly left without ``eg_last``.
 
 Power
 =====

@@ -102,9 +102,10 @@ Bits                  Field
 [64e+63 : 64e+32]     Local index, unsigned
 ===================== ============================================
 
-A shard must be sorted by logit, highest first, with ties in ascending local
-index. The order is judged on the keys of section 4, so -0.0 and +0.0 are
-equal and NaN is the lowest value. Equal keys are not an error.
+A shard must be sorted so that its keys (section 4) never rise. For finite
+logits and token IDs below 2^18 this is logit order, highest first, with ties
+in ascending local index. -0.0 and +0.0 are equal and NaN is the lowest value.
+Equal keys are not an error.
 
 Credits
 -------
@@ -139,7 +140,8 @@ port. Peer ``p`` is sent on port ``p mod 4``. Within one request port ``k``
 carries the shards of the peers ``k``, ``k + 4``, ``k + 8`` and ``k + 12``
 that are below the peer count ``P``, in ascending peer order. The number of
 those peers is written ``n_k``, and a port with ``k`` at or above ``P`` carries
-no shards.
+no shards. Beats that arrive on such a port are discarded, and their credits
+are returned.
 
 Each port delivers the requests in tag order. Every shard of request ``n``
 on a port arrives before any shard of request ``n + 1`` on that port. Ports
@@ -315,9 +317,10 @@ The registers are 32 bits wide at 12-bit byte addresses and are held in the
 register file on ``clk``. The front end performs one transfer at a time. It
 raises ``s_axi_awready`` and ``s_axi_wready`` together, for one cycle, once it
 has seen both ``s_axi_awvalid`` and ``s_axi_wvalid``, and it raises
-``s_axi_arready`` for one cycle once it has seen ``s_axi_arvalid``. When a
-write and a read wait together they are taken in turn, the write first after
-a bus reset. The following rules apply to every access:
+``s_axi_arready`` for one cycle once it has seen ``s_axi_arvalid``. Every
+grant passes the turn to the other channel, and the write has the turn after a
+bus reset, so when a write and a read wait together the one that did not go
+last goes first. The following rules apply to every access:
 
 - A write with ``s_axi_wstrb`` other than 4'b1111 gets SLVERR and changes
   nothing.
@@ -340,7 +343,7 @@ Offset          Name        Access       Reset        Fields
 =============== =========== ============ ============ ================================================
 0x000           ``ID``      RO           0x53524501   [31:0] identifier
 0x004           ``CTRL``    RW           0x00000000   [0] enable
-0x008           ``STATUS``  RO           0x00000001   [0] idle (1 once the reset has settled)
+0x008           ``STATUS``  RO           0x00000001   [0] idle
 0x00C           ``ERRORS``  RW1C         0x00000000   [7:0] sticky error bits (table below)
 0x010           ``PEERS``   RW, idle     0x00000010   [4:0] peer count ``P``, 1 to 16
 0x014           ``TOP_P``   RW           0x00200000   [21:0] top-p value, U1.21 (reset 1.0)
@@ -375,14 +378,20 @@ tag that no sender has started. When ``enable`` clears, the drain tag stops
 following two cycles after the lanes first see the enable low, which is when
 an admission on the last enabled edge has reached it. Every lane then
 finishes up to that tag and stops. Shards that wait in the ingress buffers are
-not in flight, and they stay there until ``enable`` is set again or a core
-reset clears them.
+not in flight, and they stay there until ``enable`` is set again, unless a
+core reset clears them or a write to ``PEERS`` discards them.
+
+A write to ``PEERS`` applies to every request admitted after it, the shards
+already waiting in the ingress buffers included. Shards that wait on a port
+that has no peer under the new count are discarded, and their credits are
+returned. Every entry of a shard uses one base, the one in force when its
+header arrives or when its request is admitted (free).
 
 ``STATUS.idle`` is 1 when ``enable`` has been clear for three cycles, the next
 tag of every lane equals the drain tag, no lane and no part of normalization
 reports busy, and no chain link, statistics link or egress register holds a
-beat. It is registered and follows the partitions' status by two cycles. Its
-reset value of 1 is reached once the reset has settled.
+beat. It is registered and follows the partitions' status by two cycles.
+``STATUS.idle`` is 1 by the first AXI4-Lite handshake after a core reset.
 
 An event pulse at a partition pin reaches ``ERRORS`` on the second core edge
 after it starts. ``LISTS`` counts a list on the core edge after the one that
@@ -416,6 +425,13 @@ correct and a testbench must accept both.
 +--------------------------------------+--------------------------------------------------------------+
 | ``PEERS`` or ``BASE`` write while a  | The write gets SLVERR and changes nothing, because the block |
 | request is admitted                  | is not idle while any request is in flight                   |
++--------------------------------------+--------------------------------------------------------------+
+| ``PEERS`` or ``BASE`` write while    | Free: every entry of a shard uses the base in force when its |
+| shards wait in the ingress buffers   | header arrives or the one in force when its request is       |
+|                                      | admitted. The new peer count applies to every request        |
+|                                      | admitted after the write, and the shards that wait on a port |
+|                                      | without a peer under it are discarded with their credits     |
+|                                      | returned                                                     |
 +--------------------------------------+--------------------------------------------------------------+
 | ``CTRL`` write clearing ``enable``   | The drain point includes a request that a lane admits in the |
 | as a lane admits a request           | same cycle                                                   |
@@ -653,11 +669,15 @@ handshake.
 
 A bus reset alone leaves the register file, the configuration and the
 datapath running. The master is in reset as well, so its transfer ends when
-``axi_rst_n`` falls and no response is given after that. Let B be the first
+``axi_rst_n`` falls and no response is given after that. ``s_axi_bvalid`` and
+``s_axi_rvalid`` are gated by the output of the bus reset synchronizer, whose
+two stages ``axi_rst_n`` clears asynchronously, so both are low from the fall
+of ``axi_rst_n`` on and at every bus edge while it is low. Let B be the first
 bus edge after ``axi_rst_n`` falls, or the second when the fall lies within
-the setup window of the first. The front end is cleared at B+1, and from
-B+1c the register file acts on no request. The following table gives what a
-write leaves in its register against B.
+the setup window of the first. The registered bus reset clears the front
+end's registers at B+1, and from B+1c the register file acts on no request.
+The gate opens again only when the synchronizer releases. The following
+table gives what a write leaves in its register against B.
 
 +----------------+--------------------------------------------------------------------------+
 | B              | Register after a bus reset                                               |

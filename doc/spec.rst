@@ -140,11 +140,13 @@ Shards and keys
 A shard is one header beat followed by eight data beats. The header holds
 the request tag, the peer number, the shard maximum and the shard sum of
 exponentials. Each data beat holds eight entries of an FP32 logit and a
-32-bit local index, and the shard is sorted by logit, highest first, with
-ties in ascending local index. Each port delivers the shards of one request
-before any shard of the next, and the ingress checks the tag sequence and
-the peer numbers against the peer count ``P``. Ports are not aligned with
-each other, so one port can run several requests ahead of another.
+32-bit local index. The shard is sorted so that its keys (below) never rise,
+which for finite logits and token IDs below 2^18 is logit order, highest
+first, with ties in ascending local index. Each port delivers the shards of
+one request before any shard of the next, and the ingress checks the tag
+sequence and the peer numbers against the peer count ``P``. Ports are not
+aligned with each other, so one port can run several requests ahead of
+another.
 
 The ingress turns each entry into a 50-bit key. The upper 32 bits hold the
 logit in an order-preserving form and the lower 18 bits hold the inverted
@@ -253,7 +255,13 @@ Admission also stops when the block is disabled. When ``enable`` clears, the
 newest tag that any lane with a peer has admitted sets the drain point. Every
 lane keeps admitting until it has admitted that tag, then stops, so that no
 request is left in flight. Shards still waiting in the ingress buffers are
-not in flight, and they are admitted when the block is enabled again.
+not in flight, and they wait there for the block to be enabled again.
+
+A write to ``PEERS`` applies to every request admitted after it, the shards
+already waiting in the ingress buffers included. Shards that wait on a port
+that has no peer under the new count are discarded, and their credits are
+returned. Every entry of a shard uses one base, the one in force when its
+header arrives or when its request is admitted (free).
 
 Lanes without a peer never get the enable. They admit up to the drain tag,
 which follows the furthest lane with a peer, so they never reserve a tag that
@@ -406,8 +414,9 @@ The AXI4-Lite front end runs on ``axi_clk``, as the bus does, and the
 register file runs on ``clk``. Paths between the two domains are timed as
 synchronous single-cycle paths, so the clock tree of the top balances both
 trees to one insertion delay. The uncertainty is 22 ps for setup and 8 ps for
-hold in every mode. Setup is checked at the SS corner and hold at both the SS
-and the FF corner.
+hold in every mode, and the paths between the two clocks add 20 ps to both
+for the skew allowed between the ``clk`` and ``axi_clk`` pins. Setup is
+checked at the SS corner and hold at both the SS and the FF corner.
 
 Resets
 ------
