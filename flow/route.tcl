@@ -30,13 +30,19 @@ if {[catch {global_route -verbose -congestion_report_file $congestion_report} me
 }
 
 # Overflow count
-set overflow 0
-if {[file exists $congestion_report]} {
-  set input [open $congestion_report]
-  set overflow [regexp -all {violation type} [read $input]]
-  close $input
+proc count_overflow {report} {
+  set count 0
+  if {[file exists $report]} {
+    set input [open $report]
+    set count [regexp -all {violation type} [read $input]]
+    close $input
+  }
+  return $count
 }
-puts "global routing: $overflow gcell edges over capacity"
+puts "global routing: [count_overflow $congestion_report] gcell edges over capacity"
+if {[file exists $congestion_report]} {
+  file rename -force $congestion_report $layout_dir/congestion_first.rpt
+}
 
 # Port delays count from the mean clock arrival, so the constraints
 # are read again on the routed clock wires.
@@ -58,6 +64,12 @@ repair_hold
 join_fences
 detailed_placement
 global_route -end_incremental
+
+# The gate counts the routes after repair, which the detailed router
+# takes as its guides. The incremental routing writes the report again,
+# and writes none where no edge is over.
+set overflow [count_overflow $congestion_report]
+puts "global routing after repair: $overflow gcell edges over capacity"
 
 estimate_parasitics -global_routing
 check_placement -verbose
