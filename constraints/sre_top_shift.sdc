@@ -12,6 +12,12 @@ create_clock -name axi_clk -period 10000 [get_ports axi_clk]
 set_clock_uncertainty -setup 22 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# Paths between the clocks add the chip's 20 ps tolerance on the skew between the clk and axi_clk pins
+set_clock_uncertainty -setup 42 -from [get_clocks clk]     -to [get_clocks axi_clk]
+set_clock_uncertainty -setup 42 -from [get_clocks axi_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold  28 -from [get_clocks clk]     -to [get_clocks axi_clk]
+set_clock_uncertainty -hold  28 -from [get_clocks axi_clk] -to [get_clocks clk]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
