@@ -41,6 +41,10 @@ proc snap {value step} {
   return [expr {round(ceil($value / $step - 1e-6)) * $step}]
 }
 
+proc snap_down {value step} {
+  return [expr {round(floor($value / $step + 1e-6)) * $step}]
+}
+
 proc find_instance {name} {
   global block
   set inst [$block findInst $name]
@@ -218,9 +222,12 @@ if {[info exists lane_instances]} {
     place_fixed [find_instance $name] $lane_x $lane_y R0
     set lane_top [expr {$lane_y - $partition_channel}]
   }
-  set norm_x [snap [expr {$lane_x + $lane_w + $partition_channel}] $grid_x]
+  # Normalization's origin is snapped down to the grid, as snapping up
+  # widened the channel east of the lanes past its limit
+  set norm_x [snap_down [expr {$lane_x + $lane_w + $partition_channel}] $grid_x]
   set norm_y [snap [expr {$core_lly + $south_margin}] $grid_y]
   place_fixed [find_instance $norm_instance] $norm_x $norm_y R0
+  puts [format "normalization: %.3f um east of the lanes" [expr {$norm_x - $lane_x - $lane_w}]]
 
   # Fences hold the top's own units beside their pins. The egress
   # strip is centred on the line between the middle and southern

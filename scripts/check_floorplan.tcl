@@ -177,6 +177,11 @@ proc box_of {inst} {
 set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
 set tolerance 0.06
 
+# Channels between partitions are at most 10 um wide, checked to the
+# database unit
+set channel_limit 10.0
+set channel_rounding [expr {0.5 / $dbu}]
+
 if {[info exists bank_master]} {
   set banks {}
   foreach inst [$block getInsts] {
@@ -255,7 +260,7 @@ if {[info exists lane_instances]} {
     lassign [lindex $lane_boxes $k] bx1 by1 bx2 by2
     set gap [expr {$ay1 - $by2}]
     lappend channels [format %.2f $gap]
-    if {$gap <= 0 || $gap > $partition_channel + $tolerance || abs($ax1 - $bx1) > $tolerance} {
+    if {$gap <= 0 || $gap > $channel_limit + $channel_rounding || abs($ax1 - $bx1) > $tolerance} {
       set stacked 0
     }
   }
@@ -263,10 +268,21 @@ if {[info exists lane_instances]} {
   lassign [box_of [$block findInst $norm_instance]] nx1 ny1 nx2 ny2
   lassign [lindex $lane_boxes 0] lx1 ly1 lx2 ly2
   set gap [expr {$nx1 - $lx2}]
-  # the origin is snapped up to the partition grid, one step at most
-  set snap [expr {[info exists partition_grid] ? [lindex $partition_grid 0] : 0.0}]
-  check [expr {$gap > 0 && $gap <= $partition_channel + $snap + $tolerance}] \
-    [format "normalization %.2f um east of the lanes (channel %.2f um, grid %.3f um)" $gap $partition_channel $snap]
+  check [expr {$gap > 0 && $gap <= $channel_limit + $channel_rounding}] \
+    [format "normalization %.3f um east of the lanes (at most %.1f um)" $gap $channel_limit]
+
+  # Partition origins lie on the grid that puts their pins on the top's tracks
+  lassign $partition_grid grid_x grid_y
+  set step_x [expr {round($grid_x * $dbu)}]
+  set step_y [expr {round($grid_y * $dbu)}]
+  set off_grid {}
+  foreach name [concat $lane_instances $norm_instance] {
+    set box [[$block findInst $name] getBBox]
+    if {[$box xMin] % $step_x || [$box yMin] % $step_y} {
+      lappend off_grid $name
+    }
+  }
+  check [expr {![llength $off_grid]}] "partition origins on the $grid_x by $grid_y um grid ($off_grid)"
   set covers [expr {$ny1 - [lindex $core_box 1] <= $south_margin + 0.3 && $ny2 >= 0.62 * $die_h}]
   check $covers [format "normalization spans the southern and middle thirds (%.1f to %.1f of %.1f um)" $ny1 $ny2 $die_h]
   set ratio [expr {$die_h / $die_w}]
