@@ -16,7 +16,7 @@ include $(sort $(wildcard mk/*.mk))
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
-.PHONY: all synth equiv early vt-mix ci signoff-quick versions model-test sim-widths views signoff FORCE
+.PHONY: all synth equiv early ci signoff-quick versions model-test sim-widths views signoff FORCE
 
 all: synth
 
@@ -123,12 +123,6 @@ $(BUILD)/%/equiv/passed: $(BUILD)/%/equiv/inputs.sha256 $(EQUIV_LIBS)
 	rm -f $@
 	$(call equivalence,$*,$(BUILD)/$*/synth/files.f,$(call last_netlist,$*),$(BUILD)/$*/synth/stages,$(BUILD)/$*/equiv/work,$(EQUIV_LIBS),$(BLACKBOXES_$*),$(CLOCKS_$*))
 	cp $< $@
-
-# SLVT share of the last design against the specification's 35%
-vt-mix: $(addprefix vt-mix-,$(LEVELS))
-
-vt-mix-%: $(BUILD)/%/layout/place.odb
-	tclsh scripts/vt_mix.tcl $(BUILD)/$*/layout/place.def
 
 # Constraints and taps of each level before routing
 early: $(addprefix early-,$(LEVELS))
@@ -280,12 +274,12 @@ model-test:
 sim-widths:
 	SIM_WIDTHS_COMMAND='$(SIM_WIDTHS_COMMAND)' scripts/sim_widths.sh
 
-# The test command of the README, also run by CI. Equivalence and the
-# flow gate run in a second make once the flow has written each level's
-# final netlist and reports, which the first could not yet see, and
-# the routing rule check on each level's final DEF.
-ci: model-test synth vt-mix signoff-quick routed check-floorplan early
-	$(MAKE) --no-print-directory equiv flow-gate route-check
+# The test command of the README, also run by CI. Equivalence, the
+# flow gate and the SLVT share run in a second make once the flow has
+# written each level's final netlist and reports, which the first could
+# not yet see, and the routing rule check on each level's final DEF.
+ci: model-test synth signoff-quick routed check-floorplan early
+	$(MAKE) --no-print-directory equiv flow-gate route-check vt-mix
 
 # ==================================================================
 # Hand-off and sign-off

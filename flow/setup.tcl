@@ -348,11 +348,13 @@ proc report_stage {stage} {
   summarize_paths $channel $paths.full [list -from [all_registers -clock_pins] -to [all_registers -data_pins]]
   close $channel
 
+  # Fill, tap and decap hold no logic, so the share leaves them out, as
+  # the SLVT check of the final netlist does
   set cells 0
   set slvt 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} continue
+    if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
     incr cells
     if {[string match *_ASAP7_75t_SL $master]} {
       incr slvt
