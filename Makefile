@@ -186,9 +186,12 @@ $(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_r
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(stage): $(addprefix $(stage)-,$(LEVELS))))
 
-# Partition views from the routed and extracted partition, one corner
-# a session, since with several corners loaded the fast view takes
-# the slow corner's clock-to-output
+# Block views from the routed and extracted level, one corner a
+# session, since with several corners loaded the fast view takes the
+# slow corner's clock-to-output. The partitions' views serve the top,
+# and the top's the chip.
+VIEW_KIT_LIB = $(LIB_SOURCE)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
+
 define abstract_rule
 $(BUILD)/$(1)/layout/abstract.inputs: $(BUILD)/$(1)/layout/final.odb $(BUILD)/$(1)/layout/final.inputs flow/abstract.tcl flow/abstract_cuts.py constraints/$(1)_func.sdc $(LAYOUT_COMMON) FORCE
 	mkdir -p $$(@D)
@@ -200,14 +203,27 @@ $(BUILD)/$(1)/layout/$(1).lef: $(BUILD)/$(1)/layout/abstract.inputs
 	    $$(call layout_stage,flow/abstract.tcl,$(BUILD)/$(1)/layout/abstract_$$(corner).log) &&) true
 
 abstract-$(1): $(BUILD)/$(1)/layout/$(1).lef
-.PHONY: abstract-$(1)
+
+# The views against the final layout and netlist, and each corner's
+# against the kit's library of that corner; M1 and M2 are the layers
+# that flow/abstract.tcl covers
+check-views-$(1): $(BUILD)/$(1)/layout/$(1).lef
+	python3 flow/check_views.py --level $(1) --lef $$< \
+	    --def $(BUILD)/$(1)/layout/final.def --netlist $(BUILD)/$(1)/layout/final.v \
+	    $$(foreach corner,$(VIEW_CORNERS),--lib $$(corner)=$(BUILD)/$(1)/layout/$(1)_$$(corner).lib \
+	        --kit-lib $$(corner)=$$(call VIEW_KIT_LIB,$$(corner))) \
+	    --clocks "$(CLOCKS_$(1))" --cover M1,M2 > $(BUILD)/$(1)/layout/check_views.log; \
+	    status=$$$$?; grep -v '^PASS' $(BUILD)/$(1)/layout/check_views.log; exit $$$$status
+
+.PHONY: abstract-$(1) check-views-$(1)
 endef
 
-$(foreach p,$(PARTITIONS),$(eval $(call abstract_rule,$(p))))
+$(foreach level,$(LEVELS),$(eval $(call abstract_rule,$(level))))
 
 $(BUILD)/sre_top/layout/floorplan.inputs: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/layout/$(p).lef)
 
-abstract: $(addprefix abstract-,$(PARTITIONS))
+abstract: $(addprefix abstract-,$(LEVELS))
+check-views: $(addprefix check-views-,$(LEVELS))
 
 # GDS of each level: the kit's cell layouts, the partitions' own GDS
 # at the top, and the banks as empty cells, since the kit has no
@@ -260,7 +276,7 @@ picture-%: $(BUILD)/%/layout/place.odb
 	    PICTURE_LEFS="$(picture_lefs_$*)" PICTURE_HIDE="$(picture_hide_$*)" PICTURE_WIDTH=720 QT_QPA_PLATFORM=offscreen \
 	    klayout -zz -r flow/picture.py
 
-.PHONY: placed routed check-floorplan power-sources pictures abstract gds $(LAYOUT_STAGES)
+.PHONY: placed routed check-floorplan power-sources pictures abstract check-views gds $(LAYOUT_STAGES)
 
 # ==================================================================
 # Integration
@@ -286,8 +302,8 @@ ci: model-test synth signoff-quick routed check-floorplan early
 # ==================================================================
 
 # GDS, netlist, SPEF and SDC of every level, and the LEF and the
-# Liberty of each corner of the partitions
-views: gds abstract
+# Liberty of each corner of every level, checked against the layout
+views: gds abstract check-views
 
 # Every level rebuilt to GDS, a whole sign-off run of each, one at a
 # time, then the project's own checks; each part runs whatever an

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# abstract.tcl     Block views of a partition
+# abstract.tcl     Block views of a partition or the top
 # ------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
@@ -18,6 +18,15 @@ if {$abstract_stage eq "final"} {
   estimate_parasitics -placement
 }
 
+# The partitions' defaults: M1 and M2 hold no pin, and the top routes
+# over them on M3 to M6.
+if {![info exists abstract_cover_layers]} {
+  set abstract_cover_layers {M1 M2}
+}
+if {![info exists abstract_whole_cuts]} {
+  set abstract_whole_cuts {V3 V4 V5 V6}
+}
+
 # Obstructions are the routed shapes as they are. The growth factor
 # counts in pitches of each layer, so one pitch merged the lane's
 # shapes beside its chain pins into obstructions five tracks wide, and
@@ -25,8 +34,9 @@ if {$abstract_stage eq "final"} {
 # them; the default merged the west edge's M6 shapes, 12 nm from each
 # pin.
 write_abstract_lef -bloat_factor 0 $layout_dir/$design.lef
-exec python3 $flow_dir/abstract_cuts.py $layout_dir/final.def \
-  $platform/lef/asap7_tech_1x_201209.lef $layout_dir/$design.lef 0.3 M1,M2 V3,V4,V5,V6 >@ stdout
+exec python3 $flow_dir/abstract_cuts.py $layout_dir/$abstract_stage.def \
+  $platform/lef/asap7_tech_1x_201209.lef $layout_dir/$design.lef 0.3 \
+  [join $abstract_cover_layers ,] [join $abstract_whole_cuts ,] >@ stdout
 write_timing_model -library_name ${design}_$corner $layout_dir/${design}_$corner.lib
 
 run_hook abstract

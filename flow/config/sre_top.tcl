@@ -174,3 +174,12 @@ foreach vt {R L SL} {
 # one cycle and read -41 ps on global routes; the repair stage works on
 # them with extracted wires (first full pass)
 set route_wns_share    0.06
+
+# ------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------
+
+# Layers without pins become one obstruction. The chip can route over
+# the block between its M7 to M9 straps, so every cut up to V8 stays.
+set abstract_cover_layers {M1 M2}
+set abstract_whole_cuts   {V3 V4 V5 V6 V7 V8}
