@@ -32,9 +32,8 @@ Hand-off views
 
 ``make views`` builds the views of the base revision, and the constraints are
 kept in the repository. The following table lists the views, with the place
-where each is left. LEF and Liberty views are written for the partitions
-only, which the top's layout and timing read, and the partition views also
-serve flat timing and debug.
+where each is left. Only the top is needed to integrate the block, and the
+partition views are delivered for flat timing and debug.
 
 +----------+----------------------------+----------------------+------------------------------------------+
 | View     | Levels                     | Corners or modes     | Where                                    |
@@ -44,9 +43,9 @@ serve flat timing and debug.
 |          | and the banks as empty     |                      |                                          |
 |          | cells                      |                      |                                          |
 +----------+----------------------------+----------------------+------------------------------------------+
-| LEF      | Each partition             | none                 | ``build/LEVEL/layout/LEVEL.lef``         |
+| LEF      | Top and each partition     | none                 | ``build/LEVEL/layout/LEVEL.lef``         |
 +----------+----------------------------+----------------------+------------------------------------------+
-| Liberty  | Each partition             | SS (0.63 V, 100 C),  | ``build/LEVEL/layout/LEVEL_CORNER.lib``, |
+| Liberty  | Top and each partition     | SS (0.63 V, 100 C),  | ``build/LEVEL/layout/LEVEL_CORNER.lib``, |
 |          |                            | TT, FF               | one session a corner                     |
 +----------+----------------------------+----------------------+------------------------------------------+
 | Netlist  | Top and each partition,    | none                 | ``build/LEVEL/layout/final.v``           |
@@ -116,12 +115,13 @@ edges at the ``clk`` and ``axi_clk`` pins must stay within 20 ps, either pin
 first, because paths between the two domains are timed as single-cycle
 synchronous paths. Both clocks must also run during either reset, because
 every reset inside the block is applied synchronously. The block's clock tree
-balances both clocks to one insertion delay, which is to be measured. The
-clock tree of the lane, built at a merge width of 16 before the change to 4,
-has an insertion delay of 300 ps. The uncertainty assumed is 22 ps for setup
-and 8 ps for hold. The top's constraints add the skew tolerance to it on the
-paths between the two clocks (setup 22 + 20 ps, hold 8 + 20 ps) in every mode
-and corner. The AXI4-Lite budgets are timed against ``axi_clk``.
+balances both clocks to one insertion delay, which is given in the Liberty
+view. The clock tree of the lane, built at a merge width of 16 before the
+change to 4, has an insertion delay of 300 ps. The uncertainty assumed is
+22 ps for setup and 8 ps for hold. The top's constraints add the skew
+tolerance to it on the paths between the two clocks (setup 22 + 20 ps, hold
+8 + 20 ps) in every mode and corner. The AXI4-Lite budgets are timed against
+``axi_clk``.
 
 Resets
 ======
