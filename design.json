@@ -74,10 +74,10 @@
       "+test=errors +seed=4",
       "+test=registers +seed=5",
       "+test=skew +seed=6",
-      "+test=drain +seed=7",
+      "+test=drain,waiting +seed=7",
       "+test=reset_mid +seed=8",
       "+test=reset_min +seed=9 +verilator+rand+reset+2",
-      "+test=reset_axi +seed=10",
+      "+test=reset_axi,bus_reset_valid +seed=10",
       "+test=short +seed=11",
       "+test=bands +seed=12"
     ]

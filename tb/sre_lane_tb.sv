@@ -20,6 +20,8 @@ module sre_lane_tb;
     logic [TAG_W-1:0] tag;
     bit               check;
     entry_t           entries[LIST_LEN];
+    bit               has_alt;
+    entry_t           alt[LIST_LEN];
   endclass
 
   // --------------------------------------------------------------------------
@@ -223,6 +225,12 @@ module sre_lane_tb;
   int        cout_beat = 0;
   chain_list cout_current = new;
 
+  // First mismatch against each of a list's two expected forms
+  int        cout_miss = -1;
+  int        cout_alt_miss = -1;
+  entry_t    cout_miss_got;
+  entry_t    cout_alt_miss_got;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       cout_outstanding <= 0;
@@ -247,10 +255,12 @@ module sre_lane_tb;
           end else begin
             cout_current = cout_expected.pop_front();
           end
+          cout_miss = -1;
+          cout_alt_miss = -1;
         end
         if (cout_tag !== cout_current.tag)
           fail($sformatf("chain beat %0d has tag %0d, expected %0d", cout_beat, cout_tag, cout_current.tag));
-        if (cout_current.check) begin
+        if (cout_current.check && !cout_current.has_alt) begin
           for (int i = 0; i < CHAIN_ENTRIES; i++) begin
             automatic int index = cout_beat * CHAIN_ENTRIES + i;
             automatic entry_t got = cout_data[i*ENTRY_W +: ENTRY_W];
@@ -260,6 +270,23 @@ module sre_lane_tb;
               break;
             end
           end
+        end else if (cout_current.check) begin
+          for (int i = 0; i < CHAIN_ENTRIES; i++) begin
+            automatic int index = cout_beat * CHAIN_ENTRIES + i;
+            automatic entry_t got = cout_data[i*ENTRY_W +: ENTRY_W];
+            if (got !== cout_current.entries[index] && cout_miss < 0) begin
+              cout_miss = index;
+              cout_miss_got = got;
+            end
+            if (got !== cout_current.alt[index] && cout_alt_miss < 0) begin
+              cout_alt_miss = index;
+              cout_alt_miss_got = got;
+            end
+          end
+          if (cout_beat == CHAIN_BEATS - 1 && cout_miss >= 0 && cout_alt_miss >= 0)
+            fail($sformatf("tag %0d has neither base for the whole shard: entry %0d is %h, expected %h with the old base, and entry %0d is %h, expected %h with the new one",
+                           cout_current.tag, cout_miss, cout_miss_got, cout_current.entries[cout_miss],
+                           cout_alt_miss, cout_alt_miss_got, cout_current.alt[cout_alt_miss]));
         end
         if (cout_beat == CHAIN_BEATS - 1)
           lists_received <= lists_received + 1;
@@ -414,6 +441,9 @@ module sre_lane_tb;
   logic [31:0]      shard_max[$];
   logic [31:0]      shard_sum[$];
 
+  // A base for each shard in place of the lane's present one
+  logic [TOKEN_W-1:0] shard_base[$];
+
   function automatic int peers_of_lane();
     int count = 0;
     for (int peer = cfg_lane; peer < cfg_peers; peer += NUM_PORTS)
@@ -437,6 +467,7 @@ module sre_lane_tb;
     end
     for (int s = 0; s < shards; s++) begin
       int peer = cfg_lane + NUM_PORTS * s;
+      logic [TOKEN_W-1:0] base = shard_base.size() == shards ? shard_base[s] : base_of(peer);
       rx_beat_t header;
       logic [KEY_W-1:0] previous = '1;
       header.sop = 1'b1;
@@ -454,7 +485,7 @@ module sre_lane_tb;
         beat.data = '0;
         for (int e = 0; e < BEAT_ENTRIES; e++) begin
           int j = s * LIST_LEN + b * BEAT_ENTRIES + e;
-          logic [32:0] sum = {15'd0, base_of(peer)} + {1'b0, shard_index[j]};
+          logic [32:0] sum = {15'd0, base} + {1'b0, shard_index[j]};
           logic [KEY_W-1:0] key = make_key(shard_logit[j], sum[TOKEN_W-1:0]);
           beat.data[64*e +: 32] = shard_logit[j];
           beat.data[64*e+32 +: 32] = shard_index[j];
@@ -482,6 +513,7 @@ module sre_lane_tb;
     shard_header_peer.delete();
     shard_max.delete();
     shard_sum.delete();
+    shard_base.delete();
     return events;
   endfunction
 
@@ -972,37 +1004,347 @@ module sre_lane_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Peer count and bases written over waiting shards
+  // --------------------------------------------------------------------------
+
+  rx_beat_t rx_held[$];
+
+  // Keep the receive queue to its first beats until they are released
+  function automatic void hold_beats(int count);
+    while (rx_queue.size() > count)
+      rx_held.push_front(rx_queue.pop_back());
+  endfunction
+
+  function automatic void release_beats(int count);
+    for (int i = 0; i < count && rx_held.size() != 0; i++)
+      rx_queue.push_back(rx_held.pop_front());
+  endfunction
+
+  function automatic int peers_under(int peers);
+    int count = 0;
+    for (int peer = cfg_lane; peer < peers; peer += NUM_PORTS)
+      count++;
+    return count;
+  endfunction
+
+  // A well-formed shard that no request of the new peer count expects, its
+  // logits falling from 2.0
+  function automatic void push_stray_shard(logic [TAG_W-1:0] tag, int peer);
+    rx_beat_t beat;
+    beat.sop = 1'b1;
+    beat.data = '0;
+    beat.data[7:0] = tag;
+    beat.data[11:8] = peer[3:0];
+    beat.data[63:32] = 32'h4000_0000;
+    beat.data[95:64] = 32'h4080_0000;
+    rx_queue.push_back(beat);
+    for (int b = 0; b < LIST_LEN / BEAT_ENTRIES; b++) begin
+      beat.sop = 1'b0;
+      beat.data = '0;
+      for (int e = 0; e < BEAT_ENTRIES; e++) begin
+        beat.data[64*e +: 32] = 32'h4000_0000 - 32'((b * BEAT_ENTRIES + e) * 'h1_0000);
+        beat.data[64*e+32 +: 32] = 32'(b * BEAT_ENTRIES + e);
+      end
+      rx_queue.push_back(beat);
+    end
+  endfunction
+
+  task automatic wait_sent(string phase);
+    int waited = 0;
+    while (rx_queue.size() != 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (rx_queue.size() != 0)
+      fail($sformatf("%s: %0d beats not taken in %0d cycles", phase, rx_queue.size(), waited));
+    wait_cycles(24);
+  endtask
+
+  // Drain to the bench's next tag, then the lane must be idle with every credit back
+  task automatic drain_check(string phase);
+    cfg_drain_tag = TAG_W'(next_tag);
+    cfg_enable = 1'b0;
+    wait_done(4000, phase);
+    wait_cycles(st_delay + 8);
+    if (sts_busy !== 1'b0)
+      fail($sformatf("%s: busy after the drain", phase));
+    if (rx_credits != RX_CREDITS)
+      fail($sformatf("%s: the sender holds %0d of %0d receive credits after the drain", phase, rx_credits, RX_CREDITS));
+    if (lane_st_credits != STAT_CREDITS)
+      fail($sformatf("%s: the lane holds %0d of %0d statistics credits after the drain", phase, lane_st_credits, STAT_CREDITS));
+    if (cin_credits != 0)
+      fail($sformatf("%s: %0d upstream credits granted and unused after the drain", phase, cin_credits));
+    expect_events('0, phase);
+    $display("%s: %0d lists at cycle %0d", phase, lists_received, cycle);
+  endtask
+
+  // Steps of the waiting tests. A fresh step starts the lane from reset
+  // under its peer count. Any other step follows the previous drain: the
+  // first shard of the next request waits (count beats of it, or a stray
+  // shard where the new count leaves the port without a peer), the peer count
+  // and bases change, fill more beats follow, and enable is set. Requests
+  // then run and the lane drains. Every task is called from this one loop,
+  // because the simulator that builds the bench copies a task into each
+  // place that calls it.
+  typedef struct {
+    bit    fresh;
+    int    lane;
+    int    old_peers;
+    int    new_peers;
+    int    base_kind;
+    int    count;
+    int    fill;
+    int    after;
+    string name;
+  } wait_step_t;
+
+  localparam int SAME_BASES   = 0;
+  localparam int SPACED_BASES = 1;
+  localparam int SPLIT_BASE   = 2;
+  localparam int RANDOM_BASES = 3;
+
+  wait_step_t wait_plan[$];
+
+  function automatic void plan_step(bit fresh, int lane, int old_peers, int new_peers, int base_kind,
+                                    int count, int fill, int after, string name);
+    wait_step_t step;
+    step.fresh = fresh;
+    step.lane = lane;
+    step.old_peers = old_peers;
+    step.new_peers = new_peers;
+    step.base_kind = base_kind;
+    step.count = count;
+    step.fill = fill;
+    step.after = after;
+    step.name = name;
+    wait_plan.push_back(step);
+  endfunction
+
+  function automatic void plan_start(int lane, int peers, string name);
+    plan_step(1'b1, lane, peers, peers, SPACED_BASES, 0, 0, 1, $sformatf("%s, first request", name));
+  endfunction
+
+  // P from 4 to 8 over the waiting shard of peer lane, on lanes 0 and 3
+  function automatic void plan_peers_grow();
+    for (int lane = 0; lane < NUM_PORTS; lane += 3) begin
+      string name = $sformatf("P 4 to 8 on lane %0d", lane);
+      plan_start(lane, 4, name);
+      plan_step(1'b0, lane, 4, 8, SAME_BASES, SHARD_BEATS, 0, 2, name);
+    end
+  endfunction
+
+  // P from 8 to 4, on lanes 0 and 1
+  function automatic void plan_peers_shrink();
+    for (int lane = 0; lane < 2; lane++) begin
+      string name = $sformatf("P 8 to 4 on lane %0d", lane);
+      plan_start(lane, 8, name);
+      plan_step(1'b0, lane, 8, 4, SAME_BASES, SHARD_BEATS, 0, 3, name);
+    end
+  endfunction
+
+  // P from 4 to 2, so the waiting shard has no peer, on lanes 2 and 3
+  function automatic void plan_peers_lost();
+    for (int lane = 2; lane < NUM_PORTS; lane++) begin
+      string name = $sformatf("P 4 to 2 on lane %0d", lane);
+      plan_start(lane, 4, name);
+      plan_step(1'b0, lane, 4, 2, SAME_BASES, SHARD_BEATS, 0, 3, name);
+    end
+  endfunction
+
+  // The lane's first base written after the header and data beats 0 to 2, on lanes 0 and 2
+  function automatic void plan_base_split();
+    for (int lane = 0; lane < 3; lane += 2) begin
+      string name = $sformatf("base written in a shard on lane %0d", lane);
+      plan_start(lane, lane + 1, name);
+      plan_step(1'b0, lane, lane + 1, lane + 1, SPLIT_BASE, 4, 5, 2, name);
+    end
+  endfunction
+
+  // Random peer counts and bases between drains, on a lane that always has
+  // a peer and on one that can lose it. Half the counts are 1 to 4.
+  function automatic void plan_idle_rounds();
+    int rounds;
+    if (!$value$plusargs("rounds=%d", rounds))
+      rounds = 6;
+    for (int half = 0; half < 2; half++) begin
+      int lane = 2 * half + $urandom_range(1);
+      int peers = 1 + $urandom_range(15);
+      plan_start(lane, peers, $sformatf("rounds on lane %0d", lane));
+      for (int round = 0; round < rounds; round++) begin
+        int next = $urandom_range(1) ? 1 + $urandom_range(3) : 1 + $urandom_range(15);
+        plan_step(1'b0, lane, peers, next, RANDOM_BASES, 1 + $urandom_range(SHARD_BEATS - 1), 0, 1 + $urandom_range(1),
+                  $sformatf("round %0d on lane %0d, P %0d to %0d", round, lane, peers, next));
+        peers = next;
+      end
+    end
+  endfunction
+
+  task automatic run_wait_plan();
+    while (wait_plan.size() != 0) begin
+      wait_step_t step = wait_plan.pop_front();
+      logic [4*TOKEN_W-1:0] bases;
+      int lists_before;
+      chain_list upstream;
+      chain_list other;
+      entry_t alt_pool[$];
+
+      bases = cfg_base;
+      case (step.base_kind)
+        SPACED_BASES:
+          for (int i = 0; i < NUM_PORTS; i++)
+            bases[i*TOKEN_W +: TOKEN_W] = TOKEN_W'((step.lane + NUM_PORTS * i) * 'h4000);
+        SPLIT_BASE:
+          bases[0 +: TOKEN_W] = 18'h2_0000;
+        RANDOM_BASES:
+          for (int i = 0; i < NUM_PORTS; i++)
+            bases[i*TOKEN_W +: TOKEN_W] = TOKEN_W'($urandom_range((1 << TOKEN_W) - 4097));
+        default: ;
+      endcase
+
+      if (step.fresh) begin
+        core_reset();
+        configure(step.lane, step.old_peers);
+        cfg_base = bases;
+        enable();
+        set_agents($urandom_range(20), $urandom_range(20), 2, 80, 4);
+      end else begin
+        if (cfg_lane != 2'(step.lane) || cfg_peers != PEERS_W'(step.old_peers))
+          fail($sformatf("%s: step planned for lane %0d with %0d peers", step.name, step.lane, step.old_peers));
+        if (rx_queue.size() != 0 || rx_held.size() != 0)
+          fail($sformatf("%s: receive beats left from before", step.name));
+        if (step.base_kind == RANDOM_BASES)
+          set_agents($urandom_range(30), $urandom_range(30), 1 + $urandom_range(2), 70, $urandom_range(10));
+      end
+      lists_before = lists_received;
+
+      // Request 0 of a step after a drain is built for the new peer count
+      // before the write, and only its first beats are sent then
+      for (int r = step.fresh ? 1 : 0; r <= step.after; r++) begin
+        logic [TAG_W-1:0] tag;
+        int shards;
+        bit build;
+
+        tag = TAG_W'(next_tag);
+        shards = r == 0 ? peers_under(step.new_peers) : peers_of_lane();
+        build = r != 0 || (peers_of_lane() != 0 && shards != 0 && step.count > 0);
+        alt_pool.delete();
+
+        if (build) begin
+          fill_logit_pool(96);
+          upstream = random_upstream();
+          if (cfg_lane != 0)
+            foreach (upstream.entries[i])
+              alt_pool.push_back(upstream.entries[i]);
+          for (int s = 0; s < shards; s++) begin
+            random_shard(tag, cfg_lane + NUM_PORTS * s);
+            if (r == 0)
+              shard_base.push_back(s == 0 ? cfg_base[0 +: TOKEN_W] : bases[s*TOKEN_W +: TOKEN_W]);
+          end
+
+          // The waiting shard may take either base, so its list has a second form
+          if (r == 0)
+            foreach (shard_logit[j]) begin
+              logic [TOKEN_W-1:0] token = bases[(j / LIST_LEN)*TOKEN_W +: TOKEN_W] + TOKEN_W'(shard_index[j]);
+              alt_pool.push_back({1'b1, make_key(shard_logit[j], token)});
+            end
+          void'(queue_request(tag, cfg_lane != 0, tag, upstream, 1'b1));
+          if (r == 0 && bases[0 +: TOKEN_W] != cfg_base[0 +: TOKEN_W]) begin
+            other = top_list(alt_pool);
+            cout_expected[$].has_alt = 1'b1;
+            cout_expected[$].alt = other.entries;
+          end
+          if (r == 0)
+            hold_beats(step.count);
+          next_tag++;
+          if (r != 0 && peers_of_lane() == 0)
+            cfg_drain_tag = TAG_W'(next_tag);
+        end else if (r == 0 && peers_of_lane() != 0) begin
+          push_stray_shard(tag, cfg_lane);
+        end
+
+        // Configuration written over the waiting beats
+        if (r == 0) begin
+          wait_sent(step.name);
+          if (sts_busy !== 1'b0)
+            fail($sformatf("%s: busy while shards only wait", step.name));
+          if (sts_next_tag !== tag)
+            fail($sformatf("%s: next tag %0d while shards wait, expected %0d", step.name, sts_next_tag, tag));
+          cfg_peers = PEERS_W'(step.new_peers);
+          cfg_base = bases;
+          wait_cycles(3);
+          if (step.fill > 0) begin
+            release_beats(step.fill);
+            wait_sent(step.name);
+          end
+          if (lists_received != lists_before)
+            fail($sformatf("%s: a list left while the lane was disabled", step.name));
+          enable();
+          release_beats(rx_held.size());
+        end
+      end
+      drain_check(step.name);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
 
+  int watchdog_at = 200_000;
+
+  task automatic run_test(string name);
+    case (name)
+      "corners":      run_case_file("tests/cases/lane_corners.txt");
+      "errors":       run_case_file("tests/cases/lane_errors.txt");
+      "peers_low":    test_peers(1, 8);
+      "peers_high":   test_peers(9, 16);
+      "conflicts":    test_conflicts();
+      "skew":         test_skew();
+      "chain":        test_chain_credit();
+      "stats":        test_stat_credit();
+      "drain":        test_drain();
+      "workload":     test_workload();
+      "random":       test_random();
+      "rotation":     test_rotation();
+      "reset_credit": test_reset_credit();
+      "peers_grow":   plan_peers_grow();
+      "peers_shrink": plan_peers_shrink();
+      "peers_lost":   plan_peers_lost();
+      "base_split":   plan_base_split();
+      "idle_rounds":  plan_idle_rounds();
+      "directed":     begin
+                        test_rotation();
+                        test_reset_credit();
+                      end
+      "waiting":      begin
+                        plan_peers_grow();
+                        plan_peers_shrink();
+                        plan_peers_lost();
+                        plan_base_split();
+                        plan_idle_rounds();
+                      end
+      default:        fail($sformatf("unknown test %s", name));
+    endcase
+    run_wait_plan();
+  endtask
+
+  // A list of tests separated by commas runs them in turn, each with its own watchdog
   initial begin
     int seed;
+    int first;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     wait_cycles(4);
 
-    case (test)
-      "corners":     run_case_file("tests/cases/lane_corners.txt");
-      "errors":      run_case_file("tests/cases/lane_errors.txt");
-      "peers_low":   test_peers(1, 8);
-      "peers_high":  test_peers(9, 16);
-      "conflicts":   test_conflicts();
-      "skew":        test_skew();
-      "chain":       test_chain_credit();
-      "stats":       test_stat_credit();
-      "drain":       test_drain();
-      "workload":    test_workload();
-      "random":      test_random();
-      "rotation":    test_rotation();
-      "reset_credit": test_reset_credit();
-      "directed":    begin
-                       test_rotation();
-                       test_reset_credit();
-                     end
-      default:       fail($sformatf("unknown test %s", test));
-    endcase
+    first = 0;
+    for (int i = 0; i <= test.len(); i++)
+      if (i == test.len() || test.getc(i) == ",") begin
+        watchdog_at = cycle + 200_000;
+        run_test(test.substr(first, i - 1));
+        first = i + 1;
+      end
 
     if (errors == 0)
       $display("BENCH PASS");
@@ -1011,11 +1353,10 @@ module sre_lane_tb;
     $finish;
   end
 
-  // Watchdog
-  initial begin
-    #(200_000.0 * period_ns);
-    $display("BENCH FAIL watchdog at cycle %0d", cycle);
-    $finish;
-  end
+  always @(posedge clk)
+    if (cycle >= watchdog_at) begin
+      $display("BENCH FAIL watchdog at cycle %0d", cycle);
+      $finish;
+    end
 
 endmodule

@@ -26,7 +26,13 @@ module sre_top_tb;
   localparam int CFG_ERRORS    = 9;
   localparam int CFG_START_TAG = 10;
   localparam int CFG_HAS_ALT   = 11;
+  localparam int CFG_PRE_PEERS = 12;
+  localparam int CFG_LEAD      = 13;
   localparam int CFG_BASE      = 16;
+  localparam int CFG_LEAD_MARK = 32;
+  localparam int CFG_WAIT_MARK = 36;
+  localparam int CFG_FILL_MARK = 40;
+  localparam int CFG_PRE_BASE  = 48;
   localparam int REQ_REGION    = 'h100;
   localparam int RX_REGION     = 'h1000;
   localparam int EG_REGION     = 'h5000;
@@ -62,6 +68,7 @@ module sre_top_tb;
   real  period_ns;
   longint cycle;
   longint cycle_limit;
+  longint watchdog_at;
 
   initial begin
     period_ns = 0.7407;
@@ -184,7 +191,7 @@ module sre_top_tb;
   endtask
 
   always @(posedge clk)
-    if (cycle > cycle_limit) begin
+    if (cycle > watchdog_at) begin
       fail($sformatf("watchdog after %0d cycles", cycle));
       finish_bench();
     end
@@ -339,6 +346,7 @@ module sre_top_tb;
   int     eg_beat;
   logic   eg_list_primary;
   logic   eg_list_alt;
+  logic   eg_list_each;
   logic   eg_alt_locked;
   int     eg_alt_lists;
   longint eg_list_cycle [MAX_LISTS];
@@ -415,8 +423,10 @@ module sre_top_tb;
 
           if (eg_beat == EG_BEATS - 1) begin
             if (!((eg_list_primary && primary_ok && !eg_alt_locked) || (eg_list_alt && alt_ok))) begin
-              fail($sformatf("list %0d of case %s (tag %02h) differs from the model",
-                             eg_ptr / EG_BEATS, case_name, primary[520:513]));
+              fail($sformatf("list %0d of case %s (tag %02h) differs from the model%s",
+                             eg_ptr / EG_BEATS, case_name, primary[520:513],
+                             eg_list_each && (primary_ok || alt_ok) ?
+                             ": each beat matches one of its two expected forms, but neither form holds for the whole list" : ""));
             end
             if (eg_list_alt && alt_ok && !(eg_list_primary && primary_ok)) begin
               eg_alt_locked <= 1'b1;
@@ -424,11 +434,13 @@ module sre_top_tb;
             end
             eg_list_primary <= 1'b1;
             eg_list_alt     <= 1'b1;
+            eg_list_each    <= 1'b1;
             eg_beat         <= 0;
             eg_lists        <= eg_lists + 1;
           end else begin
             eg_list_primary <= eg_list_primary && primary_ok;
             eg_list_alt     <= eg_list_alt && alt_ok;
+            eg_list_each    <= eg_list_each && (primary_ok || alt_ok);
             eg_beat         <= eg_beat + 1;
           end
 
@@ -451,6 +463,7 @@ module sre_top_tb;
     eg_beat         = 0;
     eg_list_primary = 1'b1;
     eg_list_alt     = 1'b1;
+    eg_list_each    = 1'b1;
     eg_alt_locked   = 1'b0;
     eg_alt_lists    = 0;
     eg_mismatch_reports = 0;
@@ -495,6 +508,11 @@ module sre_top_tb;
 
   int axi_writes_open;
   int axi_reads_open;
+
+  // Responses under a bus reset
+  logic  valid_check_on;
+  int    valid_edges;
+  string valid_trial;
 
   always @(posedge axi_clk) begin
     int writes;
@@ -856,6 +874,7 @@ module sre_top_tb;
     eg_ready_pct = 100;
     eg_hold     = 1'b0;
     axi_abort   = 1'b0;
+    valid_check_on = 1'b0;
     rx_restart  = 1'b0;
     rst_n       = 1'b0;
     axi_rst_n   = 1'b0;
@@ -863,6 +882,7 @@ module sre_top_tb;
     axi_idle();
     senders_idle();
     void'($value$plusargs("cycle_limit=%d", cycle_limit));
+    watchdog_at = cycle_limit;
     if (!$value$plusargs("cases=%s", case_folder))
       case_folder = "tests/cases";
   endtask
@@ -1143,7 +1163,7 @@ module sre_top_tb;
     rx_stall_at[2]  = (6 * port_shards(2, case_peers) + 2) * SHARD_BEATS;
     rx_stall_len[2] = 500;
 
-    while (rx_ptr[1] == 0 && cycle < cycle_limit)
+    while (rx_ptr[1] == 0 && cycle < watchdog_at)
       @(negedge clk);
     ahead = rx_ptr[0] / (port_shards(0, case_peers) * SHARD_BEATS);
     $display("port 0 ran %0d requests ahead of port 1", ahead);
@@ -1166,7 +1186,7 @@ module sre_top_tb;
     senders_start(5);
     rx_delay[3] = 400;
 
-    while (rx_ptr[0] < 5 * port_shards(0, case_peers) * SHARD_BEATS && cycle < cycle_limit)
+    while (rx_ptr[0] < 5 * port_shards(0, case_peers) * SHARD_BEATS && cycle < watchdog_at)
       @(negedge clk);
     write_reg(REG_CTRL, 32'h0);
     read_reg(REG_STATUS, status);
@@ -1449,32 +1469,313 @@ module sre_top_tb;
     finish_case();
   endtask
 
+  // --------------------------------------------------------------------------
+  // PEERS and BASE written over waiting shards
+  // --------------------------------------------------------------------------
+
+  // Cycles that a drain may take before STATUS.idle must read 1
+  localparam int IDLE_CYCLES = 2000;
+  localparam int WAIT_ROUNDS = 7;
+
+  int          wait_pre_peers;
+  int          wait_lead;
+  int          wait_lead_mark [NUM_PORTS];
+  int          wait_mark      [NUM_PORTS];
+  int          wait_fill_mark [NUM_PORTS];
+  logic [17:0] wait_pre_base  [MAX_PEERS];
+  int          bench_peers;
+  logic [17:0] bench_base [MAX_PEERS];
+  int          lists_total;
+
+  task automatic load_wait_case(input string name);
+    load_case(name);
+    wait_pre_peers = int'(vec[CFG_PRE_PEERS][31:0]);
+    wait_lead      = int'(vec[CFG_LEAD][31:0]);
+    for (int k = 0; k < NUM_PORTS; k++) begin
+      wait_lead_mark[k] = int'(vec[CFG_LEAD_MARK + k][31:0]);
+      wait_mark[k]      = int'(vec[CFG_WAIT_MARK + k][31:0]);
+      wait_fill_mark[k] = int'(vec[CFG_FILL_MARK + k][31:0]);
+    end
+    for (int p = 0; p < MAX_PEERS; p++)
+      wait_pre_base[p] = vec[CFG_PRE_BASE + p][17:0];
+    if (wait_pre_peers < 1 || wait_pre_peers > MAX_PEERS || wait_lead >= case_requests)
+      fail($sformatf("vector file of case %s has no waiting phase", name));
+  endtask
+
+  // The registers in force before the case's own writes
+  task automatic program_wait_start();
+    write_reg(REG_CTRL, 32'h0);
+    wait_idle();
+    write_reg(REG_PEERS, 32'(wait_pre_peers));
+    for (int p = 0; p < MAX_PEERS; p++)
+      write_reg(REG_BASE + 12'(4 * p), 32'(wait_pre_base[p]));
+    write_reg(REG_TOP_P, case_top_p);
+    bench_peers = wait_pre_peers;
+    bench_base  = wait_pre_base;
+    lists_total = 0;
+  endtask
+
+  // Every port sends up to its mark and stops there
+  task automatic senders_to(input int marks [NUM_PORTS], input string what, input int timeout = 4000);
+    int   waited = 0;
+    logic behind;
+    for (int k = 0; k < NUM_PORTS; k++) begin
+      rx_limit[k] = marks[k];
+      rx_go[k]    = 1'b1;
+    end
+    do begin
+      @(negedge clk);
+      waited++;
+      behind = 1'b0;
+      for (int k = 0; k < NUM_PORTS; k++)
+        if (rx_ptr[k] < marks[k])
+          behind = 1'b1;
+    end while (behind && waited < timeout);
+    for (int k = 0; k < NUM_PORTS; k++)
+      if (rx_ptr[k] < marks[k])
+        fail($sformatf("case %s: port %0d sent %0d of %0d beats of %s in %0d cycles (credits %0d)",
+                       case_name, k, rx_ptr[k], marks[k], what, timeout, rx_credits[k]));
+  endtask
+
+  task automatic wait_drained(input string what);
+    logic [31:0] status;
+    longint start = cycle;
+    do
+      read_reg(REG_STATUS, status);
+    while (status[0] !== 1'b1 && cycle < start + IDLE_CYCLES && !axi_stopped());
+    if (status[0] !== 1'b1)
+      fail($sformatf("case %s: STATUS.idle still 0 %0d cycles after enable cleared %s",
+                     case_name, cycle - start, what));
+  endtask
+
+  task automatic check_credits(input string what);
+    for (int k = 0; k < NUM_PORTS; k++)
+      if (rx_credits[k] != RX_CREDITS)
+        fail($sformatf("case %s: port %0d holds %0d of its %0d credits %s",
+                       case_name, k, rx_credits[k], RX_CREDITS, what));
+  endtask
+
+  // Lead requests under the registers in force, a drain, shards sent while
+  // disabled, the case's PEERS and BASE writes, the rest of a partial shard,
+  // enable, the remaining requests, and a drain that must reach idle
+  task automatic run_wait_case(input string name, input int gap_pct, input int ready_pct);
+    logic [31:0] status;
+    logic [1:0]  resp;
+    logic        done;
+
+    load_wait_case(name);
+    if (bench_peers != wait_pre_peers || bench_base != wait_pre_base)
+      fail($sformatf("case %s: vector files run out of order", name));
+    sink_restart(ready_pct);
+    rx_restart = 1'b1;
+    @(negedge clk);
+    rx_restart = 1'b0;
+    for (int k = 0; k < NUM_PORTS; k++) begin
+      rx_limit[k]   = 0;
+      rx_gap_pct[k] = gap_pct;
+      rx_go[k]      = 1'b1;
+    end
+
+    if (wait_lead > 0) begin
+      write_reg(REG_CTRL, 32'h1);
+      senders_to(wait_lead_mark, "the lead requests");
+      wait_lists(wait_lead, 10000);
+      write_reg(REG_CTRL, 32'h0);
+      wait_drained("after the lead requests");
+    end
+
+    // Waiting shards
+    senders_to(wait_mark, "the shards that wait");
+    settle(40);
+    read_reg(REG_STATUS, status);
+    if (status[0] !== 1'b1)
+      fail($sformatf("case %s: STATUS.idle 0 while shards only wait in the ingress", name));
+    if (eg_lists != wait_lead)
+      fail($sformatf("case %s: %0d lists left before enable was set again, expected %0d",
+                     name, eg_lists, wait_lead));
+
+    // Register writes over them
+    if (case_peers != bench_peers)
+      write_reg(REG_PEERS, 32'(case_peers));
+    for (int p = 0; p < MAX_PEERS; p++)
+      if (case_base[p] != bench_base[p])
+        write_reg(REG_BASE + 12'(4 * p), 32'(case_base[p]));
+    bench_peers = case_peers;
+    bench_base  = case_base;
+    check_reg(REG_PEERS, 32'(case_peers));
+    senders_to(wait_fill_mark, "the shard left partly sent");
+    settle(20);
+
+    write_reg(REG_CTRL, 32'h1);
+    senders_to(case_rx_beats, "the case", 20000);
+    wait_lists(case_requests, 20000);
+    settle(16);
+    if (eg_beat != 0)
+      fail($sformatf("case %s ended inside a list", name));
+
+    // Drain
+    write_reg(REG_CTRL, 32'h0);
+    wait_drained("after the last list");
+    settle(64);
+    check_credits("after the drain");
+    if (eg_lists != case_requests)
+      fail($sformatf("case %s: %0d lists, expected %0d", name, eg_lists, case_requests));
+    check_reg(REG_STATUS, 32'h1);
+    axi_write(REG_PEERS, 32'(case_peers), 4'hF, resp, done);
+    if (done && resp !== OKAY)
+      fail($sformatf("case %s: PEERS write after the drain got response %0d", name, resp));
+    read_reg(REG_ERRORS, status);
+    if (status !== 32'(case_errors))
+      fail($sformatf("case %s: ERRORS %02h after the drain, expected %02h (bit 3 is header)", name, status, case_errors));
+    write_reg(REG_ERRORS, 32'hFF);
+    lists_total += case_requests;
+    check_reg(REG_LISTS, 32'(lists_total));
+    $display("case %s: P %0d to %0d, %0d lists checked at cycle %0d",
+             name, wait_pre_peers, case_peers, eg_lists, cycle);
+  endtask
+
+  // peers_grow: P from 4 to 8 over a waiting shard on every port.
+  // peers_shrink: P from 8 to 4 over a waiting shard on port 0.
+  // peers_lost: P from 4 to 2, so the shards waiting on ports 2 and 3 go.
+  // base_split: BASE[0] written between data beats 2 and 3 of a waiting shard.
+  // idle_rounds: P of 7, 16, 3, 9, 1, 12, 5 and 2 with new bases between drains.
+  // The cases run from one call, because the simulator that builds the bench
+  // copies a task into each place that calls it.
+  task automatic test_wait_cases(input string test);
+    string files[$];
+    case (test)
+      "peers_grow":   files.push_back("wait_grow");
+      "peers_shrink": files.push_back("wait_shrink");
+      "peers_lost":   files.push_back("wait_lost");
+      "base_split":   files.push_back("wait_split");
+      default:
+        for (int r = 0; r < WAIT_ROUNDS; r++)
+          files.push_back($sformatf("wait_round%0d", r));
+    endcase
+
+    power_up();
+    load_wait_case(files[0]);
+    program_wait_start();
+    foreach (files[i])
+      run_wait_case(files[i], $urandom_range(20), 60 + $urandom_range(40));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Bus reset over a response that waits for its ready
+  // --------------------------------------------------------------------------
+
+  always @(posedge axi_clk)
+    if (valid_check_on && axi_rst_n === 1'b0) begin
+      if (s_axi_bvalid !== 1'b0)
+        fail($sformatf("%s: BVALID %b at bus edge B+%0d with axi_rst_n low", valid_trial, s_axi_bvalid, valid_edges));
+      if (s_axi_rvalid !== 1'b0)
+        fail($sformatf("%s: RVALID %b at bus edge B+%0d with axi_rst_n low", valid_trial, s_axi_rvalid, valid_edges));
+      valid_edges++;
+    end
+
+  // The pin falls half a bus cycle before edge B and stays low for the
+  // minimum length
+  task automatic reset_over_response(input logic write, input int held);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    logic        done;
+    int          waited;
+
+    valid_trial = $sformatf("%s answered and %s low for %0d bus cycles", write ? "write" : "read",
+                            write ? "BREADY" : "RREADY", held);
+    write_reg(REG_TOP_P, OLD_TOP_P);
+    fork
+      if (write)
+        axi_write(REG_TOP_P, NEW_TOP_P, 4'hF, resp, done, 0, 100000);
+      else
+        axi_read(REG_TOP_P, data, resp, done, 100000);
+      begin
+        waited = 0;
+        do begin
+          @(posedge axi_clk);
+          waited++;
+        end while ((write ? s_axi_bvalid : s_axi_rvalid) !== 1'b1 && waited < 40);
+        if ((write ? s_axi_bvalid : s_axi_rvalid) !== 1'b1)
+          fail($sformatf("%s: no response within 40 bus cycles", valid_trial));
+        repeat (held) @(posedge axi_clk);
+        @(negedge axi_clk);
+        valid_edges    = 0;
+        valid_check_on = 1'b1;
+        axi_rst_n      = 1'b0;
+        repeat (BUS_RESET_CYCLES) @(negedge axi_clk);
+        axi_rst_n      = 1'b1;
+        valid_check_on = 1'b0;
+        if (valid_edges != BUS_RESET_CYCLES)
+          fail($sformatf("%s: %0d bus edges checked in the reset", valid_trial, valid_edges));
+      end
+    join
+    if (done)
+      fail($sformatf("%s: a response was taken with its ready low", valid_trial));
+
+    check_reg(REG_ID, ID_VALUE);
+    check_reg(REG_TOP_P, write ? NEW_TOP_P : OLD_TOP_P);
+  endtask
+
+  task automatic test_bus_reset_valid();
+    power_up();
+    valid_check_on = 1'b0;
+    for (int trial = 0; trial < 4; trial++)
+      reset_over_response(trial[0] == 0, trial < 2 ? 0 : 5);
+    run_case("short", 0, 100);
+    finish_case();
+  endtask
+
+  task automatic run_test(input string test);
+    case (test)
+      "workload":        test_workload();
+      "peers":           test_peers();
+      "backpressure":    test_backpressure();
+      "errors":          test_errors();
+      "registers":       test_registers();
+      "skew":            test_skew();
+      "drain":           test_drain();
+      "reset_mid":       test_reset_mid();
+      "reset_min":       test_reset_min();
+      "reset_axi":       test_reset_axi();
+      "short":           test_short();
+      "bands":           test_bands();
+      "peers_grow", "peers_shrink", "peers_lost", "base_split", "idle_rounds":
+                         test_wait_cases(test);
+      "bus_reset_valid": test_bus_reset_valid();
+      default:           fail($sformatf("unknown test %s", test));
+    endcase
+  endtask
+
+  // A list of tests separated by commas runs them in turn, each with its own
+  // watchdog. The group waiting stands for its five tests.
   initial begin
-    string test;
+    string given;
+    string tests[$];
     int seed;
+    int first;
 
     start_bench();
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    if (!$value$plusargs("test=%s", test))
-      test = "short";
+    if (!$value$plusargs("test=%s", given))
+      given = "short";
 
-    case (test)
-      "workload":     test_workload();
-      "peers":        test_peers();
-      "backpressure": test_backpressure();
-      "errors":       test_errors();
-      "registers":    test_registers();
-      "skew":         test_skew();
-      "drain":        test_drain();
-      "reset_mid":    test_reset_mid();
-      "reset_min":    test_reset_min();
-      "reset_axi":    test_reset_axi();
-      "short":        test_short();
-      "bands":        test_bands();
-      default:        fail($sformatf("unknown test %s", test));
-    endcase
+    first = 0;
+    for (int i = 0; i <= given.len(); i++)
+      if (i == given.len() || given.getc(i) == ",") begin
+        if (given.substr(first, i - 1) == "waiting")
+          tests = {tests, "peers_grow", "peers_shrink", "peers_lost", "base_split", "idle_rounds"};
+        else
+          tests.push_back(given.substr(first, i - 1));
+        first = i + 1;
+      end
+
+    foreach (tests[i]) begin
+      watchdog_at = cycle + cycle_limit;
+      x_check_on  = 1'b0;
+      run_test(tests[i]);
+    end
     finish_bench();
   end
 
