@@ -68,7 +68,8 @@ written with them counts the driver into every arc.
 Pins
 ====
 
-Every top-level port is registered next to its pin. Pins on the west and east
+Every top-level port is registered next to its pin, and ``s_axi_bvalid`` and
+``s_axi_rvalid`` pass one gate after their registers. Pins on the west and east
 edges alternate between M4 and M6, and pins on the north and south edges
 between M5 and M3. The following table gives the positions, as shares of
 each edge's length measured from its south or west end. The top is placed in

@@ -12,7 +12,8 @@ Tilcara-SRE has four receive ports, one egress port and an AXI4-Lite
 register port. The receive and egress ports and the register file run on the
 core clock ``clk``. The AXI4-Lite port runs on ``axi_clk``, which is
 synchronous with ``clk`` at half its rate. Every top-level port is registered
-next to its pin. Unless a section says otherwise, a figure in cycles counts
+next to its pin, and ``s_axi_bvalid`` and ``s_axi_rvalid`` pass one gate after
+their registers (Transfers between the clocks). Unless a section says otherwise, a figure in cycles counts
 cycles of ``clk``.
 
 Top-level ports
