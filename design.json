@@ -79,7 +79,7 @@
       "+test=reset_min +seed=9 +verilator+rand+reset+2",
       "+test=reset_axi,bus_reset_valid +seed=10",
       "+test=short +seed=11",
-      "+test=bands +seed=12"
+      "+test=bands,latency +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -69,6 +69,7 @@ module sre_top_tb;
   longint cycle;
   longint cycle_limit;
   longint watchdog_at;
+  longint core_release;
 
   initial begin
     period_ns = 0.7407;
@@ -804,6 +805,7 @@ module sre_top_tb;
     sender_rst_n = 1'b1;
     @(negedge clk);
     rst_n        = 1'b1;
+    core_release = cycle;
   endtask
 
   task automatic bus_reset(input int cycles = BUS_RESET_CYCLES);
@@ -1461,6 +1463,59 @@ module sre_top_tb;
     finish_case();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Latency of an isolated request
+  // --------------------------------------------------------------------------
+
+  // Cycles from the release of the senders to the first egress beat of a
+  // request of 16 peers that arrives alone, back to back on every port, at
+  // merge width 4. Each lane's merge contexts take turns in a rotation that
+  // starts at the core reset, so the latency depends on the release cycle
+  // modulo 4, counted from the rise of rst_n. The table holds the RTL's own
+  // counts, so an intended change of the lane's schedule must update it.
+  localparam int ISOLATED_LATENCY [4] = '{539, 538, 541, 540};
+
+  task automatic test_latency();
+    logic [31:0] expected;
+    longint      start;
+    int          latency;
+
+    power_up();
+    if (MERGE_W != 4)
+      fail($sformatf("no isolated latencies for merge width %0d", MERGE_W));
+    load_case("workload");
+    program_case();
+    sink_restart(100);
+    senders_idle();
+    rx_restart = 1'b1;
+    @(negedge clk);
+    rx_restart = 1'b0;
+    expected = 32'h0;
+
+    // One request at each phase
+    for (int phase = 0; phase < 4; phase++) begin
+      settle(100);
+      while ((cycle - core_release) % 4 != phase)
+        @(negedge clk);
+      start = cycle;
+      for (int k = 0; k < NUM_PORTS; k++) begin
+        rx_limit[k] = (phase + 1) * port_shards(k, case_peers) * SHARD_BEATS;
+        rx_go[k]    = 1'b1;
+      end
+      wait_lists(phase + 1, 4000);
+      latency = int'(eg_list_cycle[phase] - start);
+      $display("phase %0d: first egress beat %0d cycles after the release", phase, latency);
+      if (latency != ISOLATED_LATENCY[phase])
+        fail($sformatf("isolated request at phase %0d took %0d cycles, expected %0d",
+                       phase, latency, ISOLATED_LATENCY[phase]));
+      expected |= 32'(vec[REQ_REGION + phase][7:0]);
+    end
+
+    settle(16);
+    check_errors(expected);
+    check_reg(REG_LISTS, 32'd4);
+  endtask
+
   // Short case, also the four-state run
   task automatic test_short();
     power_up();
@@ -1739,6 +1794,7 @@ module sre_top_tb;
       "reset_axi":       test_reset_axi();
       "short":           test_short();
       "bands":           test_bands();
+      "latency":         test_latency();
       "peers_grow", "peers_shrink", "peers_lost", "base_split", "idle_rounds":
                          test_wait_cases(test);
       "bus_reset_valid": test_bus_reset_valid();
