@@ -105,6 +105,17 @@ rerun) gives every level again from the committed flow.
 | top-rebuilt-whole-run         | 2ae5ee5 | top   | sign-off, router| +26.1   | 0      | +6.6   |          | 0   |            |         |
 |                               |         |       | check not ended |         |        |        |          |     |            |         |
 +-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| waiting-shards (first gate)   | 4f1a6b8 | lane  | global route    |         |        |        | 151 edg. |     |            | 59,697  |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| waiting-shards                | d435bdf | lane  | final, extracted| +34.4   | 0      | +10.5  | 21 edg.  | 0   | 11,460     | 59,697  |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| waiting-shards                | d435bdf | top   | final, extracted| +0.7    | 0      | +6.3   | 85 edg.  | 0   | 5,173      | 17,565  |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| waiting-shards, sign-off      | d435bdf | top   | sign-off, parts | +1.8    | 0      | +2.9   |          | 0   |            |         |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| waiting-shards (trial, hold   |         | top   | global route    | -111.5  | -111.5 |        | 25 edg.  |     |            |         |
+| keeps 40 ps of setup)         |         |       |                 |         |        |        |          |     |            |         |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
 
 Notes on the columns: WNS is the worst path's slack (a positive figure
 means every endpoint meets, and the placer reports WNS 0). Hold at
