@@ -92,6 +92,41 @@ SLVT, final netlist          4.8% (with fill)  5.4%
 
 Equivalence of the final netlist with the RTL was proved.
 
+The lane's whole run, ``signoff run signoff/sre_lane.toml -j 6
+--record`` on this layout (8,926 s; its testbench build in Verilator
+ended 87 minutes after the start, beside the top's checks), failed on
+two checks and passed 25::
+
+    FAIL  electrical   fail slew/func/SS: 3 pins over; worst u_ingress.arrive_base[4]$_DFFE_PP_/SE
+                       0.3647 ns (at most 0.32), u_ingress.arrive_base[6]$_DFFE_PP_/SE 0.3439 ns
+    FAIL  ir           fail drop/VDD: 1.3297 % (at most 1), 9.31 mV at input8049 (128.871, 92.61)
+                       fail drop/VSS: 1.3457 % (at most 1), 9.42 mV at input8060 (128.871, 92.34)
+    figures: setup_slack_ns=0.04246 hold_slack_ns=0.009635 power_mw=92.573
+             bench_lane_request_interval_cycles=113
+
+The three pins hang on one leaf of the scan enable tree, a BUFx4 that
+drives 24 flops over 43 fF of wire; the tree is built by location at
+the scan stage and the flops move in placement. A scratch build with
+the tree's buffers moved to their sinks after placement, as
+normalization does, gave 9 such pins at up to 0.372 ns, so that is not
+the fix. The drop exceeds 1% at 42 of 164,030 nodes, all at the top of
+the channel between banks 0 and 2, where input port buffers and their
+hold buffers sit; the lane of commit 047e700 read 0.74% and 0.70%.
+Both items stand in ``signoff/pending``. Everything else passed:
+port register skew 20.0 ps, coverage 100% of lines and branches,
+mutants 27 of 30 (control 18 of 20), gatesim 24 of 24, DRC on 50 of
+250 windows, LVS, the router check. The run wrote its figures into
+``runs/signoff.csv``.
+
+The lane's surviving mutants: 6 holds a bank read gate's scan enable
+at 0, which the functional bench, with ``scan_en`` low, cannot see; 13
+drops the release of slot 15 when it held the second run; 17 clears
+bit 3 of the arrival tag as the arrival position wraps, which a peer
+count change at idle at a tag with bit 3 set and no shard waiting
+would show, and which no test yet does; 102 holds ``pool_low`` at 1,
+which lets the merge go first and changes only timing; 104 arms
+admission one cycle early after reset. None has a new test yet.
+
 Normalization
 =============
 

@@ -109,6 +109,9 @@ rerun) gives every level again from the committed flow.
 +-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
 | waiting-shards                | d435bdf | lane  | final, extracted| +34.4   | 0      | +10.5  | 21 edg.  | 0   | 11,460     | 59,697  |
 +-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| waiting-shards, sign-off      | d435bdf | lane  | sign-off FAIL   | +42.5   | 0      | +9.6   |          | 0   | 11,460     | 59,681  |
+| (ir, electrical)              |         |       |                 |         |        |        |          |     |            |         |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
 | waiting-shards                | d435bdf | top   | final, extracted| +0.7    | 0      | +6.3   | 85 edg.  | 0   | 5,173      | 17,565  |
 +-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
 | waiting-shards, sign-off      | d435bdf | top   | sign-off, parts | +1.8    | 0      | +2.9   |          | 0   |            |         |

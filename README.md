@@ -23,10 +23,11 @@ edge in reset), the 20 ps tolerance on the skew between the `clk` and
 (runs/2026-12-26-waiting-shards.rst). Normalization's layout is the
 same, byte for byte, as the one signed off on commit 047e700.
 
-The lane's whole run on this layout, started with `--record`, had not
-ended when this README was written. Every lane check that had ended by
-then had passed (lock, placement, design, size, structure, grid, equiv,
-lvs, crossings, macros).
+The lane's whole run on this layout (`--record`) fails on two checks
+and passes the other 25: three scan enable pins slew 0.365 ns against
+0.32 ns, and the static drop reads 1.33% against the partition's 1.0%,
+at 42 nodes at the top of one bank channel. Setup meets by 42.5 ps and
+hold by 9.6 ps, and the router check passes.
 
 The top's checks were run in parts on this layout, as a whole run of
 the top takes longer than a session (its router check alone ran past
@@ -52,25 +53,25 @@ repeats byte for byte; figures of earlier runs name their record.
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
 | Merge width | 4 to 16 | 4 (nearest the planned 48,000 cells a lane) | ec97af5, merge-width-4 |
-| Request interval x width | at most 1024 | 113 x 4 = 452 in the lane's sign-off bench (047e700), 114 x 4 = 456 at the top (sign-off bench); 71 x 8 = 568 in the width runs | this build; make sim-widths |
+| Request interval x width | at most 1024 | 113 x 4 = 452 in the lane's sign-off bench, 114 x 4 = 456 at the top (sign-off bench); 71 x 8 = 568 in the width runs | this build; make sim-widths |
 | Normalization latency | at most 20 cycles | 17 cycles in every run | normalization sign-off, 047e700 |
 | Cells per level (sign-off fit) | near 100,000 at most | lane 59,697, norm 86,072, top 17,565 synthesized | this build; 047e700 |
-| Core clock, setup at SS | 740.7 ps, no negative slack | lane +34.4 ps (final stage), norm +13.8 ps (sign-off), top +1.8 ps (sign-off slack check, on `rx0_data[344]`) | this build; norm 047e700 |
-| Hold at SS and FF | no negative slack | lane +32.1 / +10.5 ps (final stage), norm +7.1 ps (sign-off), top +27.6 / +2.9 ps (sign-off slack check) | this build; norm 047e700 |
+| Core clock, setup at SS | 740.7 ps, no negative slack | lane +42.5 ps (sign-off), norm +13.8 ps (sign-off), top +1.8 ps (sign-off slack check, on `rx0_data[344]`) | this build; norm 047e700 |
+| Hold at SS and FF | no negative slack | lane +31.7 / +9.6 ps (sign-off), norm +7.1 ps (sign-off), top +27.6 / +2.9 ps (sign-off slack check) | this build; norm 047e700 |
 | Paths between `clk` and `axi_clk` with 20 ps pin skew | no negative slack | timed with 42 ps setup and 28 ps hold uncertainty in both modes; included in the top's slack above | this build |
 | Flat timing across the hierarchy (SS, FF) | no negative slack | **miss**: SS setup -24.9 ps on `rx0_data[337]`, hold +13.6 ps; FF setup +169.0 ps, hold +6.2 ps (in `signoff/pending`) | this build, make flat-timing |
-| Router violations | none | 0 at every level in the flow's router and in `make route-check` (whole die, one window); sign-off's router check: lane in its whole run, not yet ended, norm passes, top not run on this layout | this build |
+| Router violations | none | 0 at every level in the flow's router and in `make route-check` (whole die, one window); sign-off's router check: lane passes, norm passes, top not run on this layout | this build |
 | Global route | no overflow | norm 0; lane 21 edges and top 85 edges one track over the adjusted capacity after repair, all with free tracks | this build |
 | SLVT share | at most 35% of cells | lane 5.4%, norm 19.4%, top 6.0% (final netlists, fill, tap and decap left out, make vt-mix) | this build |
 | Starting utilization | lane 56%, norm 68% | 56%, 68% (final 67.6%, 86.3%) | make check-floorplan, make utilization |
 | Outline | about 1.2 tall to 1 wide | 356.1 x 438.5 um, 1.23 to 1 | floorplan check |
 | Channels between partitions | at most 10 um | 9.918 um east of the lanes, 9.83 um between lanes | this build, floorplan check |
-| Port registers within 5% of the period of the mean clock arrival | 37 ps | **miss** at the top: 50.7 ps at SS, 40.9 ps at TT (609 of 2585 port registers over, in `signoff/pending`); lane 26.7 ps (047e700), norm 9.8 ps | this build, sign-off clocks of the top; whole-runs record |
-| Static IR drop | 3% (top 2.0%, partitions 1.0%) | norm 0.58% (sign-off); lane not yet measured on this layout; top 1.36% / 0.96% (VDD / VSS, sign-off drop check); the own check with each partition's current on its pins (make ir-top) needs the lane's whole run | this build |
-| DRC, LVS and the rest of sign-off | SIGNOFF PASS | lane: whole run on this layout not yet ended; norm: SIGNOFF PASS (047e700); top: every check run passes but clocks (drc on 317 windows, lvs, slack, electrical, crossings, power, gatesim 24 of 24, bench 16 of 16 and the rest); routing, levels and record not run | this build |
+| Port registers within 5% of the period of the mean clock arrival | 37 ps | **miss** at the top: 50.7 ps at SS, 40.9 ps at TT (609 of 2585 port registers over, in `signoff/pending`); lane 20.0 ps (sign-off), norm 9.8 ps | this build, sign-off clocks of the top; whole-runs record |
+| Static IR drop | 3% (top 2.0%, partitions 1.0%) | norm 0.58% (sign-off); **miss** on the lane: 1.33% / 1.35% (VDD / VSS, sign-off, in `signoff/pending`); top 1.36% / 0.96% (VDD / VSS, sign-off drop check); the own check with each partition's current on its pins (make ir-top) needs normalization's whole run in the same build, so it was not run | this build |
+| DRC, LVS and the rest of sign-off | SIGNOFF PASS | lane: SIGNOFF FAIL, 25 checks pass, electrical (3 scan enable pins at up to 0.365 ns, limit 0.32 ns) and ir fail (in `signoff/pending`); norm: SIGNOFF PASS (047e700); top: every check run passes but clocks (drc on 317 windows, lvs, slack, electrical, crossings, power, gatesim 24 of 24, bench 16 of 16 and the rest); routing, levels and record not run | this build |
 | Equivalence of the final netlists with the RTL | proved | lane and top proved on this build, normalization's netlist is the one proved on 047e700 | this build, make equiv |
-| Line and branch coverage | 90% | top 99.4% / 98.9% (sign-off), lane 100% / 100% (047e700), norm 99.2% / 99.3% | this build; norm 047e700 |
-| Mutants caught | 85% (control 70%) | top 27 of 30 (90%), control 17 of 20 (85%); lane 27 of 30 (90%, 047e700); norm 28 of 30 (93%); survivors in the record | this build; norm 047e700 |
+| Line and branch coverage | 90% | top 99.4% / 98.9% (sign-off), lane 100% / 100% (sign-off), norm 99.2% / 99.3% | this build; norm 047e700 |
+| Mutants caught | 85% (control 70%) | top 27 of 30 (90%), control 17 of 20 (85%); lane 27 of 30 (90%), control 18 of 20 (sign-off); norm 28 of 30 (93%); survivors in the record | this build; norm 047e700 |
 | ECO port budgets (390 ps in, 370 ps out) | met after the ECO | receive inputs miss by up to 89.4 ps; egress outputs meet by 22.3 ps (base budgets of 300 ps meet, by 0.6 and 92.3 ps) | this build, make eco-port-slack |
 | ECO (egress south) | 3% changes a level | not started | |
 
@@ -97,7 +98,8 @@ change needs such a reason too.
 
 Open (each with its figure in `signoff/pending` or the record):
 
-- the lane's whole run on this layout, to its end;
+- the lane's scan enable slew (`electrical`, 0.365 ns against 0.32 ns)
+  and its static drop (`ir`, 1.33% against 1.0%);
 - the top's port register skew (`clocks`, 50.7 ps against 37 ps), which
   comes from the clock tree being built on wires estimated as M5 while
   its leaf wires are routed on M2 and M3;
