@@ -64,7 +64,7 @@ repeats byte for byte; figures of earlier runs name their record.
 | Global route | no overflow | norm 0; lane 21 edges and top 85 edges one track over the adjusted capacity after repair, all with free tracks | this build |
 | SLVT share | at most 35% of cells | lane 5.4%, norm 19.4%, top 6.0% (final netlists, fill, tap and decap left out, make vt-mix) | this build |
 | Starting utilization | lane 56%, norm 68% | 56%, 68% (final 67.6%, 86.3%) | make check-floorplan, make utilization |
-| Outline | about 1.2 tall to 1 wide | 356.1 x 438.5 um, 1.23 to 1 | floorplan check |
+| Outline | about 1.2 tall to 1 wide | 355.4 x 438.5 um, 1.23 to 1 | this build, floorplan check |
 | Channels between partitions | at most 10 um | 9.918 um east of the lanes, 9.83 um between lanes | this build, floorplan check |
 | Port registers within 5% of the period of the mean clock arrival | 37 ps | **miss** at the top: 50.7 ps at SS, 40.9 ps at TT (609 of 2585 port registers over, in `signoff/pending`); lane 20.0 ps (sign-off), norm 9.8 ps | this build, sign-off clocks of the top; whole-runs record |
 | Static IR drop | 3% (top 2.0%, partitions 1.0%) | norm 0.58% (sign-off); **miss** on the lane: 1.33% / 1.35% (VDD / VSS, sign-off, in `signoff/pending`); top 1.36% / 0.96% (VDD / VSS, sign-off drop check); the own check with each partition's current on its pins (make ir-top) needs normalization's whole run in the same build, so it was not run | this build |
