@@ -152,12 +152,13 @@ slack check on the final layout passes, with little in hand::
     hold/func/FF   0.002933 ns, u_rx2.lane_data[472]$_DFF_P_/QN to u_lane2/rx_data[472]
 
 The worst setup paths are the receive inputs to their port registers.
-Each carries three of the kit's hold delay cells (331 ps at SS, 111 ps
-at FF), which the clock tree stage put in against the hold check of the
-input, counted from the mean clock arrival. On the extracted wires the
-hold check of ``rx0_data[344]`` at FF has 65.4 ps in hand, so the cells
-give about twice the delay that hold needs, and hold repair stopped
-only at the setup limit. A trial that kept 40 ps of setup in hand in
+On ``rx0_data[344]`` three of the kit's hold delay cells add 273 ps at
+SS and 90 ps at FF; they were put in by the clock tree stage's hold
+repair, on estimated wires, against the input's hold check, which
+counts from the mean clock arrival. On the extracted wires that hold
+check has 65.4 ps in hand at FF, so without the cells it would miss by
+about 24 ps: they give over three times the delay that hold needs, and
+leave setup 1.3 ps in the flow's own timing. A trial that kept 40 ps of setup in hand in
 the clock tree stage's hold repair was stopped at global route, where
 a single path from the lane 3 chain link into normalization read
 -111.5 ps after repair, and was not pursued.
@@ -267,4 +268,10 @@ Not run
 =======
 
 A whole sign-off run of the top, whose router check needs more than a
-session.
+session; the top's router check, ``levels`` and ``record``; normalization's
+whole run in this build, so that ``make ir-top`` and ``make ir-total``,
+which read the partitions' reports, could not run; ``make ci`` on the
+final commit; and new tests for the lane's surviving mutants 13 and 17.
+The mutant survivor arguments above are by reading the RTL, except for
+survivor 90, whose equivalence was proved, and survivor 23, which was
+also checked in simulation over the twelve bench runs.
