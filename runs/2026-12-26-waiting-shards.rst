@@ -109,7 +109,12 @@ drives 24 flops over 43 fF of wire; the tree is built by location at
 the scan stage and the flops move in placement. A scratch build with
 the tree's buffers moved to their sinks after placement, as
 normalization does, gave 9 such pins at up to 0.372 ns, so that is not
-the fix. The drop exceeds 1% at 42 of 164,030 nodes, all at the top of
+the fix. A second scratch build with a BUFx6f in place of the BUFx4 at
+every leaf of the enable tree (a leaf buffer of its own in the scan
+stage, the chain repeaters unchanged) passed sign-off's electrical
+check (13 of 13) and its slack check; its drop check was not reached.
+That change is left to the next layout run, so that the committed flow
+still builds the layout that these figures describe. The drop exceeds 1% at 42 of 164,030 nodes, all at the top of
 the channel between banks 0 and 2, where input port buffers and their
 hold buffers sit; the lane of commit 047e700 read 0.74% and 0.70%.
 Both items stand in ``signoff/pending``. Everything else passed:
