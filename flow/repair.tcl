@@ -209,6 +209,83 @@ if {[info exists hold_trim_inputs]} {
     remove_buffers $removed
   }
   puts "hold cells on port inputs taken out: [llength $removed]"
+
+  # A whole cell is a coarse step: the worst receive paths kept three
+  # hold cells and a port buffer resized to HB2xp67 with 45.7 ps of hold
+  # in hand at FF, since taking out their smallest cell would have left
+  # less than hold_trim_keep. Each path now steps one cell a round, its
+  # largest, to the next smaller delay cell; a buffer that hold repair
+  # resized, such as the port's own, steps at last to hold_trim_floor.
+  # A step that leaves hold under the keep at any corner is undone, and
+  # that cell is not tried again.
+  if {[info exists hold_trim_floor]} {
+    unset_dont_use $hold_delay_cells
+    set paths [dict create]
+    foreach port [get_ports -filter "direction == input" $hold_trim_inputs] {
+      set net [[$block findBTerm [get_full_name $port]] getNet]
+      set chain {}
+      set end ""
+      while {$net ne "NULL"} {
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+          set end "[$inst getName]/[[[lindex $loads 0] getMTerm] getName]"
+          break
+        }
+        if {[[$inst getMaster] getName] in $hold_delay_cells} {
+          lappend chain [$inst getName]
+        }
+        set output [$inst findITerm Y]
+        set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+      }
+      if {$end ne "" && [llength $chain]} {
+        dict set paths [get_full_name $port] [list $end $chain {}]
+      }
+    }
+    set stepped 0
+    set rounds 0
+    for {set round 1} {[dict size $paths] && $round <= 64} {incr round} {
+      set rounds $round
+      set tried {}
+      dict for {name path} $paths {
+        lassign $path end chain spent
+        set best ""
+        set best_level 0
+        foreach cell $chain {
+          if {$cell in $spent} continue
+          set level [lsearch $hold_delay_cells [[[$block findInst $cell] getMaster] getName]]
+          # A resized buffer may step below the smallest delay cell, a
+          # hold cell not, and one at the floor is done
+          if {$level < 0 || ($level == 0 && [string match hold* $cell])} continue
+          if {$best eq "" || $level > $best_level} {
+            set best $cell
+            set best_level $level
+          }
+        }
+        if {$best eq ""} {
+          dict unset paths $name
+          continue
+        }
+        set master [[[$block findInst $best] getMaster] getName]
+        set next [expr {$best_level > 0 ? [lindex $hold_delay_cells [expr {$best_level - 1}]] : $hold_trim_floor}]
+        replace_cell $best $next
+        lappend tried [list $name $best $master]
+      }
+      foreach item $tried {
+        lassign $item name cell master
+        lassign [dict get $paths $name] end chain spent
+        if {[get_property [get_pins $end] slack_min] < $hold_trim_keep} {
+          replace_cell $cell $master
+          dict set paths $name [list $end $chain [concat $spent [list $cell]]]
+        } else {
+          incr stepped
+        }
+      }
+    }
+    set_dont_use $hold_delay_cells
+    puts "delay cells on port inputs stepped down: $stepped, in $rounds rounds, [dict size $paths] paths still open"
+  }
 }
 
 # ------------------------------------------------------------------

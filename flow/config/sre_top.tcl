@@ -154,6 +154,10 @@ set hold_delay_cells   {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75
 # hold cells come out after routing, for flat timing's 4 to 6 ps
 set hold_trim_inputs   {rx*}
 set hold_trim_keep     20
+# What is left then steps down to smaller delay cells, and buffers that
+# hold repair resized, such as the port buffers, at last to the master
+# that placement gave them
+set hold_trim_floor    BUFx2_ASAP7_75t_R
 # Skew of the routed tree (ps), evened out on extracted wires
 set routed_tree_skew   30
 # Port registers of clk within this window of the latest (ps), for
