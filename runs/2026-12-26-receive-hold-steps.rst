@@ -1,0 +1,186 @@
+=================================================
+Run Record: Receive Inputs' Delay Cells in Steps
+=================================================
+
+Purpose
+=======
+
+Before the waiting-shards repairs, the open items listed the receive
+inputs at the ECO's 390 ps budget as missed by 67.4 ps (+22.6 ps at the
+base revision's 300 ps). The top laid out for those repairs, on the flow
+of commit b2ff166 and again on that of commit 1fb7a52 (record
+port-skew), read -71.6 ps. A listed miss may come closer, not fall
+further. This record gives the cause on the path report, the change to
+the repair stage (commit 0a26338), the top laid out once with it, and
+the whole sign-off runs of the lane and the top that follow. The RTL,
+the lane's and normalization's layouts and the constraints did not
+change. Figures are at SS (0.63 V, 100 C) unless FF is named, on the
+wires that the final stage extracted, in the project's own timing
+unless a sign-off report is quoted.
+
+Before
+======
+
+The flow of commit 1fb7a52 was run again from the top's routed
+database in a scratch folder, and its final stage repeats the build of
+record port-skew. The port slack check at the ECO's budgets
+(``make eco-port-slack``) gives::
+
+    group         ports  budget     slack     ECO     slack   recover  worst path at the ECO budget
+    rx0 inputs      514   300.0      62.6   390.0     -27.4      27.4  rx0_data[256] -> u_rx0.lane_data[256]$_DFF_P_/D
+    rx1 inputs      514   300.0      19.8   390.0     -70.2      70.2  rx1_data[246] -> u_rx1.lane_data[246]$_DFF_P_/D
+    rx2 inputs      514   300.0      18.4   390.0     -71.6      71.6  rx2_data[260] -> u_rx2.lane_data[260]$_DFF_P_/D
+    rx3 inputs      514   300.0      59.8   390.0     -30.2      30.2  rx3_data[200] -> u_rx3.lane_data[200]$_DFF_P_/D
+    eg outputs      522   300.0      65.1   370.0      -4.9       4.9  u_egress.port_valid$_DFFE_PP_/QN -> eg_valid
+
+Cause
+=====
+
+The setup path of ``rx2_data[260]`` at SS, data part::
+
+                      300.0  792.4 v input external delay
+     1    2.0   15.2    3.1  795.5 v rx2_data[260] (in)
+     1    0.7   22.9   54.8  850.5 v input6483/Y (HB2xp67_ASAP7_75t_R)
+     1    0.6   26.7   79.9  930.5 v hold11048/Y (HB3xp67_ASAP7_75t_R)
+     1    0.7   28.2   82.6 1013.1 v hold11049/Y (HB3xp67_ASAP7_75t_R)
+     1    0.6   31.8  107.6 1120.7 v hold11050/Y (HB4xp67_ASAP7_75t_R)
+                31.8    0.0 1120.8 v u_rx2.lane_data[260]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                              18.4   slack (MET)
+
+and its hold path at FF::
+
+                 0.0  272.4 ^ input external delay
+   0.6   10.2   19.2  293.2 ^ input6483/Y (HB2xp67_ASAP7_75t_R)
+   0.5   11.1   26.5  319.8 ^ hold11048/Y (HB3xp67_ASAP7_75t_R)
+   0.5   11.6   27.1  347.0 ^ hold11049/Y (HB3xp67_ASAP7_75t_R)
+   0.6   13.8   35.5  382.5 ^ hold11050/Y (HB4xp67_ASAP7_75t_R)
+         17.3    1.5  333.6 ^ u_rx2.lane_data[260]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                 8.0  341.6   clock uncertainty
+                -4.7  336.9   library hold time
+                       45.7   slack (MET)
+
+The port buffer, which placement left a BUFx2, had been resized to a
+delay cell by the clock tree stage's hold repair, and three hold cells
+follow it: 325 ps at SS for hold that had 45.7 ps in hand at FF. The
+repair stage's trim takes whole hold cells off while hold keeps 20 ps
+at every corner. Here 25.7 ps lay above the keep, and the smallest
+cell, an HB3xp67 of 26.5 ps at FF, was more than that, so nothing came
+out. The worst paths of lanes 1 and 2 were all of this kind (at 300 ps,
+rx1 +19.8 ps with 45.0 ps of hold at FF, rx2 +18.4 ps with 45.7 ps).
+
+The two other changes that the open item named do not take slack on
+these paths. The port registers' leaf buffers: on this layout the
+repair stage buffered no leaf (``port registers of clk, round 1: 2583,
+from 482.0 to 507.0 ps, 0 leaves buffered`` in its log), and the path's
+register is clocked straight from ``clkbuf_leaf_28_clk``. The 20 ps
+keep on top of the 8 ps hold uncertainty stands in both the old and
+the new trim; what left the surplus in place was the size of the
+step, a whole cell. The top before the repairs (commit 2ae5ee5) had no
+trim at all and its database was not kept, so its 4.2 ps against this
+layout were not taken apart path by path.
+
+Change
+======
+
+After the whole cells, the repair stage now steps each receive input
+path's largest delay cell to the next smaller one (HB4xp67, HB3xp67,
+HB2xp67, HB1xp67), one step a path a round, and a buffer that hold
+repair resized, such as the port buffer, at last to
+``hold_trim_floor`` (BUFx2_ASAP7_75t_R, its master from placement). A
+step that leaves hold under ``hold_trim_keep`` (20 ps) at SS or FF is
+undone, and that cell is not tried again. On the top it took 2,167
+steps in 8 rounds, after the 514 whole cells. Repair of setup and hold,
+legalization and routing of the touched nets follow as before
+(commit 0a26338).
+
+A first version of the loop also stepped cells already at the floor,
+to the same master, in every round, and ran to its round limit; the
+layout was the same, since such a step changes nothing, and the count
+in the log is now only of real steps.
+
+After
+=====
+
+The top was laid out again from its routed database (the repair and
+final stages, views and GDS). The lane and normalization views are
+those of the record port-skew.
+
+::
+
+    group         ports  budget     slack     ECO     slack   recover  worst path at the ECO budget
+    rx0 inputs      514   300.0      89.9   390.0      -0.1       0.1  rx0_data[327] -> u_rx0.lane_data[327]$_DFF_P_/D
+    rx1 inputs      514   300.0      68.5   390.0     -21.5      21.5  rx1_data[3] -> u_rx1.lane_data[3]$_DFF_P_/D
+    rx2 inputs      514   300.0      66.0   390.0     -24.0      24.0  rx2_data[315] -> u_rx2.lane_data[315]$_DFF_P_/D
+    rx3 inputs      514   300.0      78.2   390.0     -11.8      11.8  rx3_data[195] -> u_rx3.lane_data[195]$_DFF_P_/D
+    eg outputs      522   300.0      93.9   370.0      23.9       0.0  u_egress.port_valid$_DFFE_PP_/QN -> eg_valid
+    eco-port-slack SS: MISS worst -24.0 ps at the ECO budgets (inputs 390, outputs 370 ps), stage final
+
+``rx2_data[260]`` now reads +101.1 ps at 300 ps, with 20.8 ps of hold
+in hand at FF, on cells HB2xp67, HB2xp67, HB2xp67 and HB3xp67::
+
+     1    0.6   21.0   53.2  849.4 v input6483/Y (HB2xp67_ASAP7_75t_R)
+     1    0.5   19.7   54.2  903.6 v hold11048/Y (HB2xp67_ASAP7_75t_R)
+     1    0.6   21.2   55.0  958.7 v hold11049/Y (HB2xp67_ASAP7_75t_R)
+     1    0.6   26.7   79.3 1038.0 v hold11050/Y (HB3xp67_ASAP7_75t_R)
+                             101.1   slack (MET)
+
+The worst receive path is now ``rx2_data[315]``, +66.0 ps at 300 ps,
+with 33.9 ps of hold at FF. The stage steps on the timing before its
+cells are legalized and routed again, and on the final wires a further
+step of one of this path's HB3xp67 would still leave 25.6 ps; up to
+one step a path of that kind stays in hand.
+
+The egress outputs gained 28.8 ps without a change on their paths: the
+register that the constraints take for the mean clock arrival moved
+from ``u_regs.u_regfile.errors[3]`` to ``u_egress.port_data[465]``
+(mean 460.885 ps before, 460.868 ps after), and the path to
+``eg_valid`` shares more of its clock tree with the new reference, so
+its required time rose from 870.0 to 898.6 ps. That figure follows the
+choice of reference register, not the egress logic.
+
+======================================  ==============  ==============
+Top, final stage                        Commit 1fb7a52  Commit 0a26338
+======================================  ==============  ==============
+Receive inputs at 390 ps (ps)           -71.6           -24.0
+Receive inputs at 300 ps (ps)           +18.4           +66.0
+Egress outputs at 370 ps (ps)           -4.9            +23.9
+Setup at SS, flow (ps)                  +14.0           +27.6
+Hold at SS / FF, flow (ps)              +25.4 / +5.7    +13.7 / +6.8
+Global route after repair               60 edges        3 edges
+Router violations                       0               0
+SLVT, final netlist                     5.5%            5.5%
+======================================  ==============  ==============
+
+Sign-off's slack, clock and electrical checks on this layout
+(``--only slack,clocks,electrical``)::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    setup/func/SS  0.015127 ns, eg_ready to u_egress.port_data[485]$_DFFE_PP_/D
+    hold/func/FF   0.00608 ns, u_rx0.lane_data[79]$_DFF_P_/QN to u_rx0.lane_data[13]$_DFF_P_/SI
+    port_skew/func/SS/clk  0.013207 ns (at most 0.037035); 0 of 2585 port registers over
+    port_skew/func/FF/clk  0.019827 ns (at most 0.037035)
+
+Own checks on this layout pass: equivalence of the top's final netlist
+with the RTL, the view and floorplan checks, the routing rule check of
+every level (0 markers), the SLVT share (5.5%), utilization (76.0%) and
+flat timing::
+
+    flat-timing SS: MET setup 1.7 hold 13.6 edge-setup 38.2 edge-hold 84.3 ...
+    flat-timing FF: MET setup 165.2 hold 6.8 edge-setup 333.3 edge-hold 31.8 ...
+
+Whole runs
+==========
+
+Lane
+----
+
+``signoff run signoff/sre_lane.toml -j 6 --record`` on the lane of
+record port-skew (the flow of commit e344a25, which the build repeats
+byte for byte).
+
+Top
+---
+
+``signoff run signoff/sre_top.toml --record`` on this layout.
