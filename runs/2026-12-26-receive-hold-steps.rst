@@ -176,9 +176,42 @@ Whole runs
 Lane
 ----
 
-``signoff run signoff/sre_lane.toml -j 6 --record`` on the lane of
-record port-skew (the flow of commit e344a25, which the build repeats
-byte for byte).
+``signoff run signoff/sre_lane.toml -j 9 --record`` on the lane as
+the flow of commit d56ec21 builds it from an empty build folder, the
+same layout, byte for byte, as the lane of record port-skew (flow of
+commit e344a25): ``final.def`` 91d91e1c..., ``final.v`` eb474fbe...,
+``synth.v`` f403ae1e... by SHA-256. It ran from 01:07 to 03:12 on
+2026-12-27 and ended::
+
+    SIGNOFF PASS sre_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The longest checks were gatesim (7,297 s, 24 of 24 tests at the
+synthesized and the final netlist), mutants (6,090 s), the drop check
+(6,019 s) and the constraint audit (exceptions, 5,353 s). Excerpts of
+its report::
+
+    setup/func/SS        0.021741 ns, cin_valid to u_upstream.rows[2][720]$_DFFE_PP_/D
+    hold/func/SS         0.031246 ns, u_ingress.beat_data_q[125]$_DFF_P_/QN to u_ingress.beat_data_q[124]$_DFF_P_/SI
+    hold/func/FF         0.009226 ns, the same path
+    output_setup/func/SS 0.10514 ns, u_banks.read_data[254]$_DFF_P_/QN to cout_data[254]
+    port_skew/func/SS/clk  0.012716 ns (at most 0.037035); 0 of 5333 port registers over
+    port_skew/func/FF/clk  0.011133 ns
+    slew/func/SS         0 pins over; worst _060009_/A 0.2648 ns (at most 0.32)
+    port_buffers         0 ports meet logic with no buffer or pad between
+    drop/VDD             0.63014 % (at most 1), 4.41 mV at input8265 (156.411, 86.67)
+    drop/VSS             0.62186 % (at most 1)
+    deck                 ran 258 rules (on 50 of the die's 250 windows)
+    routing/rules        0 violations
+    lines, branches      100 %, 100 %
+    mutants all          28 of 30 caught (93.3 %); control 18 of 20 (90 %)
+    power total          92.89 mW on the run test=workload, mode func, corner TT
+
+Its figures replace the lane's rows of ``runs/signoff.csv`` (setup
+0.021741 ns, hold 0.009226 ns, cell area 11,492.5 um2, wire length
+678,640 um, power 92.894 mW). The surviving mutants are the two that
+the README lists: 6, a bank's read gate's scan enable held at 0, which
+no functional test reaches, and 13, a bit of ``slot_release`` that no
+legal input reaches.
 
 Top
 ---

@@ -1,17 +1,17 @@
 name,figure,value
 sre_lane,bench_lane_request_interval_cycles,113
-sre_lane,cell_area_um2,11527.6
+sre_lane,cell_area_um2,11492.5
 sre_lane,core_area_um2,22652.2
 sre_lane,die_area_um2,23014.3
 sre_lane,excepted_endpoints,0
 sre_lane,exceptions,2
-sre_lane,hold_slack_ns,0.009382
+sre_lane,hold_slack_ns,0.009226
 sre_lane,period_ns,0.7407
-sre_lane,power_mw,93.2025
-sre_lane,setup_slack_ns,0.016164
+sre_lane,power_mw,92.8943
+sre_lane,setup_slack_ns,0.021741
 sre_lane,synth_cells,59681
 sre_lane,timed_endpoints,71022
-sre_lane,wire_length_um,691408
+sre_lane,wire_length_um,678640
 sre_norm,bench_norm_latency_cycles,17
 sre_norm,cell_area_um2,17071.5
 sre_norm,core_area_um2,19598.9
