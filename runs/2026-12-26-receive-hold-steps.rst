@@ -144,8 +144,8 @@ Top, final stage                        Commit 1fb7a52  Commit 0a26338
 Receive inputs at 390 ps (ps)           -71.6           -24.0
 Receive inputs at 300 ps (ps)           +18.4           +66.0
 Egress outputs at 370 ps (ps)           -4.9            +23.9
-Setup at SS, flow (ps)                  +14.0           +27.6
-Hold at SS / FF, flow (ps)              +25.4 / +5.7    +13.7 / +6.8
+Setup at SS, flow (ps)                  +14.0           +13.7
+Hold at SS / FF, flow (ps)              +25.4 / +5.7    +27.6 / +6.8
 Global route after repair               60 edges        3 edges
 Router violations                       0               0
 SLVT, final netlist                     5.5%            5.5%
