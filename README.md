@@ -10,92 +10,89 @@ egress port. It is built in ASAP7 at a 740.7 ps core clock (1.35 GHz at SS,
 0.63 V, 100 C) as three levels: `sre_lane` (hardened once, placed four
 times), `sre_norm` and the top `sre_top`.
 
-![Top level after detailed routing and repair, the layout of commit 1fb7a52 (run port-skew)](doc/images/sre_top.png)
+![Top level after detailed routing and repair, the layout of commit 0a26338 (run receive-hold-steps)](doc/images/sre_top.png)
 
-The design is **not signed off**. Every level is routed at full size
-with no violation that the flow's router reports, and has a GDS and
-hand-off views (LEF and Liberty of each corner, the top's included).
-The lane and the top were laid out again (runs/2026-12-26-port-skew.rst):
-the lane's scan enable tree is grouped again after placement, no cell
-stands on a rail end fed from one side, and every input keeps its
-buffer; the top's routed clock tree is evened out, its port registers
-are held within 30 ps of the latest, and the receive inputs lose the
-hold cells that hold no longer needs. The build of commit 1fb7a52
-repeats, byte for byte, the scratch builds of commits e344a25 (lane)
-and b2ff166 (top) on which sign-off ran. Normalization's layout is the
-same, byte for byte, as the one signed off on commit 047e700.
+The design is **not signed off**. Of its three levels, the lane and
+normalization are signed off, and the top is not:
 
-Sign-off's checks were run on this layout in parts, since a whole run
-of the lane takes about two and a half hours and one of the top longer
-than a session. Every check that was run passes: on the top all 18
-layout and timing checks (DRC on 317 of its 1,584 windows), the drop
-and gatesim checks, with port register skew 13.3 ps against 37 ps,
-setup +10.9 ps and hold +4.8 ps; on the lane ten checks, among them
-slew, timing, LVS and equivalence, with setup +21.7 ps and hold
-+9.2 ps. The lane's DRC, clock, drop, gatesim and four more checks on
-this layout had not finished when this was written. The top's router
-check, `levels` and `record` were not run.
-The lane's last whole run (`--record`) was on the layout of commit
-f4034eb, before the enable tree was grouped again: it passed 25 checks,
-with the drop at 0.65% against 1.0%, and left `electrical` open, where
-four scan enable pins slewed 0.363 ns against 0.32 ns and `cin_valid`
-had lost its buffer. Flat timing meets at SS and FF. The own check
-`make route-check`, the same routing rules over the whole die in one
-window, finds no marker on any level; it is no sign-off.
+- The lane's whole run on this build ends `SIGNOFF PASS` (27 checks,
+  runs/2026-12-26-receive-hold-steps.rst).
+- Normalization's `SIGNOFF PASS` of commit 047e700 stands, since its
+  RTL, constraints and settings have not changed: its power, run again
+  on this build, gives the same 39.174 mW.
+- The top's whole run on this build passed 25 of the checks that ended,
+  DRC (317 of its 1,584 windows) and LVS among them, and failed the
+  drop check, which draws each partition's whole current at one node in
+  its middle (15.65%). That failure is a tool row in `signoff/pending`.
+  The project's own check of the same grid, with each partition's
+  current spread over its supply pins (`make ir-top`), reads 1.874%
+  against 2%. The run was stopped in its router check. That check takes
+  about eleven hours on the top, longer than a session, and has not
+  ended on any top: it too is a tool row. The project's routing rule
+  check (`make route-check`), the same checker over the whole die in
+  one window, finds no marker on any level. That check is not a
+  sign-off.
+
+"This build" is every level built by `make` from an empty build folder
+on commit d56ec21. The top is the layout of commit 0a26338. The lane
+repeats, byte for byte, the lane of record port-skew (flow of commit
+e344a25). Normalization gives the same cell area (17,071.5 um2), flow
+slack and power (39.174 mW) as the layout signed off on commit 047e700. Every level is routed at full size with no violation that
+the flow's router reports, and has a GDS and hand-off views (LEF and
+Liberty of each corner, the top's included), checked against the
+layout and the kit. Flat timing meets at SS and FF.
 
 ## Targets and results
 
 The following table gives the targets against the measured results, with the
 commit and run that gave each figure (records in `runs/`). Figures marked
-"sign-off" come from a `signoff run`; the rest from the flow's final
-stage on extracted wires, or from the project's own checks. "This
-build" is the layout of commit 1fb7a52 (runs/2026-12-26-port-skew.rst),
-which sign-off checked in parts;
-"lane run f4034eb" is the lane's whole run on the layout before its
-scan enable tree was grouped again; normalization's figures come from
-its whole run on commit 047e700, whose layout this build repeats byte
-for byte.
+"sign-off" come from a `signoff run`, and the rest from the flow's final
+stage on extracted wires or from the project's own checks. "Whole run"
+means the whole sign-off run of that level on this build (record
+receive-hold-steps). The top's whole run was stopped in its router
+check. Normalization's figures come from its whole run on commit
+047e700.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
 | Merge width | 4 to 16 | 4 (nearest the planned 48,000 cells a lane) | ec97af5, merge-width-4 |
-| Request interval x width | at most 1024 | 113 x 4 = 452 in the lane's sign-off bench, 114 x 4 = 456 at the top (sign-off bench); 71 x 8 = 568 in the width runs | lane run f4034eb, this build; make sim-widths |
+| Request interval x width | at most 1024 | 113 x 4 = 452 in the lane's sign-off bench, 114 x 4 = 456 at the top (sign-off bench); 71 x 8 = 568 in the width runs | whole runs; make sim-widths |
 | Normalization latency | at most 20 cycles | 17 cycles in every run | normalization sign-off, 047e700 |
-| Cells per level (sign-off fit) | near 100,000 at most | lane 59,681, norm 86,072, top 17,565 synthesized | this build; 047e700 |
-| Core clock, setup at SS | 740.7 ps, no negative slack | lane +21.7 ps (sign-off slack check), norm +13.8 ps (sign-off), top +10.9 ps (sign-off slack check, on `eg_ready`) | this build; norm 047e700 |
-| Hold at SS and FF | no negative slack | lane +31.2 / +9.2 ps (sign-off slack check), norm +7.1 ps (sign-off), top +23.2 / +4.8 ps (sign-off slack check) | this build; norm 047e700 |
-| Paths between `clk` and `axi_clk` with 20 ps pin skew | no negative slack | timed with 42 ps setup and 28 ps hold uncertainty in both modes; included in the top's slack above | this build |
-| Flat timing across the hierarchy (SS, FF) | no negative slack | SS setup +1.9 ps, hold +13.6 ps; FF setup +163.5 ps, hold +5.7 ps | this build, make flat-timing |
-| Router violations | none | 0 at every level in the flow's router and in `make route-check` (whole die, one window); sign-off's router check: lane passes (lane run f4034eb), norm passes, top not run to its end (stopped after 77 minutes, on the layout of commit a885a2c, still in its first strip) | this build |
-| Global route | no overflow | norm 0; lane 67 edges and top 60 edges over the adjusted capacity after repair, all with free tracks | this build |
+| Cells per level (sign-off fit) | near 100,000 at most | lane 59,681, norm 86,072, top 17,565 synthesized | this build |
+| Core clock, setup at SS | 740.7 ps, no negative slack | lane +21.7 ps, norm +13.8 ps, top +15.1 ps (on `eg_ready`), all sign-off | whole runs; norm 047e700 |
+| Hold at SS and FF | no negative slack | lane +31.2 / +9.2 ps, norm +7.1 ps, top +26.1 / +6.1 ps, all sign-off | whole runs; norm 047e700 |
+| Paths between `clk` and `axi_clk` with 20 ps pin skew | no negative slack | timed with 42 ps setup and 28 ps hold uncertainty in both modes; included in the top's slack above | top whole run |
+| Flat timing across the hierarchy (SS, FF) | no negative slack | SS setup +1.7 ps, hold +13.6 ps; FF setup +165.2 ps, hold +6.8 ps | this build, make flat-timing |
+| Router violations | none | 0 at every level in the flow's router and in `make route-check` (whole die, one window); sign-off's router check passes on the lane and on normalization; on the top it was stopped in its first strip (tool row) | whole runs; norm 047e700 |
+| Global route | no overflow | norm 0; lane 67 edges and top 3 edges over the adjusted capacity after repair, all with free tracks | this build |
 | SLVT share | at most 35% of cells | lane 5.4%, norm 19.4%, top 5.5% (final netlists, fill, tap and decap left out, make vt-mix) | this build |
-| Starting utilization | lane 56%, norm 68% | 56%, 68% (final 67.8%, 86.3%) | make check-floorplan, make utilization |
+| Starting utilization | lane 56%, norm 68% | 56%, 68% (final 67.8%, 86.3%; top 76.0%) | make check-floorplan, make utilization |
 | Outline | about 1.2 tall to 1 wide | 355.4 x 438.5 um, 1.23 to 1 | this build, floorplan check |
 | Channels between partitions | at most 10 um | 9.918 um east of the lanes, 9.83 um between lanes | this build, floorplan check |
-| Port registers within 5% of the period of the mean clock arrival | 37 ps | top 13.3 ps at SS, 17.1 ps at TT, 20.0 ps at FF (sign-off); lane 19.8 ps (sign-off, lane run f4034eb; the final lane's clock check did not finish); norm 9.8 ps | this build; whole-runs record |
-| Static IR drop | 3% (top 2.0%, partitions 1.0%) | lane 0.65% / 0.62% (VDD / VSS, sign-off, lane run f4034eb; the final lane's drop check did not finish); norm 0.58% (sign-off); top 1.05% / 1.27% (VDD / VSS, sign-off drop check); the own check with each partition's current on its pins (make ir-top) needs normalization's whole run in the same build, so it was not run | this build |
-| DRC, LVS and the rest of sign-off | SIGNOFF PASS | lane: the ten checks that ended on this build pass (electrical, slack, structure, placement, size, grid, macros, crossings, lvs, equiv), while drc, clocks, corners, parasitics, rtl, power, ir and gatesim did not finish; lane run f4034eb passed 25 checks and left `electrical` open (4 scan enable pins at up to 0.363 ns, and `cin_valid` without a buffer), its `ir` failing only on its pending row (drop 0.65%); norm: SIGNOFF PASS (047e700); top: every check run passes (drc on 317 of its 1,584 windows, lvs, slack, clocks, electrical, crossings, power, ir, gatesim 24 of 24, and on commit a885a2c bench 16 of 16, coverage and mutants); routing, levels and record not run | this build |
-| Equivalence of the final netlists with the RTL | proved | lane and top proved on this build, normalization's netlist is the one proved on 047e700 | this build, make equiv |
-| Line and branch coverage | 90% | top 99.4% / 98.9% (sign-off), lane 100% / 100% (sign-off), norm 99.2% / 99.3% | a885a2c; lane run f4034eb; norm 047e700 |
-| Mutants caught | 85% (control 70%) | top 27 of 30 (90%), control 17 of 20 (85%); lane 28 of 30 (93%), control 18 of 20 (sign-off); norm 28 of 30 (93%); survivors in the records | a885a2c; lane run f4034eb; norm 047e700 |
-| ECO port budgets (390 ps in, 370 ps out) | met after the ECO | receive inputs miss by up to 71.6 ps, egress outputs by 4.9 ps (base budgets of 300 ps meet, by 18.4 and 65.1 ps) | this build, make eco-port-slack |
+| Port registers within 5% of the period of the mean clock arrival | 37 ps | top 13.2 ps at SS, 16.9 ps at TT, 19.8 ps at FF; lane 12.7, 11.5 and 11.1 ps; norm 9.8 ps; all sign-off | top sign-off slack, clock and electrical checks on 0a26338 (record receive-hold-steps), the top's whole run passing its clock check again; lane whole run; norm 047e700 |
+| Static IR drop | 3% (top 2.0%, partitions 1.0%) | lane 0.63% / 0.62% (VDD / VSS, sign-off); norm 0.58% (sign-off); top: sign-off's check 15.65% at a lane's centre node (tool row), the own check with each partition's current over its supply pins 1.848% / 1.874% (make ir-top); the total (make ir-total) needs the top's whole report, which a stopped run does not write | whole runs; norm 047e700; this build |
+| DRC, LVS and the rest of sign-off | SIGNOFF PASS | lane: SIGNOFF PASS; norm: SIGNOFF PASS; top: 25 checks pass, ir fails (tool row), routing stopped (tool row), levels, goals, faults and record not reached | whole runs; norm 047e700 |
+| Equivalence of the final netlists with the RTL | proved | lane and top proved on this build (make equiv, and sign-off's equiv in the whole runs); normalization's netlist is the one proved on 047e700 | this build |
+| Line and branch coverage | 90% | top 99.4% / 98.9% (a885a2c, the same RTL and bench; the top's whole run passes coverage with 8 points uncovered), lane 100% / 100% (sign-off), norm 99.2% / 99.3% | a885a2c; whole runs; norm 047e700 |
+| Mutants caught | 85% (control 70%) | top 27 of 30 (90%), control 17 of 20 (85%); lane 28 of 30 (93%), control 18 of 20 (90%); norm 28 of 30 (93%); survivors in the records | whole runs; norm 047e700 |
+| ECO port budgets (390 ps in, 370 ps out) | met after the ECO | receive inputs miss by up to 24.0 ps (`rx2_data[315]`), egress outputs meet by 23.9 ps (base budgets of 300 ps meet, by 66.0 and 93.9 ps) | this build, make eco-port-slack |
 | ECO (egress south) | 3% changes a level | not started | |
 
 ## Status
 
-Closed: the sign-off of normalization, the specification,
-interface and review table (`doc/`), the reference model and its tests
-(`model/`), the RTL of every unit, the three testbenches with the tests
-of configuration writes over waiting shards and of the bus reset's
-response valids, coverage of every level, the functional and scan shift
-constraints with the pin skew tolerance, the floorplan with its
-channels held to 10 um, power grid, scan stitching, placement, clock
-trees, routing and repair of every level with no violation of the
-flow's router, GDS and LEF and Liberty views of every level with their
-view check, every sign-off check that was run on the lane and the top
-of this build, flat timing, the SLVT share of every final netlist, the
-routing rule check, the scan shift check through all 48 chains (94,596
-flops, 0 errors) and the four-state reset check.
+Closed: the sign-off of the lane and of normalization, the
+specification, interface and review table (`doc/`), the reference
+model and its tests (`model/`), the RTL of every unit, the three
+testbenches with the tests of configuration writes over waiting shards
+and of the bus reset's response valids, coverage of every level, the
+functional and scan shift constraints with the pin skew tolerance, the
+floorplan with its channels held to 10 um, power grid, scan stitching,
+placement, clock trees, routing and repair of every level with no
+violation of the flow's router, GDS and LEF and Liberty views of every
+level with their view check, the top's sign-off checks other than the
+drop and router checks, flat timing, the SLVT share of every final
+netlist, the routing rule check, the top's own drop check, the scan
+shift check and the four-state reset check.
 
 RTL freeze: the RTL of commit 3d4574f is frozen. Its two changes since
 the freeze of commit ec97af5, in the lane's ingress and the bus front
@@ -104,22 +101,20 @@ change needs such a reason too.
 
 Open (each with its figure in `signoff/pending` or the record):
 
-- a whole sign-off run of the lane and of the top on this build; the
-  lane's last whole run was on the layout before its scan enable tree
-  was grouped again, its drc, clocks, corners, parasitics, rtl, power,
-  ir and gatesim checks on this build did not finish, and the top's
-  router check takes longer than a session (its first strip, along the
-  receive ports, took 46 minutes, and the check was stopped 77 minutes
-  in);
-- `levels` and `record` of the top, and the own drop checks of the
-  top's share (`make ir-top`) and the total (`make ir-total`), which
-  need the whole runs of every level in one build;
-- the port slack that the ECO's budgets need (receive inputs, 71.6 ps;
-  egress outputs, 4.9 ps), and the ECO revision;
-- the surviving mutant that inverts a bank's write clock, which can't
-  be killed at the ports (runs/2026-12-25-bank-write-edge.rst), and the
-  lane's mutant 13, which no legal input reaches; the top's other
-  survivors are argued in record waiting-shards.
+- the top's sign-off: its drop check and its router check stand as
+  tool rows, with `make ir-top` and `make route-check` in their place,
+  and `levels`, `goals`, `faults` and `record`, which come after the
+  router check, were not reached, nor was the own total drop check
+  (`make ir-total`), which reads the top's whole report;
+- the port slack that the ECO's budgets need (receive inputs, 24.0 ps),
+  and the ECO revision;
+- mutant survivors. Top survivor 15 inverts a bank's write clock and
+  can't be killed at the ports (runs/2026-12-25-bank-write-edge.rst).
+  The top's survivors 4, 23, 90, 94 and 108 are argued in record
+  waiting-shards. Lane survivor 6 holds a bank read gate's scan enable
+  at 0. No lane test drives the scan enable high, and no test was
+  written for it. Lane survivor 13 is a change that no legal input
+  reaches.
 
 ## Building and testing
 
