@@ -216,4 +216,117 @@ legal input reaches.
 Top
 ---
 
-``signoff run signoff/sre_top.toml --record`` on this layout.
+``signoff run signoff/sre_top.toml -j 14 --record`` on this layout,
+built from an empty build folder on commit d56ec21 (``final.def``
+b7872dab..., ``final.v`` 171fb225..., the same as the scratch build of
+commit 0a26338), started at 03:12 on 2026-12-27, after the lane's run
+had ended. Every check but the router check ended within 32 minutes::
+
+    PASS  lock size structure placement design crossings rtl parasitics
+          electrical slack corners grid equiv bench coverage macros power
+          gatesim mutants exceptions clocks constrained sdc lvs
+    FAIL  ir           0 of 2 items passed, 755 s
+            fail drop/VDD: 15.649 % (at most 2), 110 mV at u_lane3 (140.985, 69.756)
+            fail drop/VSS: 15.645 % (at most 2), 110 mV at u_lane0 (140.985, 385.596)
+    PASS  drc          3 of 3 items passed, 1868 s
+            note: the deck ran on 317 of the die's 1584 windows
+
+The timer's tables of the run (``timing/func/*/sta.tsv``) give setup
++15.1 ps and hold +26.1 ps at SS, and hold +6.1 ps at FF, the figures
+of the partial run above. The bench measured a request interval of
+114 cycles, and the mutants were caught 27 of 30 times (control 17 of
+20), leaving survivors 4, 15, 23, 90, 94 and 108, the same as on commit
+a885a2c. Coverage passed, with 8 points left uncovered.
+
+Drop check
+----------
+
+Sign-off's drop check gives each lane the 92.89 mW of the lane's run
+above and draws that current at one node in the lane's middle. That
+node reads 0.5905 V on VDD, while the two M6 edges that meet there
+carry 5 and 6 mA. The lanes' supply pins read up to 3.9% on VDD
+(0.6727 V) and 5.4% on VSS (37.8 mV), the worst of them on lane 0 next
+to its centre column (x = 141 um), and the top's cells beside that
+column at the die's north edge read 4.0% and 5.4%. Normalization, with
+no run of its own in the build when the check ran, counted 0 W. On
+the layout of commit 1fb7a52 (run port-skew), with no whole run of
+the lane in that build, the same check read 1.05% and 1.27%. This
+is the single-node current of the earlier tool row of the top's drop
+check, which that pass had closed. It returns with the lane's run in
+the build, and stands in ``signoff/pending`` again.
+
+The project's own check reads the same grid with the same feed points
+but draws each partition's current over its supply pins. Its inputs
+are this run's cell power and, for normalization, a power-only run
+(``signoff run signoff/sre_norm.toml --only power``), which gave
+39.174 mW, the figure of normalization's whole run on commit 047e700.
+It reads::
+
+    u_lane0       92.894    VDD     132.730    8239   11 M6   12.94   1.848
+    u_norm        39.174    VDD      55.963    7140   35 M6   10.23   1.461
+    ir-top TT: PASS worst VSS 1.874% (13.12 mV) at u_lane0, VDD 1.848%, VSS 1.874%, limit 2.00%
+
+Here lane 0's worst pin reads 0.6919 V on VDD. ``make ir-total``
+reads the top's ``report.json``, which the stopped run did not
+write, so it was not run.
+
+Router check
+------------
+
+The router check began at 03:14, beside the other checks, on four
+threads. The first three strips of its first pass took 40, 79 and 41
+minutes (03:14 to 05:54), against 58, 134 and 66 minutes on the layout
+of commit 2ae5ee5, and gave 104, 5 and 54 markers. Every one of them
+lies within 0.032 um of a line 2.0 um beyond an edge of the checker's
+16.996 um tiles, as every marker of that layout did. The check's
+second pass is what leaves such markers out, and it was not reached.
+The run was stopped at 06:22, 28 minutes into the fourth strip, and wrote no
+report.json and no figures. The top's rows of ``runs/signoff.csv`` therefore still come
+from an earlier layout. The check's first pass took 5 h 10 min on the
+layout of commit 2ae5ee5 (record top-rebuilt-whole-run), so a whole run
+of the top does not fit a session. The router check is now a tool row
+in ``signoff/pending``, with ``make route-check`` (0 markers on every
+level of this build) in its place.
+
+Own checks on this build
+------------------------
+
+All on the build of commit d56ec21:
+
+- equivalence of the lane's and the top's final netlists with the RTL:
+  EQUIVALENT;
+- the floorplan check of each level: passed;
+- the routing rule check of each level: 0 markers and 0 unrouted nets;
+- the SLVT share: lane 5.4%, norm 19.4% and top 5.5%;
+- utilization: lane 67.8%, norm 86.3% and top 76.0%;
+- flat timing: SS setup +1.7 ps and hold +13.6 ps, FF setup +165.2 ps
+  and hold +6.8 ps;
+- the ECO port slack: receive inputs -24.0 ps at 390 ps, egress
+  outputs +23.9 ps at 370 ps;
+- the scan shift check: 48 chains and 94,596 flops at the top, with
+  0 errors, and its negative tests failing as they should;
+- the four-state reset check of each level at RTL and gate level:
+  passed, and its negative tests failing as they should.
+
+``make flow-gate`` passes on every level. It reads the flow's final
+reports, where the top has setup +13.7 ps and hold +27.6 ps at SS and
+hold +6.8 ps at FF.
+
+CI
+--
+
+``.ci/run`` ran on a fresh clone of commit 0ee5ab5, with an empty home
+folder and an empty build folder, from 03:51 to 06:22, and ended
+without an error. Its layouts came out the same as this build's
+(``final.def`` of each level by SHA-256), its flow gate and routing
+rule check passed on every level, and the equivalence of
+normalization's final netlist took 5,956 s of its 7,200 s budget.
+
+Not run
+-------
+
+The following were not run: the top's router check to its end; the
+checks after it (``levels``, ``goals``, ``faults`` and ``record``);
+``make ir-total``; and a whole run of normalization in this build. No test was written for the lane's
+surviving mutant 6, a bank read gate's scan enable held at 0, which no
+lane test reaches with the scan enable high.

@@ -136,6 +136,13 @@ rerun) gives every level again from the committed flow.
 +-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
 | port-skew, sign-off           | b2ff166 | top   | sign-off, parts | +10.9   | 0      | +4.8   |          | 0   |            |         |
 +-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| receive-hold-steps            | 0a26338 | top   | final, extracted| +13.7   | 0      | +6.8   | 3 edg.   | 0   | 5,160      | 17,565  |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| receive-hold-steps, sign-off  | d56ec21 | lane  | SIGNOFF PASS    | +21.7   | 0      | +9.2   |          | 0   | 11,492     | 59,681  |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
+| receive-hold-steps, sign-off  | d56ec21 | top   | whole, stopped  | +15.1   | 0      | +6.1   |          |     |            |         |
+| (router check not ended)      |         |       |                 |         |        |        |          |     |            |         |
++-------------------------------+---------+-------+-----------------+---------+--------+--------+----------+-----+------------+---------+
 
 Notes on the columns: WNS is the worst path's slack (a positive figure
 means every endpoint meets, and the placer reports WNS 0). Hold at

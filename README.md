@@ -26,8 +26,8 @@ normalization are signed off, and the top is not:
   its middle (15.65%). That failure is a tool row in `signoff/pending`.
   The project's own check of the same grid, with each partition's
   current spread over its supply pins (`make ir-top`), reads 1.874%
-  against 2%. The run was stopped in its router check. That check takes
-  about eleven hours on the top, longer than a session, and has not
+  against 2%. The run was stopped in its router check. On earlier tops that
+  check took about eleven hours, longer than a session, and it has not
   ended on any top: it too is a tool row. The project's routing rule
   check (`make route-check`), the same checker over the whole die in
   one window, finds no marker on any level. That check is not a
@@ -63,7 +63,7 @@ check. Normalization's figures come from its whole run on commit
 | Hold at SS and FF | no negative slack | lane +31.2 / +9.2 ps, norm +7.1 ps, top +26.1 / +6.1 ps, all sign-off | whole runs; norm 047e700 |
 | Paths between `clk` and `axi_clk` with 20 ps pin skew | no negative slack | timed with 42 ps setup and 28 ps hold uncertainty in both modes; included in the top's slack above | top whole run |
 | Flat timing across the hierarchy (SS, FF) | no negative slack | SS setup +1.7 ps, hold +13.6 ps; FF setup +165.2 ps, hold +6.8 ps | this build, make flat-timing |
-| Router violations | none | 0 at every level in the flow's router and in `make route-check` (whole die, one window); sign-off's router check passes on the lane and on normalization; on the top it was stopped in its first strip (tool row) | whole runs; norm 047e700 |
+| Router violations | none | 0 at every level in the flow's router and in `make route-check` (whole die, one window); sign-off's router check passes on the lane and on normalization; on the top it was stopped in the fourth of the four strips of its first pass, and its second pass was not reached (tool row) | whole runs; norm 047e700 |
 | Global route | no overflow | norm 0; lane 67 edges and top 3 edges over the adjusted capacity after repair, all with free tracks | this build |
 | SLVT share | at most 35% of cells | lane 5.4%, norm 19.4%, top 5.5% (final netlists, fill, tap and decap left out, make vt-mix) | this build |
 | Starting utilization | lane 56%, norm 68% | 56%, 68% (final 67.8%, 86.3%; top 76.0%) | make check-floorplan, make utilization |
@@ -92,7 +92,8 @@ violation of the flow's router, GDS and LEF and Liberty views of every
 level with their view check, the top's sign-off checks other than the
 drop and router checks, flat timing, the SLVT share of every final
 netlist, the routing rule check, the top's own drop check, the scan
-shift check and the four-state reset check.
+shift check, the four-state reset check, and CI (`.ci/run` on a fresh
+clone of commit 0ee5ab5, record receive-hold-steps).
 
 RTL freeze: the RTL of commit 3d4574f is frozen. Its two changes since
 the freeze of commit ec97af5, in the lane's ingress and the bus front
