@@ -26,8 +26,8 @@ normalization are signed off, and the top is not:
   its middle (15.65%). That failure is a tool row in `signoff/pending`.
   The project's own check of the same grid, with each partition's
   current spread over its supply pins (`make ir-top`), reads 1.874%
-  against 2%. The run was stopped in its router check. On earlier tops that
-  check took about eleven hours, longer than a session, and it has not
+  against 2%. The run was stopped in its router check. On earlier
+  tops that check took about eleven hours, longer than a session, and it has not
   ended on any top: it too is a tool row. The project's routing rule
   check (`make route-check`), the same checker over the whole die in
   one window, finds no marker on any level. That check is not a
@@ -36,9 +36,10 @@ normalization are signed off, and the top is not:
 "This build" is every level built by `make` from an empty build folder
 on commit d56ec21. The top is the layout of commit 0a26338. The lane
 repeats, byte for byte, the lane of record port-skew (flow of commit
-e344a25). Normalization gives the same cell area (17,071.5 um2), flow
-slack and power (39.174 mW) as the layout signed off on commit 047e700. Every level is routed at full size with no violation that
-the flow's router reports, and has a GDS and hand-off views (LEF and
+e344a25). Normalization gives the same cell area (17,071.5 um2) and
+power (39.174 mW) as the layout signed off on commit 047e700. Every
+level is routed at full size with no violation that the flow's router
+reports, and has a GDS and hand-off views (LEF and
 Liberty of each corner, the top's included), checked against the
 layout and the kit. Flat timing meets at SS and FF.
 
